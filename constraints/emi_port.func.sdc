@@ -1,0 +1,60 @@
+source /opt/signoff/sdc.tcl
+
+# clk_core
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+
+# clk_tm, descriptor FIFO write side
+create_clock -name clk_tm -period 1052.6 [get_ports clk_tm]
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the register file has a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads on the spine
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# regions, departure time and registers from the top's broadcast registers
+set core_from_top [get_ports {rin_* tod[*] csr_valid csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 450 $core_from_top
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $core_from_top
+
+# grant from the arbiter
+set_input_delay {*}[at_mean_arrival clk_core] -max 300 [get_ports grant]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports grant]
+
+# regions, telemetry and register replies to the top's registers
+set core_to_top [get_ports {rout_* tel_* csr_rdata[*] csr_rvalid}]
+set_output_delay {*}[at_mean_arrival clk_core] -max 600 $core_to_top
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_to_top
+
+# descriptor link, with the top's wire from the north edge added to the die's 480 ps
+set_input_delay {*}[at_mean_arrival clk_tm] -max 600 [get_ports {tm_desc_valid tm_desc_data[*]}]
+set_input_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_desc_valid tm_desc_data[*]}]
+set_output_delay {*}[at_mean_arrival clk_tm] -max 600 [get_ports {tm_credit tm_link_up}]
+set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_credit tm_link_up}]
+
+# scan outputs follow the last register of each chain
+set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
+
+# resets are asynchronous and end in their own synchronizers; the bound keeps the release inside one cycle
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_tm_n}]
+
+# Gray pointers, the Gray drop count, sampled resets and qualified FIFO words cross between clk_tm and clk_core.
+# The bound of one clk_core period keeps the skew between pointer bits below one sampling period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
+set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]

@@ -1,0 +1,103 @@
+source /opt/signoff/sdc.tcl
+
+# clk_core, chip PLL
+create_clock -name clk_core -period 1000 [get_ports clk_core]
+
+# clk_tm, traffic-manager PLL
+create_clock -name clk_tm -period 1052.6 [get_ports clk_tm]
+
+# clk_cfg, management clock
+create_clock -name clk_cfg -period 10000 [get_ports clk_cfg]
+
+# clk_ptp, time-sync unit, no port
+create_clock -name clk_ptp -period 3200
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# the register file has a typical view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads at the die edge
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+# parser, west edge
+set_input_delay {*}[at_mean_arrival clk_core] -max 450 [get_ports {prs_valid prs_data[*] prs_tag[*] prs_port[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {prs_valid prs_data[*] prs_tag[*] prs_port[*]}]
+set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports prs_ready]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports prs_ready]
+
+# deparser, east edge
+set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports dps_*]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports dps_*]
+
+# MAC credits, which cross the die
+set_input_delay {*}[at_mean_arrival clk_core] -max 550 [get_ports {mac_credit[*]}]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {mac_credit[*]}]
+set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports mac_link_up]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports mac_link_up]
+
+# traffic manager, north edge
+set_input_delay {*}[at_mean_arrival clk_tm] -max 480 [get_ports {tm_desc_valid[*] tm_desc_data[*]}]
+set_input_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_desc_valid[*] tm_desc_data[*]}]
+set_output_delay {*}[at_mean_arrival clk_tm] -max 500 [get_ports {tm_credit[*] tm_link_up[*]}]
+set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_credit[*] tm_link_up[*]}]
+
+# register port
+set_input_delay {*}[at_mean_arrival clk_cfg] -max 4000 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_output_delay {*}[at_mean_arrival clk_cfg] -max 4000 [get_ports {cfg_ack cfg_rdata[*]}]
+set_output_delay {*}[at_mean_arrival clk_cfg] -min 0 [get_ports {cfg_ack cfg_rdata[*]}]
+
+# time of day, Gray count whose bits arrive within 600 ps of each other
+set_input_delay -clock clk_ptp -max 600 [get_ports {tod_gray[*]}]
+set_input_delay -clock clk_ptp -min 0 [get_ports {tod_gray[*]}]
+
+# The Gray count is sampled in clk_core. Keeping each bit's path to its first stage within 1.0 ns, on top of the
+# 600 ps spread, makes every sample the old or the new count, because the count steps every 3.2 ns.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {tod_gray[*]}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports {tod_gray[*]}] -to [get_clocks clk_core]
+
+# scan outputs follow the last register of each chain, in that chain's clock
+set tm_chain_out {}
+set core_chain_out {}
+for {set port 0} {$port < 8} {incr port} {
+  lappend tm_chain_out scan_out[[expr {6 * $port}]] scan_out[[expr {6 * $port + 1}]]
+  for {set chain 2} {$chain < 6} {incr chain} {
+    lappend core_chain_out scan_out[[expr {6 * $port + $chain}]]
+  }
+}
+lappend core_chain_out scan_out[48] scan_out[49] scan_out[50]
+set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports $core_chain_out]
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports $core_chain_out]
+set_output_delay {*}[at_mean_arrival clk_tm] -max 500 [get_ports $tm_chain_out]
+set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports $tm_chain_out]
+set_output_delay {*}[at_mean_arrival clk_cfg] -max 4000 [get_ports {scan_out[51]}]
+set_output_delay {*}[at_mean_arrival clk_cfg] -min 0 [get_ports {scan_out[51]}]
+
+# resets are asynchronous and end in their own synchronizers; the bound keeps the release inside one cycle
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n rst_cfg_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_tm_n rst_cfg_n}]
+
+# The register port's request, acknowledge and sampled reset cross through synchronizers, and its address,
+# write data and read data are held stable across the handshake. One clk_core period bounds every such path.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+
+# Gray pointers, the Gray drop count, sampled resets and qualified FIFO words cross between clk_tm and clk_core
+# inside every partition. The bound keeps the skew between pointer bits below one sampling period.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
+set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]
