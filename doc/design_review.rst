@@ -1,0 +1,205 @@
+Sausalito-EMI design review
+===========================
+
+Before any design work, the plan was reviewed against the requirements by
+reviewers who had no part in it and were given only the requirements and the
+plan. They worked concrete cases through it in three classes: ordinary
+operation; limits, errors and mode changes; and budgets. Each finding below
+comes with the case that fails, and the plan was changed for each of them.
+A second review of the changed plan found R12 to R16. Later work that changes
+the architecture is reviewed in the same way, and its findings are added to this
+table.
+
+Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
+project's table of runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A region hits with occupancy 0xFFFFF and length 0x3FFF. The plan's
+       occupancy-with-length word needs 34 bits in a 32-bit container, so two
+       bits are lost, and the model and the RTL can lose different ones.
+     - serious
+     - The metadata words are the sojourn, the mark with profile, queue and
+       length (29 bits), the occupancy, and the departure time.
+     - test=metadata_limits, each word mapped to a container and compared bit
+       for bit with the model
+   * - R2
+     - The low half of a telemetry word is read with the sojourn watermark at
+       0x00FFF. An update raises it to 0x01000 about 60 cycles later, the high
+       half then returns 0x01, and software assembles 0x01FFF, which the word
+       never held. A clear of one half loses the updates that fall between the
+       two accesses.
+     - serious
+     - The low-half access reads the whole word in one slot, clears it if
+       asked, and keeps it in a holding register from which the high half is
+       read. The bypass follows each write, from an update or an access.
+     - test=telemetry_clear, read and clear of one queue at line rate while
+       that queue is updated every cycle
+   * - R3
+     - A region built under a map whose departure container is 11 waits in
+       staging. A write swaps containers 5 and 11 before its grant, and the
+       departure time overwrites payload in container 5. The 48-bit map also
+       needs two 32-bit writes, and regions between them use a map that was
+       never programmed.
+     - serious
+     - The map is written into a shadow and made active by a commit write.
+       Each region takes a copy at A+1, and its staging entry keeps what
+       the departure patch needs (a mask since R14).
+     - test=map_commit, map rewritten and committed at line rate with regions
+       in staging
+   * - R4
+     - A cut through a mid-spine macro row crosses about 950 signals against
+       about 1,100 tracks on M4 and M6 before straps, because the macros block
+       M1 to M4 over 33.6 um of the 50 um spine.
+     - serious
+     - Four telemetry macros at each end of the spine, where the region
+       broadcast and the output OR chain do not overlap. The spine height is
+       confirmed at global route.
+     - top global route, horizontal demand beside the macros under 70% of the
+       free tracks
+   * - R5
+     - Both FIFO pointers are at 10 and the core is reset alone. The read
+       pointer drops to 0, four Gray bits change at once, the clk_tm side
+       counts up to 31 freed entries and returns up to 31 credits for 16
+       entries, and after release ten stale entries reach the scoreboard as
+       valid. A tm reset alone fails in the same way in reverse.
+     - serious
+     - Each side's reset reaches the other side, both pointers and the credit
+       counter are zero while either side is in reset, and tm_link_up rises
+       only with both sides released and the pointers equal. R13 refines the
+       handshake.
+     - test=reset_core and test=reset_tm, with the FIFO full and with the
+       pointers at 10, and the link model
+   * - R6
+     - After a core reset alone the credit counters are zero, but the MAC is
+       not reset and sends no more credits. Four regions of port 2 fill its
+       staging and are never granted, and the fifth holds the skid, so
+       prs_ready stays low for all ports.
+     - serious
+     - The output mac_link_up is low through the reset and the sweep, and the
+       MAC sends credits when it rises. R16 fixes the count.
+     - test=reset_core with credits outstanding, then line rate on all ports
+   * - R7
+     - The region with tag 5 misses at edge e, its descriptor lands at e+1 and
+       sets the tag valid. When tag 5 is reused, either the new descriptor
+       raises a false overwrite error, or the new region takes the old
+       packet's queue and times without a miss flag and updates the wrong
+       queue.
+     - serious
+     - A missed bit per tag, set by a miss. A descriptor that lands on a missed
+       tag is dropped and counted and clears the bit, and all missed bits
+       clear when the link goes down. R12 adds expiry.
+     - test=late_descriptor, a region ahead of its descriptor and then reuse
+       of the tag with the descriptor first and with the region first, and the
+       scoreboard model
+   * - R8
+     - A telemetry read waits about 72 cycles in clk_core. rst_cfg_n pulses
+       meanwhile, and a write request is raised in the first cycle after the
+       release. The old access acknowledges it, the master takes the old read
+       data, and the write never happens.
+     - serious
+     - rst_cfg_n also reaches clk_core, and an access in progress then
+       finishes without an acknowledge. R15 replaces the wait for a low
+       request by the armed flag.
+     - test=reset_cfg, checking that the write lands and that the old read
+       data is never acknowledged
+   * - R9
+     - With clk_core defined at the partition pin and a 600 ps output delay on
+       rout_*, the output register is clocked at about 368 ps and its data
+       reaches the pin at about 430 ps, against a required 370 ps. Every rout,
+       tel and csr_rdata bit fails by about 60 ps, and the inputs show a false
+       margin of up to 350 ps.
+     - serious
+     - Budgets count from the mean clock arrival at the registers on their
+       side, and the flip-flops of both levels sit at 595 ps from the root.
+     - flat timing across the hierarchy, with each path across the partition
+       edge reported against its split
+   * - R10
+     - A late telemetry write clock gains no setup, because the bypass register
+       at balanced latency still ends the loop at the next edge, and the loop
+       needs only about 516 ps. Each 10 ps of late write clock needs hold
+       padding on 576 write pins, about 1% of the top's area, and 120 ps would
+       take the whole 10% share.
+     - serious
+     - Write clocks at balanced latency and read clocks early, which costs no
+       hold.
+     - the skew schedule, with setup gained and hold left for each sink, and
+       the top's hold-buffer share
+   * - R11
+     - One scan_in and one scan_out at the top cannot carry about 45 chains of
+       1,000 to 1,500 flip-flops, and chains do not cross levels.
+     - minor
+     - scan_in and scan_out buses at the top, sized from the chain count.
+     - scan shift simulation through every chain at the top
+   * - R12
+     - A core or tm reset alone drops the descriptor of tag 9 from the FIFO.
+       Its region misses and sets the missed bit, and the link stays up, so the
+       bit never clears. Each later descriptor on tag 9 is dropped as late and
+       its region misses again, until the link next falls.
+     - serious
+     - Missed bits expire. They are kept in two generations of a 256-cycle
+       epoch and live 256 to 512 cycles. The traffic manager delivers a
+       descriptor no more than 256 cycles after its region, and reuses a tag no
+       sooner than 512 cycles after its last region.
+     - test=missed_expiry, a reset in mid-traffic that loses descriptors,
+       then reuse of their tags, and a descriptor 256 cycles late, and the
+       scoreboard model
+   * - R13
+     - rst_tm_n is asserted into clk_core through its asynchronous
+       synchronizer 20 ps before an edge at which the FIFO read pointer steps.
+       Some pointer flip-flops take the reset and others the step, so the
+       clk_tm side samples a pointer that neither side held. The same timing
+       can leave a scoreboard write half done or the register port's state
+       machine in an illegal state after a cfg reset.
+     - serious
+     - A foreign reset is sampled through a plain two-flop synchronizer, so
+       its assertion is synchronous too. A FIFO side holds its pointer until
+       the other side acknowledges that it stopped using it.
+     - test=reset_phase, each reset asserted at swept phases of the other
+       clocks in mid-traffic, the clock-domain crossing check, and the link
+       model
+   * - R14
+     - A map that selects the departure time in no container, or in
+       containers 3 and 7, cannot be described by one departure-container
+       index, so a payload container is overwritten or a container goes
+       without the time. A missed region was also patched at the index and
+       lost part of its unchanged payload.
+     - serious
+     - Each staged region keeps a 12-bit patch mask. A missed region has a
+       zero mask and leaves unchanged.
+     - test=patch_mask, maps that select the departure time never, once and
+       twice, with hits and misses
+   * - R15
+     - A telemetry read is in progress in clk_core when rst_cfg_n pulses for
+       two clk_cfg cycles, and the master raises a write at once. The old
+       access completes after the new request is already high, and the core
+       side waits for a low request that it never sees, so the port deadlocks.
+     - serious
+     - An armed flag records that the request was seen low, or a cfg reset
+       arrived, since the access began. The next access is taken only when
+       armed.
+     - test=reset_cfg_short, the write performed once and acknowledged with
+       its own data
+   * - R16
+     - A core reset alone occurs while three regions of port 1 occupy MAC
+       slots. On the rise of mac_link_up the MAC resends its full count of
+       sixteen, and three more when the occupied slots free, so the counter
+       reaches nineteen for sixteen slots and the MAC's buffer overflows.
+     - serious
+     - When mac_link_up rises the MAC sends one credit per slot free at that
+       moment, and later one per slot freed. No credit is sent or counted while
+       mac_link_up is low.
+     - test=reset_core with MAC slots occupied at the reset, grants never
+       exceeding the free slots of the MAC model
+
+Each run named here is part of the testbench's regression or of the flow's
+recorded runs. A counterexample from the protocol models is added as a run of
+its own and named in the row of the finding that it concerns.

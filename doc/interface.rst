@@ -1,0 +1,1158 @@
+Sausalito-EMI interface
+=======================
+
+Sausalito-EMI has two levels. The top ``sausalito_emi`` is what the chip sees,
+and the port partition ``emi_port`` is placed eight times inside it
+(``u_port0`` to ``u_port7``, partition p serving port p). The function and the
+pipeline are described in the Sausalito-EMI specification, sections Units and
+Pipeline.
+
+Conventions
+-----------
+
+Signals are active high, except those whose names end in ``_n``. Edges are
+rising edges. A signal is sampled at an edge when its value just before the
+edge is taken. A register written at edge e drives its new value in cycle e,
+the period that starts at e. All outputs of both levels are driven by
+registers of their clocks, apart from scan_out.
+
+A reset value is the value that an output takes while its domain is in reset,
+and the value that a register holds after the reset. Bits of a register that
+are not listed read as zero, and writes to them are ignored.
+
+Containers are numbered 0 to 11. Container i of a region is bits
+[32i+31:32i] of prs_data, rin_data, rout_data and dps_data.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 8 11 8 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.0 GHz
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     -
+     - core reset
+   * - clk_tm
+     - in
+     - 1
+     -
+     -
+     - traffic-manager clock, 950 MHz
+   * - rst_tm_n
+     - in
+     - 1
+     - async
+     -
+     - tm reset, common to the eight descriptor links
+   * - clk_cfg
+     - in
+     - 1
+     -
+     -
+     - management clock, 100 MHz
+   * - rst_cfg_n
+     - in
+     - 1
+     - async
+     -
+     - cfg reset
+   * - scan_en
+     - in
+     - 1
+     -
+     -
+     - 0 in func, 1 in shift
+   * - scan_in
+     - in
+     - 52
+     - shift
+     -
+     - chain inputs, [6p+5:6p] to partition p, [51:48] the top's own
+   * - scan_out
+     - out
+     - 52
+     - shift
+     -
+     - chain outputs, numbered as scan_in
+   * - tm_desc_valid
+     - in
+     - 8
+     - clk_tm
+     -
+     - bit p: a descriptor for port p
+   * - tm_desc_data
+     - in
+     - 1024
+     - clk_tm
+     -
+     - descriptor of port p in [128p+127:128p]
+   * - tm_credit
+     - out
+     - 8
+     - clk_tm
+     - 0
+     - bit p: one credit for port p in each cycle high
+   * - tm_link_up
+     - out
+     - 8
+     - clk_tm
+     - 0
+     - bit p: the descriptor link of port p is up
+   * - prs_valid
+     - in
+     - 1
+     - clk_core
+     -
+     - the parser offers a region
+   * - prs_ready
+     - out
+     - 1
+     - clk_core
+     - 0
+     - the top can take a region
+   * - prs_data
+     - in
+     - 384
+     - clk_core
+     -
+     - region, twelve containers
+   * - prs_tag
+     - in
+     - 7
+     - clk_core
+     -
+     - reorder tag
+   * - prs_port
+     - in
+     - 3
+     - clk_core
+     -
+     - egress port
+   * - dps_valid
+     - out
+     - 1
+     - clk_core
+     - 0
+     - a region leaves, one per cycle high
+   * - dps_data
+     - out
+     - 384
+     - clk_core
+     - 0
+     - region with its metadata
+   * - dps_port
+     - out
+     - 3
+     - clk_core
+     - 0
+     - egress port
+   * - dps_tag
+     - out
+     - 7
+     - clk_core
+     - 0
+     - reorder tag
+   * - dps_miss
+     - out
+     - 1
+     - clk_core
+     - 0
+     - the region found no descriptor and leaves unchanged
+   * - mac_credit
+     - in
+     - 8
+     - clk_core
+     -
+     - bit p: one credit for port p in each cycle high
+   * - mac_link_up
+     - out
+     - 1
+     - clk_core
+     - 0
+     - the top counts MAC credits
+   * - tod_gray
+     - in
+     - 32
+     - clk_ptp
+     -
+     - time of day, Gray count of 3.2 ns ticks, asynchronous
+   * - cfg_req
+     - in
+     - 1
+     - clk_cfg
+     -
+     - register request
+   * - cfg_write
+     - in
+     - 1
+     - clk_cfg
+     -
+     - 1 for a write, 0 for a read
+   * - cfg_addr
+     - in
+     - 16
+     - clk_cfg
+     -
+     - 32-bit word address
+   * - cfg_wdata
+     - in
+     - 32
+     - clk_cfg
+     -
+     - write data
+   * - cfg_ack
+     - out
+     - 1
+     - clk_cfg
+     - 0
+     - register acknowledge
+   * - cfg_rdata
+     - out
+     - 32
+     - clk_cfg
+     - 0
+     - read data, valid while cfg_ack is high after a read
+
+While dps_valid is low, dps_data, dps_tag and dps_miss are zero, and dps_port
+carries no meaning.
+
+Partition ports
+---------------
+
+Every partition port except clk_tm, rst_tm_n and tm_* is on clk_core. The
+partition receives the raw rst_core_n and rst_tm_n and synchronizes them
+itself. rin_valid, csr_valid and grant are driven to each partition
+separately, and the other inputs are broadcast to all eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 8 11 8 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Reset
+     - Description
+   * - clk_core
+     - in
+     - 1
+     -
+     -
+     - core clock
+   * - rst_core_n
+     - in
+     - 1
+     - async
+     -
+     - core reset
+   * - clk_tm
+     - in
+     - 1
+     -
+     -
+     - traffic-manager clock
+   * - rst_tm_n
+     - in
+     - 1
+     - async
+     -
+     - tm reset
+   * - scan_en
+     - in
+     - 1
+     -
+     -
+     - 0 in func, 1 in shift
+   * - scan_in
+     - in
+     - 6
+     - shift
+     -
+     - [1:0] clk_tm chains, [5:2] clk_core chains
+   * - scan_out
+     - out
+     - 6
+     - shift
+     -
+     - numbered as scan_in
+   * - tm_desc_valid
+     - in
+     - 1
+     - clk_tm
+     -
+     - a descriptor
+   * - tm_desc_data
+     - in
+     - 128
+     - clk_tm
+     -
+     - descriptor (`Descriptor layout`_)
+   * - tm_credit
+     - out
+     - 1
+     - clk_tm
+     - 0
+     - one credit in each cycle high
+   * - tm_link_up
+     - out
+     - 1
+     - clk_tm
+     - 0
+     - the descriptor link is up
+   * - rin_valid
+     - in
+     - 1
+     - clk_core
+     -
+     - a region for this partition, one per cycle high
+   * - rin_data
+     - in
+     - 384
+     - clk_core
+     -
+     - region
+   * - rin_tag
+     - in
+     - 7
+     - clk_core
+     -
+     - reorder tag
+   * - grant
+     - in
+     - 1
+     - clk_core
+     -
+     - release the oldest staged region
+   * - tod
+     - in
+     - 32
+     - clk_core
+     -
+     - binary time of day
+   * - rout_valid
+     - out
+     - 1
+     - clk_core
+     - 0
+     - a region leaves
+   * - rout_data
+     - out
+     - 384
+     - clk_core
+     - 0
+     - region with its metadata
+   * - rout_tag
+     - out
+     - 7
+     - clk_core
+     - 0
+     - reorder tag
+   * - rout_miss
+     - out
+     - 1
+     - clk_core
+     - 0
+     - the region missed
+   * - tel_valid
+     - out
+     - 1
+     - clk_core
+     - 0
+     - a telemetry update
+   * - tel_queue
+     - out
+     - 10
+     - clk_core
+     - 0
+     - queue
+   * - tel_occupancy
+     - out
+     - 20
+     - clk_core
+     - 0
+     - occupancy from the descriptor
+   * - tel_sojourn
+     - out
+     - 20
+     - clk_core
+     - 0
+     - sojourn saturated to 20 bits, min(sojourn, 0xFFFFF)
+   * - tel_mark
+     - out
+     - 1
+     - clk_core
+     - 0
+     - mark bit
+   * - csr_valid
+     - in
+     - 1
+     - clk_core
+     -
+     - a register access to this partition
+   * - csr_write
+     - in
+     - 1
+     - clk_core
+     -
+     - 1 for a write
+   * - csr_addr
+     - in
+     - 8
+     - clk_core
+     -
+     - register address
+   * - csr_wdata
+     - in
+     - 32
+     - clk_core
+     -
+     - write data
+   * - csr_rdata
+     - out
+     - 32
+     - clk_core
+     - 0
+     - read data, zero for a write
+   * - csr_rvalid
+     - out
+     - 1
+     - clk_core
+     - 0
+     - reply to an access
+
+While rout_valid is low, rout_data, rout_tag and rout_miss are zero. While
+tel_valid is low, all tel_* outputs are zero. While csr_rvalid is low,
+csr_rdata is zero. The top combines the eight partitions' outputs by OR.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Clock
+     - Period
+     - Reset
+     - Domain
+   * - clk_core
+     - 1.000 ns
+     - rst_core_n
+     - pipeline, scoreboard, staging, arbiter, telemetry, registers, FIFO
+       read side
+   * - clk_tm
+     - 1.0526 ns
+     - rst_tm_n
+     - FIFO write side, tm_credit, tm_link_up, descriptor drop count
+   * - clk_cfg
+     - 10 ns
+     - rst_cfg_n
+     - pin registers of the register port, cfg_ack, cfg_rdata
+   * - clk_ptp
+     - 3.2 ns
+     -
+     - outside, launches tod_gray
+
+The clocks are asynchronous to each other. All clocks must run while any
+reset is asserted and after it is released, because each domain resets
+synchronously and follows the other domains' resets by sampling them. A reset
+must stay asserted for at least two cycles of its own clock. The domains'
+behaviour under each reset alone is given in `Resets`_.
+
+Descriptor link
+---------------
+
+Each port has a descriptor link on clk_tm. A descriptor is accepted at a
+clk_tm edge at which tm_desc_valid and tm_link_up are both high and the FIFO is
+not full. It is registered at the pin and written into the FIFO one cycle
+later. The FIFO holds sixteen descriptors.
+
+When tm_link_up rises, the partition returns sixteen credits on tm_credit, one
+per cycle. After that it returns one credit for each entry that the clk_core
+side reads. The traffic manager counts one credit at each clk_tm edge at
+which tm_credit is high. A descriptor that is sampled while tm_link_up is low,
+or while the FIFO is full, is dropped and counted in DESC_DROPPED, unless the
+clk_tm side is itself in reset.
+
+When tm_link_up falls, all credits that the traffic manager holds are void,
+and descriptors still in the FIFO are dropped without a count. The traffic
+manager must treat them as lost. Their regions will miss.
+
+.. admonition:: Cycle detail from the RTL
+
+   tm_credit is first high in the cycle in which tm_link_up rises, and it then
+   stays high for sixteen consecutive cycles, so a descriptor sampled at the
+   first edge after tm_link_up rises is accepted. A credit for a read entry is
+   returned no later than six clk_tm cycles after the clk_core edge of the
+   read. A descriptor sampled at a clk_tm edge is written into the scoreboard
+   no more than eight clk_core cycles later.
+
+Descriptor layout
+~~~~~~~~~~~~~~~~~
+
+Times are ticks of the time of day. The design copies length, queue,
+occupancy and profile without interpreting their units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 10 45
+
+   * - Field
+     - Bits
+     - Width
+     - Use
+   * - tag
+     - [6:0]
+     - 7
+     - scoreboard address, matched with prs_tag
+   * - queue
+     - [16:7]
+     - 10
+     - telemetry queue, metadata word 13
+   * - length
+     - [30:17]
+     - 14
+     - metadata word 13
+   * - enqueue time
+     - [62:31]
+     - 32
+     - sojourn
+   * - dequeue time
+     - [94:63]
+     - 32
+     - sojourn
+   * - occupancy
+     - [114:95]
+     - 20
+     - mark, watermark, metadata word 14
+   * - profile
+     - [118:115]
+     - 4
+     - threshold profile, metadata word 13
+   * - reserved
+     - [127:119]
+     - 9
+     - ignored
+
+Reset handshake of the descriptor FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each side of the FIFO has its own reset synchronizer, and each side samples
+the other side's synchronized reset through a two-flop synchronizer, so that a
+reset reaches the other side synchronously. When a side enters reset it holds
+its pointer at its current value. It clears the pointer only after the
+other side has returned a stopped flag through a synchronizer, which says that
+it no longer uses that pointer. The other side therefore never samples a
+pointer that jumps. Once the handshake is complete, and until both sides are
+released, both pointers and the credit counter are zero. Entries that were not
+read are dropped. tm_link_up rises only when both sides are out of reset, both
+pointers are zero and the handshake is complete.
+
+.. admonition:: Cycle detail from the RTL
+
+   tm_link_up falls at the first clk_tm edge at which the clk_tm side is in
+   reset or sees the sampled core reset. The clk_core side stops reading the
+   FIFO at the first clk_core edge at which it is in reset or sees the sampled
+   tm reset. tm_link_up rises no later than sixteen clk_tm cycles after the
+   later of the two resets is released. No more than sixteen credits are
+   outstanding at any time, and no descriptor written before tm_link_up fell
+   reaches the scoreboard after it.
+
+Regions in
+----------
+
+The parser offers a region with prs_valid, prs_data, prs_tag and prs_port. A
+region is transferred at each clk_core edge at which prs_valid and prs_ready
+are both high, and the parser holds an offered region unchanged until it is
+transferred. prs_ready is a register, and it is low:
+
+* while clk_core is in reset and until the telemetry sweep ends,
+* when the two-entry skid is full, which happens when the region at its head
+  is for a port that holds no staging reservation, whatever the ports of the
+  regions behind it,
+* for one cycle when a telemetry register access has waited 64 cycles for a
+  free slot (`Telemetry`_).
+
+A region transferred at edge T is broadcast to the partitions (rin_*) in cycle
+T+1 at the earliest, and leaves on dps_* in cycle T+7 at the earliest. It reaches
+that when it is accepted at once and granted at the first chance. At the
+partition, rin_valid is high for one cycle in cycle A, the partition samples
+the region at A+1, and tel_* carry its update in cycle A+3.
+
+Scoreboard and tags
+-------------------
+
+A region hits when its tag holds a valid descriptor at the edge at which the
+partition reads it (A+1). The read clears the tag's valid flag. A region that
+hits is given its metadata and a telemetry update. A region that misses leaves
+unchanged with rout_miss set, no telemetry update and MISSES counted. It also
+marks the tag missed.
+
+A descriptor written at any edge after the edge at which its region read the
+tag is late. A late descriptor that finds the tag missed is dropped, counted
+in LATE_DROPPED, and clears the tag's missed state. A descriptor that finds its
+tag valid replaces the entry and sets the sticky overwrite error (STATUS bit 1
+of the partition).
+
+The missed state of a tag expires. A descriptor that lands no more than 256
+clk_core cycles after its region read the tag is always treated as late. One
+that lands 512 or more cycles after that edge is never treated as late. In
+between, the outcome depends on the phase of the 256-cycle epoch. All
+missed states are also cleared when the link goes down (tm_link_up seen low in
+clk_core, after a core reset or a tm reset).
+
+.. admonition:: Cycle detail from the RTL
+
+   The epoch counter starts at zero when the core reset is released and marks
+   a boundary every 256 cycles. A region that misses at edge r puts its tag into
+   the current generation, and a descriptor that lands at r+1 already finds the
+   tag missed. At a boundary the previous generation takes the current one and
+   the current generation is cleared, and a descriptor that lands at a boundary
+   edge sees the generations as they are after that boundary.
+
+Metadata and containers
+-----------------------
+
+Each output container selects one of sixteen sources through a 4-bit map
+entry. The sources are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Source
+     - Content
+   * - 0 to 11
+     - input container of the same number
+   * - 12
+     - sojourn, dequeue time minus enqueue time modulo 2^32
+   * - 13
+     - [13:0] length, [23:14] queue, [27:24] profile, [28] mark, [31:29] zero
+   * - 14
+     - [19:0] occupancy, [31:20] zero
+   * - 15
+     - departure time, the time of day at the staging head read
+
+The mark is set when the sojourn is strictly greater than
+SOJOURN_THRESHOLD[profile] or the occupancy is strictly greater than
+OCCUPANCY_THRESHOLD[profile]. With the reset thresholds no region is marked.
+
+The map is written into MAP_SHADOW_LOW and MAP_SHADOW_HIGH, which do not
+affect traffic. A write to MAP_COMMIT copies the shadow into the active map at
+one edge. Each region takes a copy of the active map at A+1 and is built
+entirely under it. A container whose entry is 15 receives the departure time as
+the region leaves. Any number of containers can select source 15, from none to
+all twelve, and each receives the same time. A source can feed several
+containers, and an input container that no entry selects is lost.
+
+A region that misses ignores the map. It leaves with its twelve input
+containers in place, and no container is patched.
+
+Departure and regions out
+-------------------------
+
+The arbiter grants one port per cycle among the ports that hold an eligible
+region and a MAC credit. It takes the first such port after the last granted
+one, in increasing port number, wrapping from 7 to 0. A grant takes the oldest
+staged region of the port and uses one MAC credit.
+
+The grant is driven to the partition for one cycle (cycle G). The partition
+samples it at G+1, which can be the edge at which the region is written into
+staging, and drives rout_* in cycle G+2. The top drives dps_* in cycle G+3.
+dps_valid is high for one cycle per region, and the deparser takes all
+regions offered. Regions of one port leave in the order in which the top
+accepted them. The order between ports is set by the round robin and is
+otherwise free.
+
+.. admonition:: Cycle detail from the RTL
+
+   After a core reset the arbiter starts its round robin at port 0. The
+   departure time is the value of tod sampled at the edge of the staging head
+   read (G+2).
+
+MAC credits
+~~~~~~~~~~~
+
+Each port has an 8-bit credit counter, zero after a core reset. A credit is
+counted at each clk_core edge at which mac_credit[p] and mac_link_up are both
+high. A grant uses one credit at the edge at which it is given. A credit and a
+grant of one port at one edge leave the counter unchanged. mac_link_up rises
+when the telemetry sweep ends after a core reset, and falls only with a core
+reset. The rules on the MAC are given in `Rules on the traffic manager and the
+MAC`_.
+
+Time of day
+-----------
+
+tod_gray[31:0] is a Gray count of clk_ptp cycles (3.2 ns). Its bits must arrive
+within 600 ps of each other. The top samples each bit through a two-stage
+synchronizer on clk_core, converts the count to binary and broadcasts it to the
+partitions on tod[31:0]. Descriptor times and the departure time use the same
+count.
+
+.. admonition:: Cycle detail from the RTL
+
+   A step of tod_gray sampled at a clk_core edge reaches tod at the partitions
+   no more than four clk_core cycles later.
+
+Telemetry
+---------
+
+Each of the 1,024 queues has a 64-bit word. Queue q lives in macro q[2:0] at
+word q[9:3].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Update
+   * - occupancy watermark
+     - [19:0]
+     - max(watermark, tel_occupancy)
+   * - sojourn watermark
+     - [39:20]
+     - max(watermark, tel_sojourn)
+   * - mark count
+     - [63:40]
+     - count + tel_mark, modulo 2^24
+
+The low half of a word is bits [31:0] (the occupancy watermark and bits [11:0]
+of the sojourn watermark). The high half is bits [63:32] (bits [19:12] of the
+sojourn watermark and the mark count).
+
+Each hit region sends one update, and at most one update reaches the top in
+any cycle. Updates of one queue are applied in the order of their regions, and
+each update sees the result of all updates before it, including the one in
+the previous cycle.
+
+A register access to telemetry takes a slot of the macro's pipeline in a cycle
+in which no update names that macro. If no such cycle comes within 64 cycles,
+the top holds prs_ready low for one cycle, which frees the slot.
+
+* A read of the low half (0x1000 + 2q) reads the whole word in its slot,
+  returns bits [31:0] and keeps the 64 bits in the holding register.
+* A read of the low half with clear (0x1800 + 2q) does the same and writes zero
+  to the word in the same slot.
+* A read of a high half (0x1000 + 2q + 1 or 0x1800 + 2q + 1) returns bits
+  [63:32] of the holding register, without entering the pipeline, whatever
+  queue it names. It never clears.
+
+There is one holding register for all queues, and it is zero after a core
+reset. Software reads the low half first and then the high half, with no other
+low-half access in between, and obtains a word as it was at one edge.
+
+.. admonition:: Cycle detail from the RTL
+
+   An update in tel_* in cycle A+3 is read from its macro at A+4 and written at
+   A+5. A register access to telemetry is acknowledged on cfg_ack no later
+   than sixteen clk_cfg cycles after cfg_req is sampled high, outside the
+   sweep.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on clk_cfg:
+
+#. The master drives cfg_write, cfg_addr and cfg_wdata and raises cfg_req.
+#. The top performs the access and raises cfg_ack. After a read, cfg_rdata is
+   valid from the cycle in which cfg_ack rises until cfg_ack falls.
+#. The master lowers cfg_req after it has seen cfg_ack high.
+#. The top lowers cfg_ack.
+#. The master raises the next request only after it has seen cfg_ack low.
+
+cfg_write, cfg_addr and cfg_wdata must be stable from the cycle in which cfg_req
+rises until the master has seen cfg_ack high. After a write, cfg_rdata carries
+no meaning. Outside resets the top performs each access once, in the order of
+the requests. Writes to read-only or telemetry
+addresses are acknowledged and ignored, and reads of unmapped addresses return
+zero.
+
+The clk_core side of the port takes a request only while it is armed. It is
+armed after a core reset, and it becomes armed when it sees the request low or
+a cfg reset after taking an access. A request that follows a cfg reset
+therefore waits for the interrupted access to finish, and is then performed
+and acknowledged with its own data.
+
+.. admonition:: Cycle detail from the RTL
+
+   cfg_ack rises no later than eight clk_cfg cycles after cfg_req is sampled
+   high for an access to a top or partition register, and no later than
+   sixteen for telemetry. cfg_ack falls no later than four clk_cfg cycles after
+   cfg_req is sampled low. A register write takes effect in clk_core before
+   cfg_ack rises.
+
+Partition register bus
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top reaches partition p's registers at top address 0x0800 + 0x100·p + a,
+which it drives as csr_addr = a with csr_valid to partition p for one cycle.
+csr_write and csr_wdata are broadcast. The partition answers with csr_rvalid
+high for one cycle exactly two cycles after csr_valid, for reads and writes
+alike. csr_rdata is zero for a write. Accesses never overlap, because the
+register port performs one at a time.
+
+.. admonition:: Cycle detail from the RTL
+
+   A csr write in cycle c takes effect at edge c+1. A MAP_COMMIT write in cycle
+   c makes the new map active for all regions whose A+1 is c+2 or later, and
+   a threshold write in cycle c applies to all regions whose mark decision
+   (A+3) is at c+2 or later.
+
+Register map
+------------
+
+cfg_addr is a 32-bit word address. Access types are RO (read only), RW (read
+and write), W1C (write 1 to clear), WO (write only, reads zero) and RC (read and
+clear). All registers are reset by a core reset. Counters are 16 bits and
+wrap.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 8 14 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x0000
+     - ID
+     - RO
+     - 0x454D4901
+     - identifier
+   * - 0x0001
+     - STATUS
+     - RO
+     - 0x00000000
+     - [0] sweep done (as mac_link_up), [8+p] tm_link_up[p] as seen in
+       clk_core
+   * - 0x0010 + p
+     - MAC_CREDIT[p]
+     - RO
+     - 0
+     - [7:0] credit counter of port p
+   * - 0x0800 + 0x100·p + a
+     - partition p, register a
+     -
+     -
+     - `Partition registers`_
+   * - 0x1000 + 2q
+     - TELEMETRY_LOW[q]
+     - RO
+     - 0
+     - word bits [31:0], loads the holding register
+   * - 0x1000 + 2q + 1
+     - TELEMETRY_HIGH[q]
+     - RO
+     - 0
+     - holding register bits [63:32]
+   * - 0x1800 + 2q
+     - TELEMETRY_CLEAR_LOW[q]
+     - RC
+     - 0
+     - word bits [31:0], loads the holding register, clears the word
+   * - 0x1800 + 2q + 1
+     - TELEMETRY_CLEAR_HIGH[q]
+     - RO
+     - 0
+     - holding register bits [63:32]
+
+Here p is 0 to 7, a is 0x00 to 0xFF and q is 0 to 1,023. Other addresses are
+unmapped. The telemetry words are cleared by the sweep that follows a core
+reset.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 14 34
+
+   * - csr_addr
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - STATUS
+     - RO
+     - 0x00000000
+     - [0] tm_link_up as seen in clk_core, [1] overwrite error
+   * - 0x01
+     - ERROR
+     - W1C
+     - 0x00000000
+     - [0] overwrite error, sticky
+   * - 0x02
+     - DESC_DROPPED
+     - RO
+     - 0
+     - [15:0] descriptors dropped on clk_tm
+   * - 0x03
+     - LATE_DROPPED
+     - RO
+     - 0
+     - [15:0] late descriptors dropped on missed tags
+   * - 0x04
+     - MISSES
+     - RO
+     - 0
+     - [15:0] regions that missed
+   * - 0x10 + n
+     - SOJOURN_THRESHOLD[n]
+     - RW
+     - 0xFFFFFFFF
+     - [31:0] sojourn threshold of profile n
+   * - 0x20 + n
+     - OCCUPANCY_THRESHOLD[n]
+     - RW
+     - 0x000FFFFF
+     - [19:0] occupancy threshold of profile n
+   * - 0x30
+     - MAP_SHADOW_LOW
+     - RW
+     - 0x76543210
+     - map entries 0 to 7, entry i in [4i+3:4i]
+   * - 0x31
+     - MAP_SHADOW_HIGH
+     - RW
+     - 0x0000BA98
+     - map entries 8 to 11, entry 8+j in [4j+3:4j]
+   * - 0x32
+     - MAP_COMMIT
+     - WO
+     -
+     - any write copies the shadow into the active map
+   * - 0x33
+     - MAP_ACTIVE_LOW
+     - RO
+     - 0x76543210
+     - active entries 0 to 7
+   * - 0x34
+     - MAP_ACTIVE_HIGH
+     - RO
+     - 0x0000BA98
+     - active entries 8 to 11
+
+Here n is 0 to 15. The reset map is the identity (container i takes input
+container i). DESC_DROPPED counts on clk_tm and is read through a synchronizer,
+so a read can lag the count by a few cycles. It is cleared by a core reset and
+by a tm reset. Other addresses read zero.
+
+Requests on one address or resource
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - descriptor write and region read on one tag at one edge
+     - The write is forwarded. The region hits with the new descriptor, and
+       the tag is left not valid and not missed.
+   * - late descriptor on a missed tag
+     - Dropped and counted in LATE_DROPPED. The missed state clears, the tag
+       stays not valid, and no error is set.
+   * - late descriptor after the missed state expired (more than 256 cycles
+       late, which the traffic manager's rules exclude)
+     - Written as valid. The next region on the tag takes it, or the next
+       descriptor on the tag replaces it and sets the overwrite error.
+   * - descriptor on a valid tag
+     - Replaces the entry and sets the overwrite error.
+   * - region on a tag that is still missed
+     - Misses again, is counted in MISSES, and marks the tag missed in the
+       current generation.
+   * - late descriptor of an old region and a region of the reused tag at one
+       edge
+     - Excluded by the traffic manager's rules (reuse no sooner than 512
+       cycles), and the testbench does not create it.
+   * - two updates of one queue on consecutive cycles
+     - The second update sees the first through the bypass, and the word holds
+       both.
+   * - two updates at one edge
+     - Cannot occur, because the pipeline ahead of staging never stalls.
+   * - register access and update on one telemetry macro
+     - The access waits for a cycle with no update to that macro, at most 64
+       cycles, after which prs_ready is low for one cycle. The access sees all
+       updates before its slot and none after. After a read and clear, later
+       updates count from zero and no update is lost.
+   * - register access and update on one queue in consecutive slots
+     - Each sees the other's result through the bypass, in slot order.
+   * - the two halves of a telemetry word
+     - Both come from one read of the whole word in one slot, so the word is
+       never torn. A low-half access to any queue in between replaces the
+       holding register.
+   * - high half read without a low half before it
+     - Returns the holding register as the last low-half access left it, or
+       zero after a core reset.
+   * - map shadow write with regions in flight or in staging
+     - No effect on any region.
+   * - map commit with regions in flight or in staging
+     - Regions that took their map copy before the commit keep the old map and
+       patch mask. Later regions use the new map. Each region matches one
+       programmed map.
+   * - threshold write with regions in flight
+     - A region whose mark decision falls within the cycle detail of
+       `Partition register bus`_ uses either value, and each region uses one
+       value of each threshold.
+   * - counter read and increment at one edge
+     - Order free. The read returns the count before or after the increment.
+   * - ERROR write of 1 and a new overwrite at one edge
+     - The error stays set.
+   * - MAC credit and grant of one port at one edge
+     - The counter is unchanged.
+   * - MAC credit while mac_link_up is low
+     - Not counted.
+   * - several ports eligible at one edge
+     - One grant, by the round robin.
+   * - region for a port without a reservation at the head of the skid
+     - It waits, and prs_ready falls when the skid is full, for all ports.
+   * - write to a read-only or telemetry address
+     - Acknowledged and ignored.
+   * - register access raised during a core reset
+     - Performed after the reset ends, and for telemetry after the sweep ends.
+   * - register access across a cfg reset
+     - See `Resets`_.
+   * - descriptor while tm_link_up is low
+     - Dropped, and counted unless the clk_tm side is in reset.
+
+Resets
+------
+
+No port accepts a transfer while the logic behind it is in reset. prs_ready
+and mac_link_up are low during a core reset and the sweep after it, tm_link_up
+is low while either side of a link is in reset, and the register port takes no
+request while either clk_cfg or clk_core is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Reset alone
+     - Cleared
+     - Kept
+     - After it ends
+   * - core
+     - pipeline and the regions in it, staged regions (never delivered),
+       scoreboard valid and missed state, reservations (to STAGE_DEPTH), MAC
+       credit counters (to 0), all registers, the holding register, FIFO
+       entries on both sides, telemetry words (by the 128-cycle sweep)
+     - clk_cfg side of the register port, and the state of the traffic
+       manager and the MAC
+     - prs_ready and mac_link_up rise together when the sweep ends. The first
+       region offered is accepted at the first edge with prs_ready high.
+       tm_link_up rises after the FIFO handshake, and sixteen credits follow.
+       A register access that waited is performed. A telemetry access waits
+       for the sweep and sees zero words.
+   * - tm
+     - FIFO write side, unread FIFO entries, the missed state of all tags,
+       DESC_DROPPED, the traffic manager's credits
+     - scoreboard valid flags and entries, the pipeline, staging, telemetry,
+       MAC credits, the other registers
+     - tm_link_up rises on all ports once both sides are out of reset and
+       empty. A descriptor sampled at the first edge after tm_link_up rises is
+       accepted. Regions whose descriptors were dropped miss.
+   * - cfg
+     - clk_cfg side of the register port. cfg_ack and cfg_rdata fall to zero.
+     - everything in clk_core and clk_tm
+     - An access in progress in clk_core completes with its full effect (a
+       write or a clear still happens), and its acknowledge is dropped. A
+       request raised in the first cycle after the release is performed once,
+       after the old access, and acknowledged with its own data.
+
+A region in flight at a core reset is lost. A region already delivered to
+the MAC still holds its slot there, and the MAC returns the credit when the
+slot is freed. After a tm reset alone, a tag whose descriptor was lost is
+marked missed by its region, and the missed state expires, so the tag's next
+use is normal.
+
+After a cfg reset alone, the master cannot tell whether an interrupted access
+was performed. An access whose request had reached clk_core before the reset is
+performed. One whose request had not is not performed.
+
+.. admonition:: Cycle detail from the RTL
+
+   All clk_core outputs are at their reset values from the first clk_core edge at
+   which rst_core_n is seen low. prs_ready and mac_link_up rise no later than
+   136 clk_core cycles after rst_core_n is released. A register access in
+   progress when rst_core_n is asserted either is acknowledged before the
+   reset takes effect or is performed again after the reset ends, on the
+   reset state, and it is acknowledged once. cfg_ack is zero from the first
+   clk_cfg edge at which rst_cfg_n is seen low.
+
+Rules on the traffic manager and the MAC
+----------------------------------------
+
+The design relies on these rules. The testbench checks that its models of the
+traffic manager and the MAC keep them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rule
+     - Statement
+   * - TM1
+     - The traffic manager sends a descriptor only while tm_link_up is high.
+       At each clk_tm edge, the descriptors sampled since tm_link_up last
+       rose, counting the one at that edge, must not outnumber the credits
+       sampled before that edge.
+   * - TM2
+     - When tm_link_up falls, the traffic manager drops all credits it holds
+       and treats the descriptors in flight as lost.
+   * - TM3
+     - A tag is outstanding from its descriptor until its region is read. The
+       traffic manager keeps at most one outstanding descriptor per tag and
+       port.
+   * - TM4
+     - A descriptor reaches the scoreboard no later than 256 clk_core cycles
+       after the edge at which its region read the tag (A+1).
+   * - TM5
+     - A tag is reused, counting from the scoreboard write of its new
+       descriptor, no sooner than 512 clk_core cycles after the region that
+       last used it read the tag.
+   * - TM6
+     - The descriptor of a region carries the region's tag and comes over the
+       link of the region's port.
+   * - MAC1
+     - The MAC sends no credit while mac_link_up is low.
+   * - MAC2
+     - When mac_link_up rises, the MAC sends one credit for each slot free at
+       that moment, and after that one credit for each slot freed. It does not
+       resend credits for slots that were already credited.
+   * - MAC3
+     - The MAC has at most 255 slots per port, so a counter cannot exceed 255.
+   * - TOD1
+     - The bits of tod_gray change within 600 ps of each other, at most once
+       per 3.2 ns.
+   * - CFG1
+     - The register master follows the four-phase handshake of `Register
+       port`_ and holds its address and data stable as stated there.
+
+At the line rate of one 100GbE port, one region per 8 cycles for 80-byte
+frames, the 128 tags of a port come round no sooner than every 1,024 cycles,
+so TM5 holds for traffic within line rate. A test that drives a single port
+faster than that must space its tags to keep TM5.

@@ -1,0 +1,930 @@
+Sausalito-EMI specification
+===========================
+
+Design
+------
+
+Sausalito-EMI inserts egress metadata into packet heads and keeps queue
+telemetry for one egress pipe of a 12.8 Tb/s switch. A pipe serves eight
+100GbE ports, and sixteen pipes are placed on the die. The design is built in
+ASAP7 for clk_core at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C).
+
+For each port the traffic manager sends a 128-bit dequeue descriptor over a
+credit link. The packet heads return from the buffer out of order, and the
+parser delivers each head as a 384-bit metadata region of twelve 32-bit
+containers with its reorder tag and port. The design joins each region to
+its descriptor by tag, computes the sojourn time and a congestion mark, places
+metadata words into containers by a programmable map, holds the region until
+the arbiter grants it a MAC credit, and writes the departure time into it as it
+leaves. It also keeps an occupancy watermark, a sojourn watermark and a mark
+count for each of 1,024 queues.
+
+The design has two levels. The port partition ``emi_port`` serves one port. It
+is hardened once and placed eight times (``u_port0`` to ``u_port7``). The top
+``sausalito_emi`` contains the partitions, the logic that the ports share and
+the spine that joins them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 56
+
+   * - Level
+     - Planned cells
+     - SRAMs
+     - Contents
+   * - emi_port
+     - 26,000
+     - 2
+     - descriptor FIFO, reorder scoreboard, sojourn and marking, container
+       crossbar, staging buffer, registers
+   * - sausalito_emi, own logic
+     - 17,000
+     - 8
+     - parser input stage, arbiter and MAC credits, time of day, register
+       port, telemetry, deparser output stage
+   * - whole pipe
+     - 225,000
+     - 24
+     -
+
+The cell counts are planned figures. They are replaced by measured counts in
+`Sizes from the first synthesis`_.
+
+All SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read
+port and one write port with separate clocks), instantiated through the
+wrapper ``emi_sram_128x64``. The kit ships a typical view only, so paths through
+the macro carry a 10% derate and figures that rest on it are estimates. The
+project keeps a model of the macro with the LEF's pins, because the kit's model
+does not match its LEF. A read and a write of one word at one edge return the
+old word, and the read data changes only after an edge with the read enable
+high.
+
+The sizing parameter is the staging depth ``STAGE_DEPTH``. It is planned at 4
+and accepted from 3 to 5, and it is set after the first synthesis so that the
+partition comes nearest 26,000 cells.
+
+Pipeline
+--------
+
+Edges are rising edges of clk_core. Edge A is the one at which the top writes a
+region into its broadcast register, which is where the region is accepted into
+the pipe.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Edge
+     - Level
+     - Register written
+   * - A-1
+     - top
+     - parser input register, behind a two-entry skid so that prs_ready is a
+       register
+   * - A
+     - top
+     - broadcast register to all partitions (rin_*), and the port's
+       reservation is taken
+   * - A+1
+     - port
+     - scoreboard read address (taken by the macro straight from rin_tag),
+       region input register, the region's copy of the active map
+   * - A+2
+     - port
+     - sojourn (read data, write bypass, 32-bit subtract), crossbar stage 1
+   * - A+3
+     - port
+     - mark decision, crossbar stage 2, telemetry output register (tel_*)
+   * - A+3
+     - top
+     - earliest grant for the region, which is eligible in the arbiter from
+       cycle A+2
+   * - A+4
+     - port
+     - metadata words placed in their containers, staging write, grant input
+       register
+   * - A+5
+     - port
+     - staging head read, departure time patched, output register (rout_*)
+   * - A+6
+     - top
+     - OR of the eight rout buses along the spine, deparser output register
+       (dps_*)
+
+A region reaches staging 5 cycles after A (the limit is 6), and it leaves 3
+cycles after its grant (the limit is 3). Each port has a reservation counter
+that starts at ``STAGE_DEPTH``, falls when a region of the port is accepted and
+rises when the port is granted. A grant returns the reservation in the cycle in
+which it is given, so the loop from one acceptance to the next on the same
+reservation is 4 cycles, and one port sustains ``STAGE_DEPTH`` regions in 4
+cycles. That is three regions in four cycles at depth 3, and one per cycle at
+depth 4 and above.
+
+The pipeline ahead of staging never stalls, so at most one telemetry update
+leaves the partitions in any cycle. The head of the skid waits while its port
+holds no reservation, and it then stops the regions of all ports behind it.
+This head-of-line blocking follows from the parser's single stream.
+
+An 80-byte frame with its 20 bytes of preamble and gap takes 8 ns on a 100GbE
+link, so eight ports need one region per 1 ns cycle. The pipe takes one region
+per cycle, which is line rate for frames of 80 bytes and longer. The workload
+run prints ``FIGURE regions_per_kcycle N``, the regions delivered at the
+deparser per 1,000 clk_core cycles over a window of at least 10,000 cycles
+with all eight ports loaded in turn and MAC credits never short. The goal is
+1,000.
+
+Units
+-----
+
+Descriptor FIFO
+~~~~~~~~~~~~~~~
+
+Sixteen entries of 128 bits are kept in flip-flops. The descriptor is
+registered at the pin on clk_tm and written into its entry one cycle later. The
+write and read pointers are 5-bit Gray counts, and each is synchronized into the
+other domain by ``emi_sync``. The link to the traffic manager runs on credits.
+tm_link_up tells the traffic manager that it may send, the partition then
+returns sixteen credits on tm_credit at one a cycle, and each entry read
+returns one more. A descriptor that arrives while tm_link_up is low, or with
+the FIFO full, is dropped and counted in a 16-bit Gray counter on clk_tm, which
+is read from clk_core through a synchronizer.
+
+Reorder scoreboard
+~~~~~~~~~~~~~~~~~~
+
+The scoreboard holds 128 tags of 128 bits in two macros, with bits [63:0] in
+macro 0 and bits [127:64] in macro 1, both at word = tag. The FIFO read side
+writes one descriptor per cycle at its tag and sets the tag's valid flip-flop.
+A region reads its tag at A+1 and clears the valid flag, and a write to the tag
+being read at the same edge is forwarded by a bypass.
+
+A region whose tag is not valid misses. It leaves unchanged with rout_miss set
+and no telemetry update, and it sets the tag's missed bit. A descriptor that
+lands on a missed tag arrived after its region, so it is dropped, counted, and
+clears the bit. A descriptor that lands on a valid tag replaces the entry and
+sets a sticky overwrite error.
+
+Missed bits expire, because a descriptor lost in a reset would otherwise leave
+its tag missed until the link next fell, and each later descriptor on that tag
+would be dropped as late. A free-running epoch counter marks a boundary every
+256 cycles. Missed bits are kept in two generations, current and previous. At
+each boundary the previous generation takes the current one and the current
+generation is cleared. A tag is missed when either generation holds it, and a
+descriptor that lands on it clears both. A missed bit therefore lives between
+256 and 512 cycles. All missed bits also clear when the link goes down. The
+expiry requires two rules of the traffic manager, which are given in the
+Sausalito-EMI interface, section Rules on the traffic manager and the MAC.
+
+Sojourn and marking
+~~~~~~~~~~~~~~~~~~~
+
+Sojourn is the dequeue time minus the enqueue time, modulo 2^32, in ticks of the
+time of day. Sixteen threshold profiles each hold a sojourn threshold and an
+occupancy threshold, and the region is marked when either value is strictly
+greater than its threshold. The telemetry update carries the sojourn saturated
+to 20 bits.
+
+Container crossbar
+~~~~~~~~~~~~~~~~~~
+
+Each of the twelve output containers selects one of sixteen sources: the twelve
+input containers and four metadata words. The metadata words are the sojourn,
+a word holding the mark, profile, queue and length, the occupancy, and the
+departure time. The map of twelve 4-bit entries is written into a shadow
+register and copied into the active map at one edge by a commit write. Each
+region takes a copy of the active map at A+1, so a region is always
+built under one programmed map.
+
+Staging buffer
+~~~~~~~~~~~~~~
+
+Staging holds ``STAGE_DEPTH`` entries per port. An entry holds the region, its
+tag, the miss flag and a 12-bit patch mask, with bit i set when container i
+selects the departure time. The mask is taken from the region's copy of the
+map. Staging is a FIFO, and a grant takes the oldest entry. At the head read
+the time of day is written into each container whose mask bit is set. A mask
+can select the departure time in no container or in several. A missed region
+has a zero mask and leaves with its input containers in place.
+
+Arbiter and MAC credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The arbiter grants one port per cycle, round robin over the ports that hold an
+eligible region and a MAC credit. Each port has an 8-bit credit counter that
+rises by one for each credit pulse on mac_credit and falls by one for each
+grant. Credits are counted only while mac_link_up is high. mac_link_up is low
+while clk_core is in reset and until the telemetry sweep ends. When it rises,
+each MAC sends one credit for each slot that is free at that moment, and after
+that one credit for each slot freed. This keeps the counters right across a
+core reset, when slots that were occupied before the reset are still
+occupied.
+
+Time of day
+~~~~~~~~~~~
+
+tod_gray[31:0] is a Gray count of clk_ptp cycles (3.2 ns) from the time-sync
+unit. Each bit enters a two-stage synchronizer on clk_core. The bits arrive
+within 600 ps of each other, and the constraints keep each path to the first
+stage within 1.0 ns, so a sample is always the old or the new count, because
+consecutive steps are 3.2 ns apart. The binary value is the time of day, and it
+is broadcast to the partitions on tod[31:0].
+
+Register port
+~~~~~~~~~~~~~
+
+The register port is a four-phase request and acknowledge on clk_cfg. The top
+registers cfg_* at the pins on clk_cfg, synchronizes the request into clk_core,
+performs the access and returns the acknowledge through a synchronizer on
+clk_cfg. Address, write data and read data are held stable across the
+handshake. The core side keeps an armed flag, set when it sees the request low
+or a cfg reset and cleared when it takes an access. It takes a new request only
+while armed, so an access that finishes after a short cfg reset cannot consume
+the request that follows the reset. Partition registers are reached over a
+pipelined clk_core bus (csr_*).
+
+Telemetry
+~~~~~~~~~
+
+Each queue has one 64-bit word in the top: occupancy watermark, sojourn
+watermark and mark count. Queue q lives in macro q[2:0] at word q[9:3]. Each of
+the eight macros has a read-modify-write unit beside it. The unit reads
+at one edge, passes the word through a bypass mux, two 20-bit compares, a 24-bit
+increment and a select, and writes at the next edge. A bypass register holds the
+last written word and its address and serves the next operation on the same
+word, whether an update or a register access wrote it.
+
+A register access to telemetry enters the same pipeline in a cycle in which no
+update names its macro. If no such cycle comes within 64 cycles, the top holds
+prs_ready low for one cycle to make one. An access to the low half reads the
+whole word in one slot, clears it for a read and clear, and keeps it in a
+64-bit holding register. An access to the high half returns the holding
+register without entering the pipeline, so a word is never torn. After a core
+reset a sweep of 128 cycles writes zero to all words of the eight macros in
+parallel.
+
+Resets
+------
+
+rst_core_n, rst_tm_n and rst_cfg_n each enter a reset synchronizer
+(``emi_reset_sync``) in their own domain. The synchronizer asserts
+asynchronously and releases after two edges of its clock. Its flip-flops are
+the only ones with an asynchronous reset, and they are not scanned. All other
+flip-flops are reset synchronously from the synchronizer's output, because the
+kit's scan flip-flops have no reset pin. A partition receives the raw rst_core_n
+and rst_tm_n and synchronizes them itself.
+
+A domain that must follow another domain's reset samples that domain's
+synchronized reset through a plain two-flop synchronizer (``emi_sync``). The
+foreign reset is therefore both asserted and released synchronously in the
+sampling domain. An asynchronous assertion there could corrupt a FIFO pointer,
+a scoreboard write or the register port's state machine in mid-cycle. The
+sampled resets are the tm reset in clk_core, the core reset in clk_tm and the
+cfg reset in clk_core.
+
+The effect of each reset alone, and the first access after each, are given in
+the Sausalito-EMI interface, section Resets.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 30 42
+
+   * - Clock
+     - Period
+     - Source
+     - Sinks
+   * - clk_core
+     - 1.000 ns
+     - port, chip PLL
+     - both levels
+   * - clk_tm
+     - 1.0526 ns
+     - port, traffic-manager PLL
+     - descriptor FIFO write side of each partition
+   * - clk_cfg
+     - 10 ns
+     - port, management clock
+     - register port, top
+   * - clk_ptp
+     - 3.2 ns
+     - virtual, no port
+     - launches tod_gray outside the design
+
+The clocks are asynchronous to each other. The modes are ``func`` and
+``shift``. In shift, scan_en is 1 and all clock ports carry the 100 MHz shift
+clock. Uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5% early
+and late on cells and nets, and 10% on the SRAM. Setup is checked at SS with
+OCV, and hold at SS and FF.
+
+Register banks written under an enable (FIFO entries, staging entries,
+configuration tables) are clocked through the wrapper ``emi_clock_gate`` (an
+ICG cell whose test enable is tied to scan_en).
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Paths between two clocks are bounded to one clk_core period without clock
+latency and have no hold check. The bound keeps the skew between the bits of a
+Gray count below one sampling period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 14 36
+
+   * - Crossing
+     - Direction
+     - Scheme
+     - Condition
+   * - FIFO write pointer (5 bits)
+     - clk_tm to clk_core
+     - Gray pointer
+     - ``emi_sync`` in each partition
+   * - FIFO read pointer (5 bits)
+     - clk_core to clk_tm
+     - Gray pointer
+     - ``emi_sync``, also the source of tm_credit
+   * - FIFO entries (128 bits)
+     - clk_tm to clk_core
+     - qualified data
+     - an entry is read only after the write pointer that covers it has
+       passed the synchronizer, and is not written again until its read has
+       been returned
+   * - descriptor drop count (16 bits)
+     - clk_tm to clk_core
+     - Gray count
+     - ``emi_sync``, read as DESC_DROPPED
+   * - tm reset
+     - clk_tm to clk_core
+     - reset
+     - synchronized rst_tm_n sampled by ``emi_sync``
+   * - core reset
+     - clk_core to clk_tm
+     - reset
+     - synchronized rst_core_n sampled by ``emi_sync``
+   * - stopped flags of the FIFO reset handshake
+     - both ways
+     - synchronizer
+     - ``emi_sync``
+   * - tm_link_up
+     - clk_tm to clk_core
+     - synchronizer
+     - in each partition (STATUS, missed bits) and in the top (STATUS)
+   * - cfg_req
+     - clk_cfg to clk_core
+     - synchronizer
+     - after the pin register
+   * - acknowledge
+     - clk_core to clk_cfg
+     - synchronizer
+     - drives cfg_ack
+   * - cfg_write, cfg_addr, cfg_wdata
+     - clk_cfg to clk_core
+     - qualified data
+     - stable from the request until the acknowledge is seen
+   * - read data
+     - clk_core to clk_cfg
+     - qualified data
+     - loaded into the clk_cfg read-data register as the synchronized
+       acknowledge rises
+   * - cfg reset
+     - clk_cfg to clk_core
+     - reset
+     - synchronized rst_cfg_n sampled by ``emi_sync``
+   * - tod_gray (32 bits)
+     - clk_ptp to clk_core
+     - Gray count
+     - two-stage synchronizer per bit, path to the first stage within 1.0 ns
+   * - rst_core_n, rst_tm_n, rst_cfg_n
+     - asynchronous to own domain
+     - reset
+     - ``emi_reset_sync``
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The partition is a 2:1 rectangle at 56% starting utilization, about 134 um by
+67 um (`Partition area and outline`_). All pins lie on the long edge that
+faces the spine, which is the south edge at R0, on M3 and M5. The pins are
+grouped by interface from west to east: tm_* with clk_tm beside them, rin_*,
+grant and tod, rout_*, tel_*, csr_* and scan_*. clk_core is at the middle of the
+edge. The FIFO is placed behind the tm_* pins. The two scoreboard macros sit
+side by side in the back half with their pins facing the sojourn logic. Routing
+uses M1 to M6. The power grid has rails on M1 and M2 and straps on M5 and M6,
+with the supply pins on M6.
+
+Top
+~~~
+
+The top is about 580 um by 190 um (`Top outline and spine`_). The north row of
+four partitions is placed at R0 and the south row at MX, so that both rows face
+a spine about 50 um tall. Channels between partitions are at most 10 um. The
+spine holds, from west to east, the parser input stage, then the arbiter,
+register port and time of day in the middle, and the deparser output stage.
+The eight telemetry macros stand with their read-modify-write logic at the two
+ends of the spine, four at each end. Only one of the region broadcast and the
+output OR chain passes there, which matters because the macros block M1 to M4
+(`Top outline and spine`_).
+
+The traffic manager is on the north edge, the parser on the west edge and the
+deparser on the east edge. MAC credits, time of day, the register port, clocks,
+resets and scan are on the south edge. Top routing uses M1 to M7, and signals
+that cross a partition do so on M7. The grid continues the partition straps and
+adds a mesh on M7, M8 and M9. Static IR drop is judged with feed points on M9 on
+a 50 um grid for each rail, which stand for the chip's bumps.
+
+Clock trees
+-----------
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The clk_core pin is at the middle of the spine edge. The tree reaches the
+partition's flip-flops at 350 ps at SS, with a spread of at most 80 ps.
+
+Top tree
+~~~~~~~~
+
+The clk_core port is at the middle of the south edge. A trunk runs north to the
+centre of the spine, and an H-tree along the spine reaches the eight partition
+pins at about 245 ps, so that partition flip-flops sit at 595 ps from the root.
+The top's own flip-flops are balanced to 595 ps. The spread across the
+hierarchy is at most 100 ps. clk_tm enters at the middle of the north edge and
+reaches the eight partition pins. clk_cfg enters on the south edge.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+A scheduled sink is a clock pin given an offset from balanced latency on
+purpose. The rules are these:
+
+* The read clocks of the two scoreboard macros in each partition and of the
+  eight telemetry macros are early. This gives the sojourn path and the
+  read-modify-write loop their time. An early read clock costs no hold, because
+  the paths that it launches start with the macro's access time.
+* The write clocks stay at balanced latency. The bypass register closes the
+  telemetry loop at balanced latency anyway, and a late write clock would need
+  hold padding on 576 write pins (`Hold-buffer shares`_).
+* Further offset sinks, flip-flops among them, are chosen from placed timing.
+  Registers on ports of either level are not offset, because the port budgets
+  count from the mean clock arrival.
+* Offsets are at most 120 ps from balanced latency, and each achieved
+  latency lands within 15 ps of its target.
+* The schedule holds with the 5% derate applied to the clock paths beyond the
+  common point of launch and capture.
+* An offset that delays a capture takes hold margin from the paths into it at
+  FF. Hold buffers restore it within the shares of `Budgets`_.
+
+The schedule is delivered as a table giving, for each offset sink, its target,
+its achieved latency at SS and at FF, the setup gained and the hold left. It is
+built from the routed design.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Figure
+   * - descriptors in
+     - 480 ps (clk_tm)
+   * - regions in
+     - 450 ps
+   * - MAC credits in
+     - 550 ps
+   * - regions out
+     - 500 ps
+   * - register port
+     - 4 ns in and out (clk_cfg)
+   * - prs_ready, mac_link_up, tm_credit, tm_link_up out
+     - 500 ps
+   * - clk_core insertion delay
+     - 350 ps in a partition, 595 ps from the top root
+   * - spread at flip-flops
+     - 80 ps in a partition, 100 ps across the hierarchy
+   * - scheduled offsets
+     - within 120 ps of balanced latency, each within 15 ps of target
+   * - static IR drop
+     - 1.0% partition, 2.0% top, 3% in all, each SRAM at 1.5 mW
+   * - hold buffers
+     - under 8% of cell area in a partition, 10% at the top
+   * - SLVT cells
+     - at most 32% at each level
+
+The 500 ps for prs_ready, mac_link_up, tm_credit and tm_link_up is the
+project's choice, and the other figures are the design's targets.
+
+Budgets, at the die edge and at the partition edge, count from the mean clock
+arrival at the registers on their side, not from the clock pin.
+Partition and top flip-flops both sit at 595 ps from the root, so the two sides
+of a split add up to one period. Paths across the partition edge are budgeted
+by the project and kept in the partition's sign-off settings. The flat
+timing run across the hierarchy confirms the split (`Cross-boundary split`_).
+
+Test
+----
+
+Scan chains lie within one clock domain and one level, with about 1,000 to
+1,500 flip-flops each, and they are stitched by placement. A partition has six
+chains, two on clk_tm and four on clk_core. The top brings each partition
+chain to its bits of the scan_in and scan_out buses (bits [6p+5:6p] for
+partition p) and adds four chains for its own logic, three on clk_core and one on
+clk_cfg (bits [51:48]). The top therefore has 52 chains. The chain counts are
+sized again from the first synthesis. No chain ends at the first stage of a
+synchronizer, and the reset synchronizers are not scanned. At the 100 MHz shift
+clock a chain of 1,500 flip-flops loads in 15 us.
+
+Protocol models
+---------------
+
+The descriptor link with its reset handshake, and the tag protocol of the
+scoreboard, are model-checked before their RTL is written. The models are run by
+``make model`` outside continuous integration. The link model contains the
+messages between the two sides of the FIFO (descriptors, credits, pointer
+updates, resets and stopped flags), and an unexpected message in any state is an
+error. The scoreboard model follows the pipeline cycle by cycle, with its
+valid flags, missed generations and epoch, and with only the bypass that this
+specification states. Both models check ownership of a tag and of a FIFO entry,
+that a region receives its own descriptor or misses, order, and freedom from
+deadlock after each reset. Each counterexample becomes a testbench run, named
+in the Sausalito-EMI design review.
+
+.. admonition:: Model sizes and findings
+
+   The link model uses a FIFO of two entries and two tags, which is the
+   smallest size at which a descriptor, a credit return and a reset of either
+   side meet. The scoreboard model uses two tags and an epoch of four cycles,
+   with the reuse and lateness rules scaled to it. Each model completes within
+   five minutes. What each model leaves out, and the decisions its writer had
+   to take, is stated in this paragraph from the model runs.
+
+Sizes and margins
+-----------------
+
+The main sizes follow from a few inputs. Each derivation below names its
+inputs, so that a measured figure can replace a planned one and the result can
+be recomputed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 46 22 22
+
+   * - Symbol
+     - Input
+     - Planned figure
+     - Basis
+   * - N\ :sub:`p`
+     - cells in a partition
+     - 26,000
+     - planned
+   * - N\ :sub:`t`
+     - cells of the top's own logic
+     - 17,000
+     - planned
+   * - a
+     - mean cell area
+     - 0.17 um²
+     - about a quarter scan flip-flops (SDFHx1, 0.36 um²), the rest near
+       0.10 um²
+   * - A\ :sub:`m`
+     - area of one SRAM macro
+     - 280.9 um²
+     - 8.36 um by 33.6 um, from the macro's LEF
+   * - u
+     - starting utilization, macros included
+     - 56%
+     - target
+   * - P
+     - signal pins of a partition
+     - 1,093
+     - the Sausalito-EMI interface, section Partition ports
+
+Partition area and outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - cell area
+     - N\ :sub:`p` · a
+     - 4,420 um²
+   * - macro area
+     - 2 · A\ :sub:`m`
+     - 562 um²
+   * - core area
+     - (cell area + macro area) / u
+     - 8,896 um²
+   * - height at 2:1
+     - √(core area / 2), rounded up to 0.27 um rows
+     - 66.96 um (248 rows)
+   * - width
+     - 2 · height
+     - 133.92 um (2,480 sites)
+   * - utilization of that outline
+     - (cell area + macro area) / (133.92 · 66.96)
+     - 55.6%
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The 1,093 signal pins stand on the 133.92 um south edge on the vertical layers
+M3 (36 nm pitch) and M5 (48 nm pitch). With a pin on every fourth track the edge
+offers 930 slots on M3 and 697 on M5, together 12.15 pins per micron.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Group
+     - Pins
+     - Edge length
+     - From west
+   * - clk_tm, rst_tm_n, tm_*
+     - 133
+     - 10.9 um
+     - 1
+   * - rin_*
+     - 392
+     - 32.3 um
+     - 2
+   * - grant, tod
+     - 33
+     - 2.7 um
+     - 3
+   * - rout_*
+     - 393
+     - 32.3 um
+     - 4
+   * - tel_*
+     - 52
+     - 4.3 um
+     - 5
+   * - csr_*
+     - 75
+     - 6.2 um
+     - 6
+   * - scan_en, scan_in, scan_out
+     - 13
+     - 1.1 um
+     - 7
+   * - clk_core, rst_core_n
+     - 2
+     - 0.2 um
+     - middle
+   * - total
+     - 1,093
+     - 90.0 um
+     -
+
+The pins fill 67% of the slots and 90 um of the 134 um edge, which leaves
+44 um for the gaps between groups and the corners.
+
+Top outline and spine
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - width of a row
+     - 4 · 133.92 + 3 · 10 (channels)
+     - 565.7 um
+   * - height of the rows and spine
+     - 2 · 66.96 + 50
+     - 183.9 um
+   * - outline
+     - with about 7 um at the west and east edges for the parser and
+       deparser stages, and 3 um at the north and south edges
+     - about 580 um by 190 um
+   * - top's own cell area
+     - N\ :sub:`t` · a
+     - 2,890 um²
+   * - telemetry macro area
+     - 8 · A\ :sub:`m`
+     - 2,247 um²
+   * - spine area
+     - 565.7 · 50
+     - 28,285 um²
+   * - spine utilization
+     - (2,890 + 2,247) / 28,285
+     - 18%
+
+The spine is set by its routing and by the 33.6 um height of the macros, not
+by its cells. A cut across the middle of the spine crosses about 950 signals:
+the region broadcast (395), the output OR chain (393), the csr bus (76), the
+telemetry update (52) and the time of day (32). Beside a macro, M1 to M4 are
+blocked over 33.6 um of the 50 um height, which leaves these horizontal tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Layer
+     - Free height and pitch
+     - Tracks
+   * - M4
+     - 16.4 um at 48 nm
+     - 341
+   * - M6
+     - 50 um at 64 nm
+     - 781
+   * - total, before straps
+     -
+     - about 1,120
+
+The 950 signals of the middle would need 85% of these tracks before the M6
+straps take their share. At the ends of the spine only one of the two
+390-signal buses passes, which puts the demand beside a macro near 555 signals,
+or 50%. The telemetry macros are therefore placed at the ends. The spine
+height is confirmed at global route, where the horizontal demand beside the
+macros must stay under 70% of the free tracks.
+
+The parser's 396 pins on the west edge and the deparser's 396 pins on the east
+edge stand on M4 and M6 at every fourth track, 9.1 pins per micron, and need
+43.5 um each. They fit at the ends of the spine. The traffic manager's 1,050
+pins on the north edge take 115 um of M5 and M7 at the same density, spread over
+the four columns. The 524 descriptor-link signals of the south row cross the
+north row on M7, where each partition gives them 2,090 tracks less the mesh.
+
+Cross-boundary split
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels' flip-flops sit at 595 ps from the root, and each budget counts from
+the mean clock arrival at the registers of its side. The two parts of a split therefore
+add up to one period, and uncertainty and setup come out of the capturing side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Path
+     - Launching side
+     - Capturing side
+   * - top broadcast register to partition register (rin_*, tod,
+       csr_valid, csr_write, csr_addr, csr_wdata)
+     - top, 450 ps to the partition pin
+     - partition, 550 ps from its pin
+   * - partition output register to top register (rout_*, tel_*,
+       csr_rdata, csr_rvalid)
+     - partition, 600 ps to its pin
+     - top, 400 ps from the partition pin
+   * - arbiter to grant input register
+     - top, 300 ps to the partition pin
+     - partition, 700 ps from its pin
+   * - traffic manager to descriptor pin register (clk_tm)
+     - outside 480 ps, top wire 120 ps, arrival 600 ps at the partition pin
+     - partition, 452.6 ps from its pin
+   * - tm_credit and tm_link_up (clk_tm)
+     - partition, 452.6 ps to its pin
+     - top wire 100 ps, 500 ps outside
+
+The scoreboard read address is taken by the macro straight from rin_tag, so an
+early scoreboard read clock is paid for on that path. With the 450 ps of the top,
+a 120 ps offset, 30 ps of uncertainty and the macro's derated setup of 55 ps,
+345 ps are left from the partition pin to the macro's address pins. The offset
+of the scoreboard read clock is chosen within that limit from placed timing.
+
+Critical loops
+~~~~~~~~~~~~~~
+
+The telemetry read-modify-write loop and the sojourn path both start at a
+macro's read clock. The macro's access time is 218 ps in the typical view, or
+240 ps with the 10% derate, and its write setup is 55 ps with the derate. After
+30 ps of uncertainty, 675 ps remain for the wire, the bypass mux, the compares
+or the subtract, and the select, before any offset. The telemetry loop needs
+about 516 ps without an offset. Because the kit has no slow view of the macro,
+these margins are estimates, and the early read clocks keep up to 120 ps in
+reserve for the slow corner.
+
+Clock latency and spread
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition pins are at 72 um and 216 um east and west of the spine centre.
+The path from the south-edge port through the trunk (about 95 um) and the
+H-tree to an outer partition pin is about 335 um, which the top tree covers in
+about 245 ps. Adding the partition's 350 ps gives 595 ps. The inner pins are
+padded to the same arrival, and the top's flip-flops, which lie close to
+the trunk, are delayed to 595 ps.
+
+All eight partitions have the same internal tree, with a spread of up to
+80 ps. Within the 100 ps allowed across the hierarchy, the eight partition pins
+must therefore arrive within 20 ps of each other, and the top's flip-flops must
+fall inside the partitions' window.
+
+Hold-buffer shares
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - partition share
+     - 8% of N\ :sub:`p` · a
+     - 354 um²
+   * - top share
+     - 10% of N\ :sub:`t` · a
+     - 289 um²
+   * - cost of 10 ps of late telemetry write clock
+     - one HB1xp67 (0.058 um²) on each of 8 · (64 + 7 + 1) = 576 write pins
+     - 34 um², 1.2% of the top
+   * - cost of a 120 ps late write clock
+     - 12 · 34 um²
+     - 403 um², beyond the top share
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The drops of the two levels add, because the top grid feeds the partition's M6
+supply pins and the partition grid feeds its cells. The 3% per rail is shared as
+1.0% for the partition and 2.0% for the top. The partition is small and fed over
+its whole area from the M6 pins, whereas the top grid carries the current of all
+eight partitions from the M9 feed points. The drop is judged as a share of the
+supply at the typical corner (0.70 V), which makes 7 mV in a partition and
+14 mV at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Quantity
+     - Derivation
+     - Result
+   * - current of one SRAM
+     - 1.5 mW / 0.70 V
+     - 2.1 mA
+   * - SRAM power of a partition
+     - 2 · 1.5 mW
+     - 3.0 mW
+   * - SRAM power of the top's own macros
+     - 8 · 1.5 mW
+     - 12 mW
+   * - SRAM power of the pipe
+     - 24 · 1.5 mW
+     - 36 mW
+   * - feed points per rail
+     - 580 um by 190 um at a 50 um grid
+     - about 48
+
+The cell power comes from the workload run's activity.
+
+Scan chains
+~~~~~~~~~~~
+
+A chain holds 1,000 to 1,500 flip-flops, and the chains of a domain are the
+domain's scanned flip-flops divided by that size, rounded up. On clk_tm a
+partition holds the FIFO's 2,048 entry flip-flops, the 129 of the pin register
+and the pointers and counters, about 2,240 in all, which makes two chains. Four
+chains on clk_core hold 4,000 to 6,000 flip-flops. The top's clk_cfg domain holds
+well under 1,000 flip-flops and takes one chain.
+
+Sizes from the first synthesis
+------------------------------
+
+The first synthesis has not been run yet. Its figures replace the planned
+inputs of `Sizes and margins`_, after which each derivation there is computed
+again and ``STAGE_DEPTH`` and the chain counts are set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Planned
+     - First synthesis
+   * - cells in a partition (N\ :sub:`p`)
+     - 26,000
+     - not run yet
+   * - cells of the top's own logic (N\ :sub:`t`)
+     - 17,000
+     - not run yet
+   * - mean cell area (a)
+     - 0.17 um²
+     - not run yet
+   * - flip-flops of a partition on clk_tm and on clk_core
+     - about 2,240 and 4,000 to 6,000
+     - not run yet
+   * - flip-flops of the top on clk_core and on clk_cfg
+     - 3,000 to 4,500 and under 1,000
+     - not run yet
+   * - scan chains of a partition and of the top
+     - 6 and 52
+     - not run yet
+   * - ``STAGE_DEPTH``
+     - 4
+     - not run yet
