@@ -1,7 +1,7 @@
 package emi_pkg;
 
   // sizing
-  localparam int STAGE_DEPTH = 4;
+  localparam int STAGE_DEPTH = 5;
   localparam int PORTS = 8;
 
   // scan chains, sized from the first synthesis
