@@ -53,8 +53,9 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tm_n}]
 
 # Gray pointers, the Gray drop count, sampled resets and qualified FIFO words cross between clk_tm and clk_core.
-# The bound of one clk_core period keeps the skew between pointer bits below one sampling period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
+# A pointer steps at most once a clk_core period, so 600 ps, with up to 100 ps of launch-clock spread, keeps the
+# skew between its bits below one step and every sample is the old or the new value.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
 set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]

@@ -50,7 +50,7 @@ set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tm_n}]
 
 # chains stay inside one clock, so paths between the two trees are the functional crossings, bounded as in func
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
 set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]

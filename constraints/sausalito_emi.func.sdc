@@ -96,8 +96,9 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # Gray pointers, the Gray drop count, sampled resets and qualified FIFO words cross between clk_tm and clk_core
-# inside every partition. The bound keeps the skew between pointer bits below one sampling period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
+# inside every partition. A pointer steps at most once a clk_core period, so 600 ps, with up to 100 ps of
+# launch-clock spread, keeps the skew between its bits below one step.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
 set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]
