@@ -6,8 +6,9 @@ reviewers who had no part in it and were given only the requirements and the
 plan. They worked concrete cases through it in three classes: ordinary
 operation; limits, errors and mode changes; and budgets. Each finding below
 comes with the case that fails, and the plan was changed for each of them.
-A second review of the changed plan found R12 to R16. Later work that changes
-the architecture is reviewed in the same way, and its findings are added to this
+A second review of the changed plan found R12 to R16, and a review of the plan
+as changed after that found R17 to R28. Later work that changes the
+architecture is reviewed in the same way, and its findings are added to this
 table.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
@@ -199,6 +200,121 @@ project's table of runs.
        mac_link_up is low.
      - test=reset_core with MAC slots occupied at the reset, grants never
        exceeding the free slots of the MAC model
+   * - R17
+     - A single port is driven at one region per cycle with its tags in turn,
+       which its reservations allow. Tag 0 comes round after 128 cycles, but
+       the rule that a tag is reused no sooner than 512 cycles after its last
+       region holds the port to 128 regions in 512 cycles, a quarter of the
+       required rate.
+     - serious
+     - The missed-bit epoch is 32 cycles, so missed bits live 33 to 64
+       cycles. A descriptor arrives no later than 32 cycles after its region,
+       and a tag is reused more than 64 cycles after its last region.
+     - test=single_port
+   * - R18
+     - An update from a partition of the east column names a queue in a macro
+       at the west end of the spine. The read address leaves the tel_* pins
+       after the partition's 600 ps, and the top's remaining 400 ps must cover
+       the OR of eight buses and more than 400 um of spine to the macro's
+       address pins, ahead of the macro's setup. No split of the cycle leaves
+       room for that.
+     - serious
+     - The merged update bus is registered once on the spine at A+4, and the
+       macros read at A+5.
+     - placed timing of the top
+   * - R19
+     - The rout buses of the west column leave their partitions at A+5 and
+       are combined by an OR chain that ends at a deparser register at the
+       east edge. The path crosses about 500 um of spine in the 400 ps that
+       the split leaves the top, and it misses.
+     - serious
+     - The OR root and the deparser output register are placed near the spine
+       centre, which halves the longest path.
+     - placed timing of the top and flat timing across the hierarchy
+   * - R20
+     - A read and clear of queue 5 is still running in clk_core when rst_cfg_n
+       pulses. The master raises a request for queue 9 at once, the clk_cfg
+       pin registers load its address, and the old access completes with that
+       address and clears queue 9.
+     - serious
+     - The core side copies write, address and write data when it takes a
+       request.
+     - test=reset_cfg
+   * - R21
+     - An access is acknowledged, and rst_core_n is asserted in the next cycle,
+       before the master lowers cfg_req. The reset clears the acknowledge and
+       leaves the core side armed, so the core side sees the request still
+       high after the reset and takes it again, and the master gets a second
+       acknowledge or one for a request it has not raised.
+     - serious
+     - The acknowledge and the armed flag are kept through a core reset. The
+       flag is set during the reset only while the acknowledge is low, so an
+       access cut off before its acknowledge is performed again, which the
+       interface states.
+     - test=reset_core
+   * - R22
+     - After a core reset the MAC has credited every free slot before the
+       reset. MAC2 asked it to send one credit per free slot when
+       mac_link_up rises, and also never to resend credits for slots already
+       credited, which contradict each other.
+     - minor
+     - MAC2 states that credits sent before the rise are void, that the MAC
+       sends one credit per slot free at the rise and later one per slot
+       freed.
+     - text
+   * - R23
+     - tm_credit rises with tm_link_up, so the first credit is sampled at the
+       first edge after the rise. TM1 counted only credits sampled before the
+       edge and so forbade a descriptor at that edge, which the FIFO accepts.
+     - minor
+     - TM1 counts the credits sampled at or before the edge.
+     - text
+   * - R24
+     - rst_core_n is asserted while the traffic manager sends. The interface
+       said that tm_link_up is low while either side is in reset, but the
+       clk_tm side sees the core reset through a synchronizer, so tm_link_up
+       stays high for up to three more clk_tm edges. After rst_tm_n, up to
+       three entries are still read into the scoreboard.
+     - minor
+     - The interface gives both windows, and a region whose descriptor was in
+       the FIFO at a tm reset may hit or miss.
+     - text
+   * - R25
+     - rst_tm_n is asserted with DESC_DROPPED at 0x00FF. The Gray count
+       returns to zero, many bits change at once, and a clk_core sample that
+       takes some old and some new bits shows a value that the count never
+       held.
+     - minor
+     - The clk_core side takes a value only when two consecutive samples
+       agree, and the count is cleared by a tm reset only.
+     - test=reset_tm
+   * - R26
+     - The read pointer is launched on clk_core, whose period is 1.0 ns. With
+       a 1.0 ns bound on the crossing paths, two bits of one step can arrive
+       up to a period apart, and a clk_tm edge can sample bits of two
+       different steps.
+     - minor
+     - The paths between clk_tm and clk_core are bounded to 600 ps, which
+       keeps the bits of a Gray pointer or link phase within one step of the
+       source.
+     - sign-off timing
+   * - R27
+     - A core reset alone holds the read pointer until the clk_tm side
+       returns its stopped flag. The clk_tm side is not in reset, so the rule
+       that holds a pointer until the peer has stopped does not apply to its
+       own write pointer, which is never cleared, and after the release the
+       two pointers disagree.
+     - minor
+     - A link-phase handshake in which both sides stop, clear their pointers
+       and restart in order, whichever side was reset.
+     - test=reset_core and test=reset_tm, and the link model
+   * - R28
+     - The specification put all clocks on the south edge, while the
+       integration notes and the top clock tree bring clk_tm in at the north
+       edge.
+     - minor
+     - clk_tm and rst_tm_n are pins of the north edge.
+     - text
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

@@ -3,15 +3,18 @@ Sausalito-EMI integration notes
 
 Sausalito-EMI is the egress metadata and queue-telemetry inserter of one egress
 pipe, and the chip places sixteen of them. Each is delivered as a hardened top,
-``sausalito_emi``, of about 580 um by 190 um, which contains eight copies of
+``sausalito_emi``, of about 552 um by 183 um, which contains eight copies of
 the hardened port partition ``emi_port``. The block routes up to M7 and leaves
 M8 and M9 to its own power mesh. Its function, floorplan and budgets are given
 in the Sausalito-EMI specification, and its ports and registers in the
 Sausalito-EMI interface.
 
-No level has been synthesized yet. The sizes in these notes are the plan's,
-and the measured ones are recorded in the Sausalito-EMI specification, section
-Sizes from the first synthesis.
+Both levels have been through a first synthesis at the slow corner with RVT
+cells, before scan insertion. The partition came to 19,780 cells with a staging
+depth of 5, and the top's own logic to about 10,600 cells, of which about 4,400
+are the telemetry store. The outline in these notes follows from those figures.
+They are recorded, with the sizes derived from them, in the Sausalito-EMI
+specification, section Sizes from the first synthesis.
 
 Edges of the block
 ------------------
@@ -146,13 +149,13 @@ section Rules on the traffic manager and the MAC. These follow for the chip:
   descriptor that the block reads. The traffic manager's credit count is void
   whenever tm_link_up falls, and descriptors it sent before the fall are lost.
 * Tags are per port. A descriptor must reach the block's scoreboard no more
-  than 256 clk_core cycles after its packet head, and a tag must not be used
-  again for 512 cycles. At the line rate of a 100GbE port the 128 tags come
-  round every 1,024 cycles at the soonest, so ordinary traffic keeps the
-  second rule. The traffic manager normally sends the descriptor at dequeue,
-  well before the head returns from the buffer.
+  than 32 clk_core cycles after its packet head, and a tag must not be used
+  again within 64 cycles. A port takes at most one head per cycle, so a port
+  whose 128 tags are used in turn keeps the second rule at any rate. The
+  traffic manager normally sends the descriptor at dequeue, well before the
+  head returns from the buffer.
 * A descriptor sent after its head has missed is counted as late and dropped.
-  One sent more than 512 cycles late is stored and corrupts the next use of the
+  One sent more than 64 cycles late is stored and corrupts the next use of the
   tag, which shows as an overwrite error in the partition's STATUS register.
 
 MAC
@@ -160,9 +163,10 @@ MAC
 
 The MAC keeps the rules MAC1 to MAC3 of the Sausalito-EMI interface. It sends
 one credit pulse per free slot of a port on mac_credit, and none while
-mac_link_up is low. When mac_link_up rises after a core reset, it sends one
-credit for each slot free at that moment, not its full count, because regions
-delivered before the reset may still hold slots. A port without credits holds
+mac_link_up is low. Credits sent before mac_link_up rose are void. When
+mac_link_up rises after a core reset, the MAC sends one credit for each slot
+free at that moment, not its full count, because regions delivered before the
+reset may still hold slots. A port without credits holds
 its regions in staging, and once its staging is full the parser is stopped for
 every port.
 
@@ -183,7 +187,8 @@ the word, and a read and clear clears the word in that same read. An access to
 telemetry can wait up to 64 cycles for a free slot, after which the block
 stops the parser for one cycle. After a cfg reset, an access that was in
 progress may or may not have been performed, and software repeats what it
-needs.
+needs. An access cut off by a core reset before its acknowledge is performed
+again after the reset, so a write or a read and clear can take effect twice.
 
 Scan
 ----
@@ -192,8 +197,8 @@ The top has 52 scan chains on scan_in[51:0] and scan_out[51:0]. Bits
 [6p+5:6p] belong to partition p, with its two clk_tm chains on the lower two
 bits and its four clk_core chains above them. Bits [50:48] are the top's
 clk_core chains and bit 51 its clk_cfg chain. Each chain lies within one clock
-domain and one level and holds 1,000 to 1,500 flip-flops. The chain counts are
-set again from the first synthesis. The reset synchronizers are not scanned,
+domain and one level and holds 1,000 to 1,500 flip-flops, and the first
+synthesis confirmed the counts. The reset synchronizers are not scanned,
 so the three resets must be held released during shift.
 
 Hand-off views

@@ -484,25 +484,23 @@ clk_tm edge at which tm_desc_valid and tm_link_up are both high and the FIFO is
 not full. It is registered at the pin and written into the FIFO one cycle
 later. The FIFO holds sixteen descriptors.
 
-When tm_link_up rises, the partition returns sixteen credits on tm_credit, one
-per cycle. After that it returns one credit for each entry that the clk_core
-side reads. The traffic manager counts one credit at each clk_tm edge at
-which tm_credit is high. A descriptor that is sampled while tm_link_up is low,
-or while the FIFO is full, is dropped and counted in DESC_DROPPED, unless the
-clk_tm side is itself in reset.
+The traffic manager counts one credit at each clk_tm edge at which tm_credit
+is high. tm_credit is first high in the cycle in which tm_link_up rises, and it
+stays high until sixteen credits are outstanding, so the first sixteen come on
+consecutive cycles and a descriptor sampled at the first edge after the rise is
+accepted. After that the partition returns one credit for each entry that the
+clk_core side reads, no later than six clk_tm cycles after the clk_core edge
+of the read. No more than sixteen credits are ever outstanding. With the FIFO
+empty, a descriptor sampled at a clk_tm edge is written into the scoreboard no
+more than eight clk_core cycles later.
 
-When tm_link_up falls, all credits that the traffic manager holds are void,
-and descriptors still in the FIFO are dropped without a count. The traffic
-manager must treat them as lost. Their regions will miss.
-
-.. admonition:: Cycle detail from the RTL
-
-   tm_credit is first high in the cycle in which tm_link_up rises, and it then
-   stays high for sixteen consecutive cycles, so a descriptor sampled at the
-   first edge after tm_link_up rises is accepted. A credit for a read entry is
-   returned no later than six clk_tm cycles after the clk_core edge of the
-   read. A descriptor sampled at a clk_tm edge is written into the scoreboard
-   no more than eight clk_core cycles later.
+A descriptor that is sampled while tm_link_up is low, or while the FIFO is
+full, is dropped and counted in DESC_DROPPED, unless the clk_tm side is itself
+in reset. When tm_link_up falls, all credits that the traffic manager holds are
+void, and descriptors still in the FIFO, or sampled in the last cycles before
+the fall and not yet written, are dropped without a count. The traffic manager
+must treat them as lost, and their regions will miss. Credits are counted from
+zero again after the next rise.
 
 Descriptor layout
 ~~~~~~~~~~~~~~~~~
@@ -554,26 +552,25 @@ occupancy and profile without interpreting their units.
 Reset handshake of the descriptor FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each side of the FIFO has its own reset synchronizer, and each side samples
-the other side's synchronized reset through a two-flop synchronizer, so that a
-reset reaches the other side synchronously. When a side enters reset it holds
-its pointer at its current value. It clears the pointer only after the
-other side has returned a stopped flag through a synchronizer, which says that
-it no longer uses that pointer. The other side therefore never samples a
-pointer that jumps. Once the handshake is complete, and until both sides are
-released, both pointers and the credit counter are zero. Entries that were not
-read are dropped. tm_link_up rises only when both sides are out of reset, both
-pointers are zero and the handshake is complete.
+A reset of either side takes both sides of the FIFO through a stop, clear and
+restart sequence, which is given with its delays in the Sausalito-EMI
+specification, section Descriptor FIFO. At the ports it has these outcomes:
 
-.. admonition:: Cycle detail from the RTL
-
-   tm_link_up falls at the first clk_tm edge at which the clk_tm side is in
-   reset or sees the sampled core reset. The clk_core side stops reading the
-   FIFO at the first clk_core edge at which it is in reset or sees the sampled
-   tm reset. tm_link_up rises no later than sixteen clk_tm cycles after the
-   later of the two resets is released. No more than sixteen credits are
-   outstanding at any time, and no descriptor written before tm_link_up fell
-   reaches the scoreboard after it.
+* tm_link_up and tm_credit fall at the first clk_tm edge of a tm reset. After
+  rst_core_n is asserted they stay high for up to three more clk_tm edges,
+  while the clk_tm side samples the core reset. A descriptor accepted in that
+  window is lost without a count.
+* After rst_tm_n is asserted, the clk_core side goes on reading for up to three
+  clk_core edges, while it samples the tm reset. Up to three descriptors that
+  were written before the reset can reach the scoreboard in that window, so a
+  region whose descriptor was in the FIFO at the reset either hits or misses.
+  Which one is free.
+* Unread entries are dropped, and no descriptor that was in the FIFO when the
+  link went down reaches the scoreboard after the partition's view of the link
+  (STATUS bit 0) has fallen.
+* tm_link_up rises only when both sides are out of reset and have cleared
+  their pointers. Both sides then start from empty with no credits issued, and
+  sixteen credits follow.
 
 Regions in
 ----------
@@ -600,10 +597,11 @@ Scoreboard and tags
 -------------------
 
 A region hits when its tag holds a valid descriptor at the edge at which the
-partition reads it (A+1). The read clears the tag's valid flag. A region that
-hits is given its metadata and a telemetry update. A region that misses leaves
-unchanged with rout_miss set, no telemetry update and MISSES counted. It also
-marks the tag missed.
+partition reads it (A+1, called E below), or when its descriptor is written at
+E itself. The read clears the tag's valid flag. A region that hits is given its
+metadata and a telemetry update. A region that misses leaves unchanged with
+rout_miss set, no telemetry update and MISSES counted. It also marks the tag
+missed, and a descriptor written at E+1 already finds it so.
 
 A descriptor written at any edge after the edge at which its region read the
 tag is late. A late descriptor that finds the tag missed is dropped, counted
@@ -611,21 +609,17 @@ in LATE_DROPPED, and clears the tag's missed state. A descriptor that finds its
 tag valid replaces the entry and sets the sticky overwrite error (STATUS bit 1
 of the partition).
 
-The missed state of a tag expires. A descriptor that lands no more than 256
-clk_core cycles after its region read the tag is always treated as late. One
-that lands 512 or more cycles after that edge is never treated as late. In
-between, the outcome depends on the phase of the 256-cycle epoch. All
-missed states are also cleared when the link goes down (tm_link_up seen low in
-clk_core, after a core reset or a tm reset).
+The missed state of a tag expires. A descriptor that lands no more than 33
+clk_core cycles after E is always treated as late, and one that lands 65 or
+more cycles after E never is. In between, the outcome depends on the phase of
+the 32-cycle epoch, which the ports do not show, so either outcome is correct:
+the descriptor is dropped and counted as late, or it is written as valid. All
+missed states are also cleared when the partition's view of the link (STATUS
+bit 0) falls, after a core reset or a tm reset.
 
-.. admonition:: Cycle detail from the RTL
-
-   The epoch counter starts at zero when the core reset is released and marks
-   a boundary every 256 cycles. A region that misses at edge r puts its tag into
-   the current generation, and a descriptor that lands at r+1 already finds the
-   tag missed. At a boundary the previous generation takes the current one and
-   the current generation is cleared, and a descriptor that lands at a boundary
-   edge sees the generations as they are after that boundary.
+The counters and the error flag follow their events by a fixed delay. MISSES
+counts a miss at E+2. LATE_DROPPED and the overwrite error change at W+1, where
+W is the edge at which the descriptor reaches the scoreboard.
 
 Metadata and containers
 -----------------------
@@ -678,24 +672,21 @@ samples it at G+1, which can be the edge at which the region is written into
 staging, and drives rout_* in cycle G+2. The top drives dps_* in cycle G+3.
 dps_valid is high for one cycle per region, and the deparser takes all
 regions offered. Regions of one port leave in the order in which the top
-accepted them. The order between ports is set by the round robin and is
-otherwise free.
-
-.. admonition:: Cycle detail from the RTL
-
-   After a core reset the arbiter starts its round robin at port 0. The
-   departure time is the value of tod sampled at the edge of the staging head
-   read (G+2).
+accepted them. The order between ports is set by the round robin, which
+starts at port 0 after a core reset. A grant to a port with no staged region
+cannot occur, and the partition ignores one. The departure time is the value
+of tod sampled at the edge of the staging head read (G+2).
 
 MAC credits
 ~~~~~~~~~~~
 
 Each port has an 8-bit credit counter, zero after a core reset. A credit is
-counted at each clk_core edge at which mac_credit[p] and mac_link_up are both
-high. A grant uses one credit at the edge at which it is given. A credit and a
-grant of one port at one edge leave the counter unchanged. mac_link_up rises
-when the telemetry sweep ends after a core reset, and falls only with a core
-reset. The rules on the MAC are given in `Rules on the traffic manager and the
+counted when mac_credit[p] and mac_link_up are both high at a clk_core edge,
+and the counter (MAC_CREDIT[p]) rises one edge later. A credit sent while
+mac_link_up is low is void. A grant uses one credit at the edge at which it is
+given. A credit and a grant of one port that reach the counter at one edge
+leave it unchanged. mac_link_up rises when the telemetry sweep ends after a
+core reset, and falls only with a core reset. The rules on the MAC are given in `Rules on the traffic manager and the
 MAC`_.
 
 Time of day
@@ -705,12 +696,8 @@ tod_gray[31:0] is a Gray count of clk_ptp cycles (3.2 ns). Its bits must arrive
 within 600 ps of each other. The top samples each bit through a two-stage
 synchronizer on clk_core, converts the count to binary and broadcasts it to the
 partitions on tod[31:0]. Descriptor times and the departure time use the same
-count.
-
-.. admonition:: Cycle detail from the RTL
-
-   A step of tod_gray sampled at a clk_core edge reaches tod at the partitions
-   no more than four clk_core cycles later.
+count. A step of tod_gray sampled at a clk_core edge reaches tod at the
+partitions no more than four clk_core cycles later.
 
 Telemetry
 ---------
@@ -744,12 +731,17 @@ any cycle. Updates of one queue are applied in the order of their regions, and
 each update sees the result of all updates before it, including the one in
 the previous cycle.
 
-A register access to telemetry takes a slot of the macro's pipeline in a cycle
-in which no update names that macro. If no such cycle comes within 64 cycles,
-the top holds prs_ready low for one cycle, which frees the slot.
+An update that a partition drives on tel_* in cycle A+3 is registered on the
+spine at A+4, read from its macro at A+5 and written at A+6.
+
+A register access to telemetry takes a slot of the macro's pipeline at an edge
+at which no update is read from that macro. The access sees every update read
+before its slot and none read after it. If no slot comes within 64 cycles, the
+top holds prs_ready low for one cycle and accepts no region in that cycle,
+which frees a slot a few cycles later.
 
 * A read of the low half (0x1000 + 2q) reads the whole word in its slot,
-  returns bits [31:0] and keeps the 64 bits in the holding register.
+  returns bits [31:0] and keeps bits [63:32] in the holding register.
 * A read of the low half with clear (0x1800 + 2q) does the same and writes zero
   to the word in the same slot.
 * A read of a high half (0x1000 + 2q + 1 or 0x1800 + 2q + 1) returns bits
@@ -758,14 +750,9 @@ the top holds prs_ready low for one cycle, which frees the slot.
 
 There is one holding register for all queues, and it is zero after a core
 reset. Software reads the low half first and then the high half, with no other
-low-half access in between, and obtains a word as it was at one edge.
-
-.. admonition:: Cycle detail from the RTL
-
-   An update in tel_* in cycle A+3 is read from its macro at A+4 and written at
-   A+5. A register access to telemetry is acknowledged on cfg_ack no later
-   than sixteen clk_cfg cycles after cfg_req is sampled high, outside the
-   sweep.
+low-half access in between, and obtains a word as it was at one edge. A
+register access to telemetry is acknowledged on cfg_ack no later than sixteen
+clk_cfg cycles after cfg_req is sampled high, outside the sweep.
 
 Register port
 -------------
@@ -786,19 +773,27 @@ the requests. Writes to read-only or telemetry
 addresses are acknowledged and ignored, and reads of unmapped addresses return
 zero.
 
-The clk_core side of the port takes a request only while it is armed. It is
-armed after a core reset, and it becomes armed when it sees the request low or
-a cfg reset after taking an access. A request that follows a cfg reset
-therefore waits for the interrupted access to finish, and is then performed
-and acknowledged with its own data.
+For an access to a top or partition register, cfg_ack rises at the fourth
+clk_cfg edge after the edge at which cfg_req is sampled high. Telemetry takes
+longer (`Telemetry`_). cfg_ack falls at the first clk_cfg edge after the edge
+at which cfg_req is sampled low. A register write takes effect in clk_core
+before cfg_ack rises.
 
-.. admonition:: Cycle detail from the RTL
+The clk_core side copies cfg_write, cfg_addr and cfg_wdata when it takes a
+request, and it takes a request only while it is armed. It becomes armed when
+it sees the request low or a cfg reset after taking an access. A request that
+follows a cfg reset therefore waits for the interrupted access to finish, and
+is then performed and acknowledged with its own data, while the interrupted
+access completes with its own address and data.
 
-   cfg_ack rises no later than eight clk_cfg cycles after cfg_req is sampled
-   high for an access to a top or partition register, and no later than
-   sixteen for telemetry. cfg_ack falls no later than four clk_cfg cycles after
-   cfg_req is sampled low. A register write takes effect in clk_core before
-   cfg_ack rises.
+A core reset does not clear the acknowledge or the armed flag. An access that
+was acknowledged before the core reset is not taken again, and its cfg_ack
+stays high until the master lowers cfg_req. An access that the core reset cut
+off before its acknowledge is taken again when the reset ends and is
+acknowledged once. Its first performance may or may not have taken effect, so
+a write or a read and clear can be performed twice. The second performance
+acts on the state after the reset, where the registers hold their reset values
+and the telemetry words have been cleared by the sweep.
 
 Partition register bus
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -810,20 +805,20 @@ high for one cycle exactly two cycles after csr_valid, for reads and writes
 alike. csr_rdata is zero for a write. Accesses never overlap, because the
 register port performs one at a time.
 
-.. admonition:: Cycle detail from the RTL
-
-   A csr write in cycle c takes effect at edge c+1. A MAP_COMMIT write in cycle
-   c makes the new map active for all regions whose A+1 is c+2 or later, and
-   a threshold write in cycle c applies to all regions whose mark decision
-   (A+3) is at c+2 or later.
+With csr_valid high in cycle T, the partition samples the access at T+1. A
+read returns the state after edge T+1, and a write takes effect at edge T+2.
+After a MAP_COMMIT write, regions with A at T+1 or earlier use the old map and
+regions with A at T+2 or later use the new one. After a threshold write,
+regions with A at T or earlier use the old value and regions with A at T+1 or
+later use the new one.
 
 Register map
 ------------
 
 cfg_addr is a 32-bit word address. Access types are RO (read only), RW (read
 and write), W1C (write 1 to clear), WO (write only, reads zero) and RC (read and
-clear). All registers are reset by a core reset. Counters are 16 bits and
-wrap.
+clear). All registers except DESC_DROPPED are reset by a core reset. Counters
+are 16 bits and wrap.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -899,7 +894,7 @@ Partition registers
      - STATUS
      - RO
      - 0x00000000
-     - [0] tm_link_up as seen in clk_core, [1] overwrite error
+     - [0] link up as seen by the FIFO's clk_core side, [1] overwrite error
    * - 0x01
      - ERROR
      - W1C
@@ -957,12 +952,20 @@ Partition registers
      - active entries 8 to 11
 
 Here n is 0 to 15. The reset map is the identity (container i takes input
-container i). DESC_DROPPED counts on clk_tm and is read through a synchronizer,
-so a read can lag the count by a few cycles. It is cleared by a core reset and
-by a tm reset. Other addresses read zero.
+container i). Other addresses read zero.
+
+DESC_DROPPED counts on clk_tm and is cleared by a tm reset only. The clk_core
+side takes a new value of the count when two consecutive samples agree, so a
+read always returns a value that the count held, and across a tm reset either
+the old count or zero. The value usually lags the count by a few cycles. While
+descriptors are dropped on consecutive clk_tm cycles, samples seldom agree and
+the value can lag by up to about 40 clk_core cycles. During a core reset the
+clk_core side's copy is zero, and after it the copy takes the count again.
 
 Requests on one address or resource
 -----------------------------------
+
+In this table E is the edge at which a region reads its tag (A+1).
 
 .. list-table::
    :header-rows: 1
@@ -970,32 +973,47 @@ Requests on one address or resource
 
    * - Case
      - Outcome
-   * - descriptor write and region read on one tag at one edge
+   * - descriptor write and region read on one tag at E, tag not missed
      - The write is forwarded. The region hits with the new descriptor, and
        the tag is left not valid and not missed.
+   * - descriptor write and region read on one tag at E, tag missed
+     - The descriptor is dropped and counted in LATE_DROPPED, and the region
+       misses again and marks the tag missed.
+   * - descriptor at E+1 after a miss at E
+     - Dropped as late and counted in LATE_DROPPED. The missed state clears.
+   * - descriptor at E+1 after a hit at E
+     - Written as valid, with no overwrite error.
    * - late descriptor on a missed tag
      - Dropped and counted in LATE_DROPPED. The missed state clears, the tag
        stays not valid, and no error is set.
-   * - late descriptor after the missed state expired (more than 256 cycles
-       late, which the traffic manager's rules exclude)
+   * - late descriptor 34 to 64 cycles after E (which the traffic manager's
+       rules exclude)
+     - Order free. It is dropped as late, or written as valid.
+   * - late descriptor 65 or more cycles after E (which the traffic
+       manager's rules exclude)
      - Written as valid. The next region on the tag takes it, or the next
        descriptor on the tag replaces it and sets the overwrite error.
    * - descriptor on a valid tag
      - Replaces the entry and sets the overwrite error.
+   * - two regions on one tag at consecutive edges, one descriptor
+     - The first takes the descriptor, and the second misses.
    * - region on a tag that is still missed
      - Misses again, is counted in MISSES, and marks the tag missed in the
        current generation.
    * - late descriptor of an old region and a region of the reused tag at one
        edge
-     - Excluded by the traffic manager's rules (reuse no sooner than 512
-       cycles), and the testbench does not create it.
+     - Excluded by the traffic manager's rules (reuse more than 64 cycles
+       after E), and the testbench does not create it.
+   * - region whose descriptor was in the FIFO at a tm reset
+     - Order free. The region hits if its descriptor was among the entries
+       read before the clk_core side stopped, and misses otherwise.
    * - two updates of one queue on consecutive cycles
      - The second update sees the first through the bypass, and the word holds
        both.
    * - two updates at one edge
      - Cannot occur, because the pipeline ahead of staging never stalls.
    * - register access and update on one telemetry macro
-     - The access waits for a cycle with no update to that macro, at most 64
+     - The access waits for a slot with no update to that macro, at most 64
        cycles, after which prs_ready is low for one cycle. The access sees all
        updates before its slot and none after. After a read and clear, later
        updates count from zero and no update is lost.
@@ -1012,14 +1030,16 @@ Requests on one address or resource
      - No effect on any region.
    * - map commit with regions in flight or in staging
      - Regions that took their map copy before the commit keep the old map and
-       patch mask. Later regions use the new map. Each region matches one
-       programmed map.
+       patch mask. Later regions use the new map (`Partition register bus`_).
+       Each region matches one programmed map.
    * - threshold write with regions in flight
-     - A region whose mark decision falls within the cycle detail of
-       `Partition register bus`_ uses either value, and each region uses one
-       value of each threshold.
+     - Each region uses one value of each threshold, the old one or the new
+       one as given in `Partition register bus`_.
    * - counter read and increment at one edge
      - Order free. The read returns the count before or after the increment.
+   * - DESC_DROPPED read during a burst of drops or across a tm reset
+     - Returns a value that the count held, possibly some cycles old, or zero
+       after the tm reset.
    * - ERROR write of 1 and a new overwrite at one edge
      - The error stays set.
    * - MAC credit and grant of one port at one edge
@@ -1034,6 +1054,9 @@ Requests on one address or resource
      - Acknowledged and ignored.
    * - register access raised during a core reset
      - Performed after the reset ends, and for telemetry after the sweep ends.
+   * - register access cut off by a core reset before its acknowledge
+     - Performed again after the reset and acknowledged once. A write or a
+       read and clear can take effect twice (`Register port`_).
    * - register access across a cfg reset
      - See `Resets`_.
    * - descriptor while tm_link_up is low
@@ -1043,9 +1066,13 @@ Resets
 ------
 
 No port accepts a transfer while the logic behind it is in reset. prs_ready
-and mac_link_up are low during a core reset and the sweep after it, tm_link_up
-is low while either side of a link is in reset, and the register port takes no
-request while either clk_cfg or clk_core is in reset.
+and mac_link_up are low during a core reset and the sweep after it, and the
+register port takes no request while either clk_cfg or clk_core is in reset.
+tm_link_up is low while the clk_tm side is in reset. A core reset reaches the
+clk_tm side through a synchronizer, so tm_link_up falls no later than the third
+clk_tm edge after rst_core_n is asserted, and it stays low until the FIFO
+handshake ends after both resets (`Reset handshake of the descriptor
+FIFO`_).
 
 .. list-table::
    :header-rows: 1
@@ -1058,15 +1085,18 @@ request while either clk_cfg or clk_core is in reset.
    * - core
      - pipeline and the regions in it, staged regions (never delivered),
        scoreboard valid and missed state, reservations (to STAGE_DEPTH), MAC
-       credit counters (to 0), all registers, the holding register, FIFO
-       entries on both sides, telemetry words (by the 128-cycle sweep)
-     - clk_cfg side of the register port, and the state of the traffic
-       manager and the MAC
+       credit counters (to 0), all registers except DESC_DROPPED, the holding
+       register, FIFO entries on both sides, telemetry words (by the
+       128-cycle sweep)
+     - clk_cfg side of the register port, the acknowledge and armed flag of
+       its clk_core side, the drop count on clk_tm, and the state of the
+       traffic manager and the MAC
      - prs_ready and mac_link_up rise together when the sweep ends. The first
        region offered is accepted at the first edge with prs_ready high.
        tm_link_up rises after the FIFO handshake, and sixteen credits follow.
-       A register access that waited is performed. A telemetry access waits
-       for the sweep and sees zero words.
+       A register access that waited, or that the reset cut off before its
+       acknowledge, is performed. A telemetry access waits for the sweep and
+       sees zero words.
    * - tm
      - FIFO write side, unread FIFO entries, the missed state of all tags,
        DESC_DROPPED, the traffic manager's credits
@@ -1074,7 +1104,8 @@ request while either clk_cfg or clk_core is in reset.
        MAC credits, the other registers
      - tm_link_up rises on all ports once both sides are out of reset and
        empty. A descriptor sampled at the first edge after tm_link_up rises is
-       accepted. Regions whose descriptors were dropped miss.
+       accepted. Regions whose descriptors were dropped miss. Up to three
+       descriptors written before the reset can still reach the scoreboard.
    * - cfg
      - clk_cfg side of the register port. cfg_ack and cfg_rdata fall to zero.
      - everything in clk_core and clk_tm
@@ -1093,15 +1124,12 @@ After a cfg reset alone, the master cannot tell whether an interrupted access
 was performed. An access whose request had reached clk_core before the reset is
 performed. One whose request had not is not performed.
 
-.. admonition:: Cycle detail from the RTL
-
-   All clk_core outputs are at their reset values from the first clk_core edge at
-   which rst_core_n is seen low. prs_ready and mac_link_up rise no later than
-   136 clk_core cycles after rst_core_n is released. A register access in
-   progress when rst_core_n is asserted either is acknowledged before the
-   reset takes effect or is performed again after the reset ends, on the
-   reset state, and it is acknowledged once. cfg_ack is zero from the first
-   clk_cfg edge at which rst_cfg_n is seen low.
+All clk_core outputs are at their reset values from the first clk_core edge at
+which rst_core_n is seen low, and prs_ready and mac_link_up rise no later than
+136 clk_core cycles after rst_core_n is released. A register access in
+progress when rst_core_n is asserted either is acknowledged before the reset
+takes effect or is performed again after it (`Register port`_). cfg_ack is
+zero from the first clk_cfg edge at which rst_cfg_n is seen low.
 
 Rules on the traffic manager and the MAC
 ----------------------------------------
@@ -1119,7 +1147,7 @@ traffic manager and the MAC keep them.
      - The traffic manager sends a descriptor only while tm_link_up is high.
        At each clk_tm edge, the descriptors sampled since tm_link_up last
        rose, counting the one at that edge, must not outnumber the credits
-       sampled before that edge.
+       sampled since that rise at or before that edge.
    * - TM2
      - When tm_link_up falls, the traffic manager drops all credits it holds
        and treats the descriptors in flight as lost.
@@ -1128,21 +1156,21 @@ traffic manager and the MAC keep them.
        traffic manager keeps at most one outstanding descriptor per tag and
        port.
    * - TM4
-     - A descriptor reaches the scoreboard no later than 256 clk_core cycles
+     - A descriptor reaches the scoreboard no later than 32 clk_core cycles
        after the edge at which its region read the tag (A+1).
    * - TM5
      - A tag is reused, counting from the scoreboard write of its new
-       descriptor, no sooner than 512 clk_core cycles after the region that
-       last used it read the tag.
+       descriptor, more than 64 clk_core cycles after the edge at which the
+       region that last used it read the tag (A+1).
    * - TM6
      - The descriptor of a region carries the region's tag and comes over the
        link of the region's port.
    * - MAC1
      - The MAC sends no credit while mac_link_up is low.
    * - MAC2
-     - When mac_link_up rises, the MAC sends one credit for each slot free at
-       that moment, and after that one credit for each slot freed. It does not
-       resend credits for slots that were already credited.
+     - Credits that the MAC sent before mac_link_up rose are void. When
+       mac_link_up rises, the MAC sends one credit for each slot free at that
+       moment, and after that one credit for each slot freed.
    * - MAC3
      - The MAC has at most 255 slots per port, so a counter cannot exceed 255.
    * - TOD1
@@ -1152,7 +1180,6 @@ traffic manager and the MAC keep them.
      - The register master follows the four-phase handshake of `Register
        port`_ and holds its address and data stable as stated there.
 
-At the line rate of one 100GbE port, one region per 8 cycles for 80-byte
-frames, the 128 tags of a port come round no sooner than every 1,024 cycles,
-so TM5 holds for traffic within line rate. A test that drives a single port
-faster than that must space its tags to keep TM5.
+A port takes at most one region per cycle, so when the traffic manager uses a
+port's 128 tags in turn a tag comes round no sooner than every 128 cycles, and
+TM5 holds at any rate.

@@ -26,29 +26,34 @@ the spine that joins them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 8 56
+   :widths: 20 11 13 8 48
 
    * - Level
      - Planned cells
+     - First synthesis
      - SRAMs
      - Contents
    * - emi_port
      - 26,000
+     - 19,780
      - 2
      - descriptor FIFO, reorder scoreboard, sojourn and marking, container
        crossbar, staging buffer, registers
    * - sausalito_emi, own logic
      - 17,000
+     - 10,600
      - 8
      - parser input stage, arbiter and MAC credits, time of day, register
        port, telemetry, deparser output stage
    * - whole pipe
      - 225,000
+     - 169,000
      - 24
      -
 
-The cell counts are planned figures. They are replaced by measured counts in
-`Sizes from the first synthesis`_.
+The planned counts are estimates. The design is not padded to reach them, and
+the sizes that follow from the first synthesis are derived in `Sizes and
+margins`_.
 
 All SRAMs are the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one read
 port and one write port with separate clocks), instantiated through the
@@ -59,9 +64,10 @@ does not match its LEF. A read and a write of one word at one edge return the
 old word, and the read data changes only after an edge with the read enable
 high.
 
-The sizing parameter is the staging depth ``STAGE_DEPTH``. It is planned at 4
-and accepted from 3 to 5, and it is set after the first synthesis so that the
-partition comes nearest 26,000 cells.
+The sizing parameter is the staging depth ``STAGE_DEPTH``, which is 5. It was
+planned at 4 with 3 to 5 accepted, and it was set after the first synthesis to
+the depth at which the partition comes nearest 26,000 cells (`Sizes from the
+first synthesis`_).
 
 Pipeline
 --------
@@ -103,13 +109,20 @@ the pipe.
      - port
      - metadata words placed in their containers, staging write, grant input
        register
+   * - A+4
+     - top
+     - telemetry update register on the spine, holding the OR of the eight
+       tel_* buses
    * - A+5
      - port
      - staging head read, departure time patched, output register (rout_*)
+   * - A+5
+     - top
+     - telemetry macro read
    * - A+6
      - top
-     - OR of the eight rout buses along the spine, deparser output register
-       (dps_*)
+     - OR of the eight rout buses, deparser output register (dps_*) near the
+       spine centre, telemetry macro write
 
 A region reaches staging 5 cycles after A (the limit is 6), and it leaves 3
 cycles after its grant (the limit is 3). Each port has a reservation counter
@@ -118,7 +131,8 @@ rises when the port is granted. A grant returns the reservation in the cycle in
 which it is given, so the loop from one acceptance to the next on the same
 reservation is 4 cycles, and one port sustains ``STAGE_DEPTH`` regions in 4
 cycles. That is three regions in four cycles at depth 3, and one per cycle at
-depth 4 and above.
+depth 4 and above. At the chosen depth of 5 a port has one reservation to
+spare at the full rate.
 
 The pipeline ahead of staging never stalls, so at most one telemetry update
 leaves the partitions in any cycle. The head of the skid waits while its port
@@ -142,12 +156,115 @@ Descriptor FIFO
 Sixteen entries of 128 bits are kept in flip-flops. The descriptor is
 registered at the pin on clk_tm and written into its entry one cycle later. The
 write and read pointers are 5-bit Gray counts, and each is synchronized into the
-other domain by ``emi_sync``. The link to the traffic manager runs on credits.
-tm_link_up tells the traffic manager that it may send, the partition then
-returns sixteen credits on tm_credit at one a cycle, and each entry read
-returns one more. A descriptor that arrives while tm_link_up is low, or with
-the FIFO full, is dropped and counted in a 16-bit Gray counter on clk_tm, which
-is read from clk_core through a synchronizer.
+other domain by ``emi_sync``. The clk_core side reads one entry per cycle while
+the write pointer it sees is ahead of its read pointer.
+
+The link to the traffic manager runs on credits. tm_credit rises together with
+tm_link_up, and a credit is issued at each clk_tm edge while the link is up and
+fewer than sixteen credits are outstanding, counting as outstanding those
+issued and not yet returned by a read. The traffic manager therefore receives
+sixteen credits on consecutive cycles after the link comes up and one more for
+each entry read. The credit count restarts from zero at each rise of
+tm_link_up. A descriptor that arrives while tm_link_up is low, or with the FIFO
+full, is dropped and counted in a 16-bit Gray counter on clk_tm. The clk_core
+side samples the counter through ``emi_sync`` and takes a new value only when
+two consecutive samples agree, because the counter's return to zero at a tm
+reset changes many bits at once.
+
+Link phases
+^^^^^^^^^^^
+
+Each side keeps a 2-bit link phase, which the other side samples through
+``emi_sync``. The phases follow a Gray sequence, so one bit changes at each
+step and a sample is always a phase that the side held. A side is blocked while
+its own reset or the sampled reset of the other side is asserted. The write
+side's peer is the read side and the reverse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 36 26
+
+   * - Phase
+     - Code
+     - Next
+     - Condition
+     - Effect at the step
+   * - RUN
+     - 00
+     - STOPPED
+     - blocked, or peer seen STOPPED or CLEARED
+     - the side stops moving data and issuing credits
+   * - STOPPED
+     - 01
+     - CLEARED
+     - peer seen STOPPED or CLEARED
+     - the side's pointer is set to zero
+   * - CLEARED
+     - 11
+     - READY
+     - not blocked, and peer seen CLEARED or READY
+     - none, the pointer stays zero
+   * - READY
+     - 10
+     - RUN
+     - not blocked, and peer seen READY or RUN
+     - data may move
+   * - READY
+     - 10
+     - RUN
+     - peer seen STOPPED
+     - none, and the side steps to STOPPED at the next edge
+   * - any
+     -
+     - CLEARED
+     - both resets seen together for 16 consecutive cycles
+     - the pointer is set to zero
+
+A side is up when its phase is RUN or READY, it is not blocked and it sees the
+peer in READY or RUN. Data moves and credits are issued only while the side is
+up. The write side's up is registered as tm_link_up. The read side's up is
+registered as the partition's view of the link (STATUS bit 0), whose fall also
+clears the missed bits of the scoreboard. A pointer is cleared only after the peer has been
+seen stopped, so neither side ever samples a pointer that jumps. The last row
+sets a known phase at power-up, when both sides have been in reset long enough
+that neither can be using its pointer.
+
+A reset of either side takes both through the whole sequence:
+
+* Core reset alone. At the first clk_core edge in reset the read side stops and
+  the partition's view of the link falls. The write side sees the reset or the
+  STOPPED phase within three clk_tm edges, and tm_link_up and tm_credit fall.
+  The write side clears its pointer one clk_tm edge later, and the read side
+  clears its pointer two or three clk_core edges after that. Unread entries are
+  dropped without a count. Descriptors presented while tm_link_up is low are
+  counted.
+* tm reset alone. At the first clk_tm edge in reset tm_link_up and tm_credit
+  fall, and the pin register and the drop counter are cleared. The read side
+  sees the reset within three clk_core edges and stops. Up to three entries
+  written before the reset can still be read in that time and reach the
+  scoreboard.
+* Both resets. The sides stop, clear and come up by the same steps, and after
+  16 cycles together in reset they are set to CLEARED.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Delay
+     - clk_tm side
+     - clk_core side
+   * - link down after the other side's reset is asserted
+     - 3 clk_tm edges
+     - 3 clk_core edges
+   * - link up after the later reset is released, teardown complete
+     - 8 clk_tm cycles
+     - 9 clk_core cycles
+   * - link up after a reset so short that it ends during the teardown
+     - 14 clk_tm cycles
+     - 16 clk_core cycles
+
+The delays are upper bounds counted at the reset ports of the partition, and
+they include the two edges of the reset synchronizers.
 
 Reorder scoreboard
 ~~~~~~~~~~~~~~~~~~
@@ -167,13 +284,17 @@ sets a sticky overwrite error.
 Missed bits expire, because a descriptor lost in a reset would otherwise leave
 its tag missed until the link next fell, and each later descriptor on that tag
 would be dropped as late. A free-running epoch counter marks a boundary every
-256 cycles. Missed bits are kept in two generations, current and previous. At
+32 cycles, the first at the 32nd edge after the partition's core reset is
+released. Missed bits are kept in two generations, current and previous. At
 each boundary the previous generation takes the current one and the current
 generation is cleared. A tag is missed when either generation holds it, and a
-descriptor that lands on it clears both. A missed bit therefore lives between
-256 and 512 cycles. All missed bits also clear when the link goes down. The
-expiry requires two rules of the traffic manager, which are given in the
-Sausalito-EMI interface, section Rules on the traffic manager and the MAC.
+descriptor that lands on it clears both. A descriptor that lands at a boundary
+edge is judged on the generations as they were before that edge. A tag
+therefore stays missed up to and including the second boundary after the edge
+at which its region read it, which is between 33 and 64 cycles later. All
+missed bits also clear when the partition's view of the link falls. The expiry
+requires two rules of the traffic manager, which are given in the Sausalito-EMI
+interface, section Rules on the traffic manager and the MAC.
 
 Sojourn and marking
 ~~~~~~~~~~~~~~~~~~~
@@ -212,11 +333,13 @@ Arbiter and MAC credits
 The arbiter grants one port per cycle, round robin over the ports that hold an
 eligible region and a MAC credit. Each port has an 8-bit credit counter that
 rises by one for each credit pulse on mac_credit and falls by one for each
-grant. Credits are counted only while mac_link_up is high. mac_link_up is low
-while clk_core is in reset and until the telemetry sweep ends. When it rises,
-each MAC sends one credit for each slot that is free at that moment, and after
-that one credit for each slot freed. This keeps the counters right across a
-core reset, when slots that were occupied before the reset are still
+grant. The mac_credit pins are registered and gated with mac_link_up, so a
+credit counts only when mac_link_up was already high in the cycle in which the
+MAC sent it. mac_link_up is low while clk_core is in reset and until the
+telemetry sweep ends. Credits that the MAC sent before it rose are void. When
+it rises, each MAC sends one credit for each slot that is free at that moment,
+and after that one credit for each slot freed. This keeps the counters right
+across a core reset, when slots that were occupied before the reset are still
 occupied.
 
 Time of day
@@ -235,30 +358,41 @@ Register port
 The register port is a four-phase request and acknowledge on clk_cfg. The top
 registers cfg_* at the pins on clk_cfg, synchronizes the request into clk_core,
 performs the access and returns the acknowledge through a synchronizer on
-clk_cfg. Address, write data and read data are held stable across the
-handshake. The core side keeps an armed flag, set when it sees the request low
-or a cfg reset and cleared when it takes an access. It takes a new request only
-while armed, so an access that finishes after a short cfg reset cannot consume
-the request that follows the reset. Partition registers are reached over a
-pipelined clk_core bus (csr_*).
+clk_cfg. The clk_cfg pin registers load write, address and write data only
+while no request is open, and the core side copies them when it takes the
+request. An access that is still running after a cfg reset therefore completes
+with its own address and data.
+
+The core side keeps an armed flag, set when it sees the request low or a cfg
+reset and cleared when it takes an access. It takes a new request only while
+armed, so an access that finishes after a short cfg reset cannot consume the
+request that follows the reset. The acknowledge and the armed flag are not
+cleared by a core reset. During a core reset the flag is set if the
+acknowledge is low. An access acknowledged just before a core reset is
+therefore not taken again, and one cut off before its acknowledge is taken
+again after the reset. Partition registers are reached over a pipelined
+clk_core bus (csr_*).
 
 Telemetry
 ~~~~~~~~~
 
 Each queue has one 64-bit word in the top: occupancy watermark, sojourn
-watermark and mark count. Queue q lives in macro q[2:0] at word q[9:3]. Each of
-the eight macros has a read-modify-write unit beside it. The unit reads
-at one edge, passes the word through a bypass mux, two 20-bit compares, a 24-bit
-increment and a select, and writes at the next edge. A bypass register holds the
-last written word and its address and serves the next operation on the same
-word, whether an update or a register access wrote it.
+watermark and mark count. Queue q lives in macro q[2:0] at word q[9:3]. The
+eight partitions' tel_* buses are combined by OR and registered once on the
+spine at A+4, and the macros read at A+5. Each of the eight macros has a
+read-modify-write unit beside it. The unit reads at one edge, passes the word
+through a bypass mux, two 20-bit compares, a 24-bit increment and a select, and
+writes at the next edge. A bypass register holds the last written word and its
+address and serves the next operation on the same word, whether an update or a
+register access wrote it.
 
 A register access to telemetry enters the same pipeline in a cycle in which no
 update names its macro. If no such cycle comes within 64 cycles, the top holds
-prs_ready low for one cycle to make one. An access to the low half reads the
-whole word in one slot, clears it for a read and clear, and keeps it in a
-64-bit holding register. An access to the high half returns the holding
-register without entering the pipeline, so a word is never torn. After a core
+prs_ready low for one cycle and leaves the broadcast empty in that cycle to
+make one. An access to the low half reads the whole word in one slot, clears it
+for a read and clear, returns bits [31:0] and keeps bits [63:32] in a holding
+register. An access to the high half returns the holding register without
+entering the pipeline, so a word is never torn. After a core
 reset a sweep of 128 cycles writes zero to all words of the eight macros in
 parallel.
 
@@ -325,9 +459,10 @@ ICG cell whose test enable is tied to scan_en).
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Paths between two clocks are bounded to one clk_core period without clock
-latency and have no hold check. The bound keeps the skew between the bits of a
-Gray count below one sampling period.
+Paths between two clocks have no hold check and are bounded without clock
+latency. Between clk_tm and clk_core the bound is 600 ps, so that the bits of a
+Gray pointer or link phase arrive within less than one period of the source
+clock of each other. Other crossings are bounded to one clk_core period.
 
 .. list-table::
    :header-rows: 1
@@ -363,14 +498,14 @@ Gray count below one sampling period.
      - clk_core to clk_tm
      - reset
      - synchronized rst_core_n sampled by ``emi_sync``
-   * - stopped flags of the FIFO reset handshake
+   * - FIFO link phases (2 bits)
      - both ways
-     - synchronizer
-     - ``emi_sync``
+     - Gray sequence
+     - ``emi_sync`` in each partition
    * - tm_link_up
      - clk_tm to clk_core
      - synchronizer
-     - in each partition (STATUS, missed bits) and in the top (STATUS)
+     - in the top (STATUS)
    * - cfg_req
      - clk_cfg to clk_core
      - synchronizer
@@ -382,7 +517,8 @@ Gray count below one sampling period.
    * - cfg_write, cfg_addr, cfg_wdata
      - clk_cfg to clk_core
      - qualified data
-     - stable from the request until the acknowledge is seen
+     - the pin registers load only while no request is open, and the core
+       side copies them when it takes the request
    * - read data
      - clk_core to clk_cfg
      - qualified data
@@ -407,8 +543,8 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-The partition is a 2:1 rectangle at 56% starting utilization, about 134 um by
-67 um (`Partition area and outline`_). All pins lie on the long edge that
+The partition is a 2:1 rectangle at 56% starting utilization, about 127 um by
+63 um from the first synthesis (`Partition area and outline`_). All pins lie on the long edge that
 faces the spine, which is the south edge at R0, on M3 and M5. The pins are
 grouped by interface from west to east: tm_* with clk_tm beside them, rin_*,
 grant and tod, rout_*, tel_*, csr_* and scan_*. clk_core is at the middle of the
@@ -420,19 +556,21 @@ with the supply pins on M6.
 Top
 ~~~
 
-The top is about 580 um by 190 um (`Top outline and spine`_). The north row of
-four partitions is placed at R0 and the south row at MX, so that both rows face
-a spine about 50 um tall. Channels between partitions are at most 10 um. The
-spine holds, from west to east, the parser input stage, then the arbiter,
-register port and time of day in the middle, and the deparser output stage.
-The eight telemetry macros stand with their read-modify-write logic at the two
-ends of the spine, four at each end. Only one of the region broadcast and the
-output OR chain passes there, which matters because the macros block M1 to M4
-(`Top outline and spine`_).
+The top is about 552 um by 183 um from the first synthesis (`Top outline and
+spine`_). The north row of four partitions is placed at R0 and the south row at
+MX, so that both rows face a spine about 50 um tall. Channels between
+partitions are at most 10 um. The parser input stage stands at the west end of
+the spine. The arbiter, register port, time of day and the telemetry update
+register stand in the middle, together with the root of the output OR and the
+deparser output register, so that no rout bus has to cross the whole spine
+within the cycle. The eight telemetry macros stand with their read-modify-write
+logic at the two ends of the spine, four at each end, because the macros block
+M1 to M4 and the buses are fewest there (`Top outline and spine`_).
 
-The traffic manager is on the north edge, the parser on the west edge and the
-deparser on the east edge. MAC credits, time of day, the register port, clocks,
-resets and scan are on the south edge. Top routing uses M1 to M7, and signals
+The traffic manager, with clk_tm and rst_tm_n, is on the north edge, the
+parser on the west edge and the deparser on the east edge. MAC credits, time of
+day, the register port, clk_core, rst_core_n, clk_cfg, rst_cfg_n and scan are
+on the south edge. Top routing uses M1 to M7, and signals
 that cross a partition do so on M7. The grid continues the partition straps and
 adds a mesh on M7, M8 and M9. Static IR drop is judged with feed points on M9 on
 a 50 um grid for each rail, which stand for the chip's bumps.
@@ -535,8 +673,8 @@ Scan chains lie within one clock domain and one level, with about 1,000 to
 chains, two on clk_tm and four on clk_core. The top brings each partition
 chain to its bits of the scan_in and scan_out buses (bits [6p+5:6p] for
 partition p) and adds four chains for its own logic, three on clk_core and one on
-clk_cfg (bits [51:48]). The top therefore has 52 chains. The chain counts are
-sized again from the first synthesis. No chain ends at the first stage of a
+clk_cfg (bits [51:48]). The top therefore has 52 chains. The first synthesis
+confirmed these counts (`Scan chains`_). No chain ends at the first stage of a
 synchronizer, and the reset synchronizers are not scanned. At the 100 MHz shift
 clock a chain of 1,500 flip-flops loads in 15 us.
 
@@ -547,7 +685,8 @@ The descriptor link with its reset handshake, and the tag protocol of the
 scoreboard, are model-checked before their RTL is written. The models are run by
 ``make model`` outside continuous integration. The link model contains the
 messages between the two sides of the FIFO (descriptors, credits, pointer
-updates, resets and stopped flags), and an unexpected message in any state is an
+updates, resets and the steps of the reset handshake), and an unexpected
+message in any state is an
 error. The scoreboard model follows the pipeline cycle by cycle, with its
 valid flags, missed generations and epoch, and with only the bypass that this
 specification states. Both models check ownership of a tag and of a FIFO entry,
@@ -568,30 +707,36 @@ Sizes and margins
 -----------------
 
 The main sizes follow from a few inputs. Each derivation below names its
-inputs, so that a measured figure can replace a planned one and the result can
-be recomputed.
+inputs, so that a later figure can replace one and the result can be
+recomputed. The cell counts are those of the first synthesis (`Sizes from the
+first synthesis`_), and every result that depends on them is marked as
+such.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 46 22 22
+   :widths: 10 40 20 30
 
    * - Symbol
      - Input
-     - Planned figure
+     - Figure
      - Basis
    * - N\ :sub:`p`
      - cells in a partition
-     - 26,000
-     - planned
+     - 19,780
+     - first synthesis, planned 26,000
+   * - F\ :sub:`p`
+     - flip-flops in a partition
+     - 7,500
+     - first synthesis, about 5,250 on clk_core and 2,250 on clk_tm
    * - N\ :sub:`t`
      - cells of the top's own logic
-     - 17,000
-     - planned
+     - 10,600
+     - first synthesis, planned 17,000
    * - a
-     - mean cell area
-     - 0.17 um²
-     - about a quarter scan flip-flops (SDFHx1, 0.36 um²), the rest near
-       0.10 um²
+     - mean cell area after scan insertion
+     - 0.199 um²
+     - F\ :sub:`p` scan flip-flops (SDFHx1, 0.36 um²) and the other
+       N\ :sub:`p` − F\ :sub:`p` cells near 0.10 um², planned 0.17 um²
    * - A\ :sub:`m`
      - area of one SRAM macro
      - 280.9 um²
@@ -617,29 +762,32 @@ Partition area and outline
      - Result
    * - cell area
      - N\ :sub:`p` · a
-     - 4,420 um²
+     - 3,928 um²
    * - macro area
      - 2 · A\ :sub:`m`
      - 562 um²
    * - core area
      - (cell area + macro area) / u
-     - 8,896 um²
+     - 8,017 um²
    * - height at 2:1
      - √(core area / 2), rounded up to 0.27 um rows
-     - 66.96 um (248 rows)
+     - 63.45 um (235 rows)
    * - width
      - 2 · height
-     - 133.92 um (2,480 sites)
+     - 126.90 um (2,350 sites)
    * - utilization of that outline
-     - (cell area + macro area) / (133.92 · 66.96)
-     - 55.6%
+     - (cell area + macro area) / (126.90 · 63.45)
+     - 55.8%
+
+These results are from the first synthesis. The planned figures gave an outline
+of 133.92 um by 66.96 um.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
-The 1,093 signal pins stand on the 133.92 um south edge on the vertical layers
+The 1,093 signal pins stand on the 126.90 um south edge on the vertical layers
 M3 (36 nm pitch) and M5 (48 nm pitch). With a pin on every fourth track the edge
-offers 930 slots on M3 and 697 on M5, together 12.15 pins per micron.
+offers 881 slots on M3 and 660 on M5, together 12.15 pins per micron.
 
 .. list-table::
    :header-rows: 1
@@ -686,8 +834,8 @@ offers 930 slots on M3 and 697 on M5, together 12.15 pins per micron.
      - 90.0 um
      -
 
-The pins fill 67% of the slots and 90 um of the 134 um edge, which leaves
-44 um for the gaps between groups and the corners.
+The pins fill 71% of the slots and 90 um of the 127 um edge, which leaves
+37 um for the gaps between groups and the corners.
 
 Top outline and spine
 ~~~~~~~~~~~~~~~~~~~~~
@@ -700,32 +848,37 @@ Top outline and spine
      - Derivation
      - Result
    * - width of a row
-     - 4 · 133.92 + 3 · 10 (channels)
-     - 565.7 um
+     - 4 · 126.90 + 3 · 10 (channels)
+     - 537.6 um
    * - height of the rows and spine
-     - 2 · 66.96 + 50
-     - 183.9 um
+     - 2 · 63.45 + 50
+     - 176.9 um
    * - outline
      - with about 7 um at the west and east edges for the parser and
        deparser stages, and 3 um at the north and south edges
-     - about 580 um by 190 um
+     - about 552 um by 183 um
    * - top's own cell area
      - N\ :sub:`t` · a
-     - 2,890 um²
+     - 2,105 um²
    * - telemetry macro area
      - 8 · A\ :sub:`m`
      - 2,247 um²
    * - spine area
-     - 565.7 · 50
-     - 28,285 um²
+     - 537.6 · 50
+     - 26,880 um²
    * - spine utilization
-     - (2,890 + 2,247) / 28,285
-     - 18%
+     - (2,105 + 2,247) / 26,880
+     - 16%
+
+These results are from the first synthesis. The top's own flip-flops were not
+counted separately, so the partition's mean cell area is used for the top as
+well.
 
 The spine is set by its routing and by the 33.6 um height of the macros, not
 by its cells. A cut across the middle of the spine crosses about 950 signals:
-the region broadcast (395), the output OR chain (393), the csr bus (76), the
-telemetry update (52) and the time of day (32). Beside a macro, M1 to M4 are
+the region broadcast (395), the rout buses on their way to the OR root or the
+deparser bus leaving it (393 or 396), the csr bus (76), the telemetry update
+(52) and the time of day (32). Beside a macro, M1 to M4 are
 blocked over 33.6 um of the 50 um height, which leaves these horizontal tracks.
 
 .. list-table::
@@ -746,18 +899,22 @@ blocked over 33.6 um of the 50 um height, which leaves these horizontal tracks.
      - about 1,120
 
 The 950 signals of the middle would need 85% of these tracks before the M6
-straps take their share. At the ends of the spine only one of the two
-390-signal buses passes, which puts the demand beside a macro near 555 signals,
-or 50%. The telemetry macros are therefore placed at the ends. The spine
-height is confirmed at global route, where the horizontal demand beside the
-macros must stay under 70% of the free tracks.
+straps take their share. Beside the west macros the region broadcast passes,
+and the west column's rout buses only from their pins onwards, which puts the
+demand near 555 signals, or 50%. The telemetry macros are therefore placed at
+the ends. Because the deparser register stands in the middle, the deparser bus
+runs from there to the east edge, and beside the east macros it meets the east
+column's rout buses over the length between their pins and the macros. Where
+the two overlap, the demand approaches that of the middle. The spine height and
+the position of the east macros are confirmed at global route, where the
+horizontal demand beside the macros must stay under 70% of the free tracks.
 
 The parser's 396 pins on the west edge and the deparser's 396 pins on the east
 edge stand on M4 and M6 at every fourth track, 9.1 pins per micron, and need
 43.5 um each. They fit at the ends of the spine. The traffic manager's 1,050
 pins on the north edge take 115 um of M5 and M7 at the same density, spread over
 the four columns. The 524 descriptor-link signals of the south row cross the
-north row on M7, where each partition gives them 2,090 tracks less the mesh.
+north row on M7, where each partition gives them 1,980 tracks less the mesh.
 
 Cross-boundary split
 ~~~~~~~~~~~~~~~~~~~~
@@ -812,12 +969,13 @@ reserve for the slow corner.
 Clock latency and spread
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition pins are at 72 um and 216 um east and west of the spine centre.
-The path from the south-edge port through the trunk (about 95 um) and the
-H-tree to an outer partition pin is about 335 um, which the top tree covers in
-about 245 ps. Adding the partition's 350 ps gives 595 ps. The inner pins are
-padded to the same arrival, and the top's flip-flops, which lie close to
-the trunk, are delayed to 595 ps.
+With the outline from the first synthesis, the partition pins are at 68 um and
+205 um east and west of the spine centre. The path from the south-edge port
+through the trunk (about 92 um) and the H-tree to an outer partition pin is
+about 300 um, and the top tree is balanced to 245 ps at the outer pins. Adding
+the partition's 350 ps gives 595 ps. The inner pins are padded to the same
+arrival, and the top's flip-flops, which lie close to the trunk, are delayed to
+595 ps.
 
 All eight partitions have the same internal tree, with a spread of up to
 80 ps. Within the 100 ps allowed across the hierarchy, the eight partition pins
@@ -836,13 +994,13 @@ Hold-buffer shares
      - Result
    * - partition share
      - 8% of N\ :sub:`p` · a
-     - 354 um²
+     - 314 um²
    * - top share
      - 10% of N\ :sub:`t` · a
-     - 289 um²
+     - 210 um²
    * - cost of 10 ps of late telemetry write clock
      - one HB1xp67 (0.058 um²) on each of 8 · (64 + 7 + 1) = 576 write pins
-     - 34 um², 1.2% of the top
+     - 34 um², 1.6% of the top
    * - cost of a 120 ps late write clock
      - 12 · 34 um²
      - 403 um², beyond the top share
@@ -878,8 +1036,8 @@ supply at the typical corner (0.70 V), which makes 7 mV in a partition and
      - 24 · 1.5 mW
      - 36 mW
    * - feed points per rail
-     - 580 um by 190 um at a 50 um grid
-     - about 48
+     - 552 um by 183 um at a 50 um grid
+     - about 44
 
 The cell power comes from the workload run's activity.
 
@@ -887,18 +1045,23 @@ Scan chains
 ~~~~~~~~~~~
 
 A chain holds 1,000 to 1,500 flip-flops, and the chains of a domain are the
-domain's scanned flip-flops divided by that size, rounded up. On clk_tm a
-partition holds the FIFO's 2,048 entry flip-flops, the 129 of the pin register
-and the pointers and counters, about 2,240 in all, which makes two chains. Four
-chains on clk_core hold 4,000 to 6,000 flip-flops. The top's clk_cfg domain holds
-well under 1,000 flip-flops and takes one chain.
+domain's scanned flip-flops divided by that size, rounded up. After the first
+synthesis a partition holds about 2,250 flip-flops on clk_tm, mostly the FIFO's
+2,048 entry flip-flops and the 129 of the pin register, which makes two chains
+of about 1,120. It holds about 5,250 on clk_core, which makes four chains of
+about 1,300. The top's clk_cfg domain holds well under 1,000 flip-flops and
+takes one chain.
 
 Sizes from the first synthesis
 ------------------------------
 
-The first synthesis has not been run yet. Its figures replace the planned
-inputs of `Sizes and margins`_, after which each derivation there is computed
-again and ``STAGE_DEPTH`` and the chain counts are set.
+Both levels were synthesized at SS with RVT cells, before scan insertion. The
+partition came to 18,892 cells at a staging depth of 4 and 19,780 at 5, against
+the planned 26,000. Depth 5 comes nearest and lies within the accepted range,
+so ``STAGE_DEPTH`` is 5. The top's own logic came to about 6,200 cells, with
+about 4,400 more for the telemetry store, against the planned 17,000. The
+counts of the statement of work are estimates, and the design is not padded to
+reach them. The derivations in `Sizes and margins`_ use these figures.
 
 .. list-table::
    :header-rows: 1
@@ -909,22 +1072,31 @@ again and ``STAGE_DEPTH`` and the chain counts are set.
      - First synthesis
    * - cells in a partition (N\ :sub:`p`)
      - 26,000
-     - not run yet
+     - 19,780
    * - cells of the top's own logic (N\ :sub:`t`)
      - 17,000
-     - not run yet
-   * - mean cell area (a)
+     - 10,600 (6,200 and 4,400 in the telemetry store)
+   * - mean cell area after scan insertion (a)
      - 0.17 um²
-     - not run yet
+     - 0.199 um², from the flip-flop share
    * - flip-flops of a partition on clk_tm and on clk_core
      - about 2,240 and 4,000 to 6,000
-     - not run yet
+     - about 2,250 and 5,250
    * - flip-flops of the top on clk_core and on clk_cfg
      - 3,000 to 4,500 and under 1,000
-     - not run yet
-   * - scan chains of a partition and of the top
-     - 6 and 52
-     - not run yet
+     - not counted separately
+   * - scan chains of a partition
+     - 6
+     - 6, two of about 1,120 on clk_tm and four of about 1,300 on clk_core
+   * - scan chains of the top
+     - 52
+     - 52
+   * - partition outline
+     - 133.92 um by 66.96 um
+     - 126.90 um by 63.45 um
+   * - top outline
+     - about 580 um by 190 um
+     - about 552 um by 183 um
    * - ``STAGE_DEPTH``
      - 4
-     - not run yet
+     - 5
