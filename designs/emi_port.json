@@ -1,0 +1,39 @@
+{
+  "top": "emi_port",
+  "files": ["rtl/emi_pkg.sv", "rtl/emi_clock_gate.v", "rtl/emi_reset_sync.v", "rtl/emi_sram_128x64.v",
+            "rtl/emi_sync.v", "rtl/emi_port*.v"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "clk_tm", "period_ns": 1.0526, "target_ns": 1.0526}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_tm_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "emi_tb",
+    "files": ["rtl/emi_top_*.v", "rtl/sausalito_emi.v", "tb/emi_reference.sv", "tb/emi_tb.sv"],
+    "inc": ["tb"],
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=single +seed=2",
+      "+test=crossbar +seed=3",
+      "+test=telemetry_clear +seed=4",
+      "+test=late_descriptor +seed=5",
+      "+test=reset_core +seed=6",
+      "+test=reset_tm +seed=7",
+      "+test=reset_cfg +seed=8",
+      "+test=reset_phase +seed=9",
+      "+test=registers +seed=10"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/emi_reference.sv",
+  "macros": [{"name": "fakeregfile_128x64", "model": "macros/fakeregfile_128x64.v"}],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": null},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
