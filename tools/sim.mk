@@ -1,0 +1,57 @@
+# simulator command lines for the top-level testbench (Verilator and Poppy)
+
+FLOW_HOME ?= /opt/orfs/flow
+SIM_BUILD ?= build/tb
+SIM_SEED ?= 1
+SIM_THREADS ?= 4
+SIM_TESTS ?= workload single crossbar telemetry_clear late_descriptor reset_core reset_tm reset_cfg reset_phase registers
+SIM_EXTRA ?=
+
+SIM_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_RTL := rtl/emi_pkg.sv $(filter-out rtl/emi_pkg.sv,$(sort $(wildcard rtl/*.v))) macros/fakeregfile_128x64.v
+SIM_BENCH := tb/emi_reference.sv tb/emi_tb.sv
+SIM_SOURCES := $(SIM_RTL) $(SIM_EXTRA) $(SIM_KIT_MODELS) $(SIM_BENCH)
+
+.PHONY: sim-lint sim-verilator sim-fourstate sim-xcheck
+
+$(SIM_BUILD)/files.f: $(SIM_RTL) $(SIM_BENCH) tb/emi_tests.svh
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' +incdir+tb $(SIM_SOURCES) > $@
+
+sim-lint:
+	verilator --lint-only -Wall -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-DECLFILENAME \
+	  --top-module sausalito_emi $(SIM_RTL) $(SIM_EXTRA) $(SIM_KIT_MODELS)
+
+# one build, then every run in turn; a run passes when its last line is BENCH PASS
+$(SIM_BUILD)/verilator/Vemi_tb: $(SIM_BUILD)/files.f
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  --top-module emi_tb -Itb --build-jobs $(SIM_THREADS) --output-groups $(SIM_THREADS) \
+	  --output-split-cfuncs 1000 -CFLAGS -O1 --Mdir $(SIM_BUILD)/verilator -o Vemi_tb \
+	  -f $(SIM_BUILD)/files.f
+
+sim-verilator: $(SIM_BUILD)/verilator/Vemi_tb
+	@status=0; for test in $(SIM_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(SIM_BUILD)/verilator/Vemi_tb +test=$$test +seed=$(SIM_SEED) +verilator+quiet > $(SIM_BUILD)/$$test.log 2>&1; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v -e '^- ' -e '^FIGURE ' $(SIM_BUILD)/$$test.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-12s %-5s %6.1f s  %s\n' $$test $$verdict $$seconds "$$(grep -m 1 ERROR $(SIM_BUILD)/$$test.log)"; \
+	done; exit $$status
+
+sim-fourstate: $(SIM_BUILD)/files.f
+	@status=0; for test in $(SIM_TESTS); do \
+	  poppy sim -f $(SIM_BUILD)/files.f --top emi_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    +test=$$test +seed=$(SIM_SEED) > $(SIM_BUILD)/poppy_$$test.log 2>&1 || status=1; \
+	  last=$$(grep -v -e '^poppy: ' -e ': warning: ' -e '^FIGURE ' $(SIM_BUILD)/poppy_$$test.log | tail -n 1); \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  printf '%-12s %s\n' $$test "$$(grep -m 1 -e '^ERROR' -e 'BENCH PASS' $(SIM_BUILD)/poppy_$$test.log)"; \
+	done; exit $$status
+
+# four states from power-up: no control output may be unknown once reset has acted
+sim-xcheck:
+	mkdir -p $(SIM_BUILD)
+	poppy sim $(SIM_RTL) $(SIM_EXTRA) $(SIM_KIT_MODELS) tb/emi_xcheck_tb.sv --top emi_xcheck_tb \
+	  --seed $(SIM_SEED) --threads $(SIM_THREADS) > $(SIM_BUILD)/xcheck.log 2>&1; \
+	  status=$$?; tail -n 3 $(SIM_BUILD)/xcheck.log; \
+	  [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(SIM_BUILD)/xcheck.log
