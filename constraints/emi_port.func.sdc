@@ -44,9 +44,17 @@ set_input_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_desc_valid tm_
 set_output_delay {*}[at_mean_arrival clk_tm] -max 600 [get_ports {tm_credit tm_link_up}]
 set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_credit tm_link_up}]
 
-# scan outputs follow the last register of each chain
-set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports {scan_out[*]}]
+# scan chains, held still in functional mode but timed in their own clocks
+set scan_core_in [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_core_out [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}[at_mean_arrival clk_core] -max 500 $scan_core_in
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 $scan_core_in
+set_output_delay {*}[at_mean_arrival clk_core] -max 500 $scan_core_out
+set_output_delay {*}[at_mean_arrival clk_core] -min 0 $scan_core_out
+set_input_delay {*}[at_mean_arrival clk_tm] -max 500 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}[at_mean_arrival clk_tm] -max 500 [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {scan_out[0] scan_out[1]}]
 
 # resets are asynchronous and end in their own synchronizers; the bound keeps the release inside one cycle
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n}]

@@ -67,20 +67,35 @@ set_input_delay -clock clk_ptp -min 0 [get_ports {tod_gray[*]}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {tod_gray[*]}] -to [get_clocks clk_core]
 set_false_path -hold -from [get_ports {tod_gray[*]}] -to [get_clocks clk_core]
 
-# scan outputs follow the last register of each chain, in that chain's clock
+# scan chains, held still in functional mode but timed in their own clocks
+set tm_chain_in {}
 set tm_chain_out {}
+set core_chain_in {}
 set core_chain_out {}
 for {set port 0} {$port < 8} {incr port} {
-  lappend tm_chain_out scan_out[[expr {6 * $port}]] scan_out[[expr {6 * $port + 1}]]
+  foreach chain {0 1} {
+    lappend tm_chain_in scan_in[[expr {6 * $port + $chain}]]
+    lappend tm_chain_out scan_out[[expr {6 * $port + $chain}]]
+  }
   for {set chain 2} {$chain < 6} {incr chain} {
+    lappend core_chain_in scan_in[[expr {6 * $port + $chain}]]
     lappend core_chain_out scan_out[[expr {6 * $port + $chain}]]
   }
 }
-lappend core_chain_out scan_out[48] scan_out[49] scan_out[50]
+foreach chain {48 49 50} {
+  lappend core_chain_in scan_in[$chain]
+  lappend core_chain_out scan_out[$chain]
+}
+set_input_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports $core_chain_in]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports $core_chain_in]
 set_output_delay {*}[at_mean_arrival clk_core] -max 500 [get_ports $core_chain_out]
 set_output_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports $core_chain_out]
+set_input_delay {*}[at_mean_arrival clk_tm] -max 500 [get_ports $tm_chain_in]
+set_input_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports $tm_chain_in]
 set_output_delay {*}[at_mean_arrival clk_tm] -max 500 [get_ports $tm_chain_out]
 set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports $tm_chain_out]
+set_input_delay {*}[at_mean_arrival clk_cfg] -max 4000 [get_ports {scan_in[51]}]
+set_input_delay {*}[at_mean_arrival clk_cfg] -min 0 [get_ports {scan_in[51]}]
 set_output_delay {*}[at_mean_arrival clk_cfg] -max 4000 [get_ports {scan_out[51]}]
 set_output_delay {*}[at_mean_arrival clk_cfg] -min 0 [get_ports {scan_out[51]}]
 
