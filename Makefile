@@ -1,0 +1,170 @@
+THREADS ?= 8
+BUILD ?= build/flow
+LEVELS := emi_port sausalito_emi
+STAGES := synth floorplan place
+
+include tools/tools.mk
+include tools/sim.mk
+.DEFAULT_GOAL := all
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+VTS ?= RVT LVT SLVT
+vt_tag = $(patsubst %VT,%,$(1))
+cell_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+CELL_LIBS := $(call cell_libs,SS)
+SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,$(VTS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+SRAM_LEF := $(LEF_DIR)/fakeregfile_128x64.lef
+
+# DFFHQx4 has no scan twin, and the scan and gate cells come in by hand only
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+export PLATFORM_DIR THREADS CELL_LIBS TECH_LEF CELL_LEFS SRAM_LEF DONT_USE
+
+# designs
+SHARED_RTL := rtl/emi_pkg.sv rtl/emi_sram_128x64.v rtl/emi_clock_gate.v rtl/emi_sync.v rtl/emi_reset_sync.v
+PORT_RTL := $(sort $(wildcard rtl/emi_port*.v))
+TOP_RTL := rtl/sausalito_emi.v $(sort $(wildcard rtl/emi_top_*.v))
+
+RTL_emi_port := $(SHARED_RTL) $(PORT_RTL)
+BLACKBOXES_emi_port :=
+MACRO_LIBS_emi_port := $(SRAM_LIB)
+SYNTH_LIBS_emi_port := $(SRAM_LIB)
+MACRO_LEFS_emi_port := $(SRAM_LEF)
+
+# the top sees the partition as a black box, by its abstract once that exists
+RTL_sausalito_emi := $(SHARED_RTL) $(TOP_RTL) $(PORT_RTL)
+BLACKBOXES_sausalito_emi := emi_port
+PORT_VIEW_LIB := $(BUILD)/emi_port/emi_port.lib
+PORT_VIEW_LEF := $(BUILD)/emi_port/emi_port.lef
+SYNTH_LIBS_sausalito_emi := $(SRAM_LIB) $(wildcard $(PORT_VIEW_LIB))
+MACRO_LIBS_sausalito_emi := $(SRAM_LIB) $(PORT_VIEW_LIB)
+MACRO_LEFS_sausalito_emi := $(SRAM_LEF) $(PORT_VIEW_LEF)
+FLOORPLAN_NEEDS_sausalito_emi := $(PORT_VIEW_LEF) $(PORT_VIEW_LIB)
+PLACE_NEEDS_sausalito_emi := $(PORT_VIEW_LIB)
+
+sdc = constraints/$(1).func.sdc
+
+FLOW_COMMON := flow/common/read.tcl flow/common/constraints.tcl flow/common/pins.tcl flow/common/scan.tcl
+FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl
+PLACE_SCRIPTS = $(FLOW_COMMON) flow/common/place.tcl flow/$(1)/setup.tcl
+
+.PHONY: all $(STAGES) model check equiv early ci test clean FORCE
+.SECONDEXPANSION:
+.SECONDARY:
+
+all: place
+
+stage_output_synth := synth.v
+stage_output_floorplan := floorplan.odb
+stage_output_place := place.odb
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+$(foreach stage,$(STAGES),$(foreach level,$(LEVELS),\
+  $(eval .PHONY: $(stage)-$(level))\
+  $(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage_output_$(stage)))))
+
+# content stamps: a stage reruns when what it reads changes, not when a date does
+define stamp
+	@mkdir -p $(@D)
+	@new=$@.$$$$; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
+endef
+
+$(BUILD)/%/synth.stamp: $$(RTL_$$*) FORCE
+	$(call stamp,$(RTL_$*) $(SYNTH_LIBS_$*) $(call sdc,$*) tools/synth.tcl,$(SYNTH) $(VTS) $(DONT_USE) $(BLACKBOXES_$*))
+
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(FLOORPLAN_NEEDS_$$*) FORCE
+	$(call stamp,$< $(call sdc,$*) $(call FLOORPLAN_SCRIPTS,$*) $(FLOORPLAN_NEEDS_$*),$(PNR) $(VTS))
+
+$(BUILD)/%/place.stamp: $(BUILD)/%/floorplan.odb $$(PLACE_NEEDS_$$*) FORCE
+	$(call stamp,$< $(call sdc,$*) $(call PLACE_SCRIPTS,$*) $(PLACE_NEEDS_$*),$(PNR) $(VTS))
+
+# synthesis
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	@mkdir -p $(@D)/logs
+	LEVEL=$* OUT=$(@D) SDC=$(call sdc,$*) RTL="$(RTL_$*)" BLACKBOXES="$(BLACKBOXES_$*)" \
+	  MACRO_LIBS="$(SYNTH_LIBS_$*)" $(SYNTH) > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
+
+# floorplan, macros, pins, grid and taps
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	LEVEL=$* OUT=$(@D) SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(call pnr,flow/common/floorplan.tcl,$(@D)/logs/floorplan.log) || { tail -30 $(@D)/logs/floorplan.log; exit 1; }
+
+# scan, global placement and chains
+$(BUILD)/%/place.odb: $(BUILD)/%/place.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	LEVEL=$* OUT=$(@D) SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(call pnr,flow/common/place.tcl,$(@D)/logs/place.log) || { tail -30 $(@D)/logs/place.log; exit 1; }
+
+# constraints, macros and supplies of the placed design
+gate-%: $(BUILD)/%/place.odb
+	LEVEL=$* OUT=$(BUILD)/$* SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(call pnr,flow/common/gate.tcl,$(BUILD)/$*/logs/gate.log) || { grep "^gate:" $(BUILD)/$*/logs/gate.log; exit 1; }
+	@grep "^gate:" $(BUILD)/$*/logs/gate.log
+
+# a script of one's own on a level's databases, such as a report
+run-%: FORCE
+	LEVEL=$* OUT=$(BUILD)/$* SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(PNR) $(SCRIPT)
+
+# a picture of the placed level
+picture-%: $(BUILD)/%/place.def
+	LEVEL=$* OUT=$(BUILD)/$* MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
+
+# views of the partition for the top
+$(PORT_VIEW_LEF): $(BUILD)/emi_port/floorplan.odb ;
+$(PORT_VIEW_LIB): $(BUILD)/emi_port/place.odb ;
+
+# floorplan and scan targets of the placed design
+check-%: $(BUILD)/%/place.odb
+	LEVEL=$* OUT=$(BUILD)/$* SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  $(OPENROAD) checks/floorplan.tcl
+
+check: $(foreach level,$(LEVELS),check-$(level))
+
+# the placed netlist against the RTL
+CLOCKS_emi_port := clk_core clk_tm
+CLOCKS_sausalito_emi := clk_core clk_tm clk_cfg
+
+equiv-%: $(BUILD)/%/place.odb
+	RTL="$(RTL_$*)" MACRO_LIBS="$(MACRO_LIBS_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCKS="$(CLOCKS_$*)" $(EQUIV) $* $(BUILD)/$*
+
+equiv: equiv-emi_port
+
+# early sign-off on every level: the partition as placed, the top as synthesized
+EARLY_emi_port ?= $(BUILD)/emi_port/place.def
+EARLY_sausalito_emi ?= $(BUILD)/sausalito_emi/synth.v
+$(BUILD)/%/place.def: $(BUILD)/%/place.odb ;
+
+early-%: $$(EARLY_$$*) FORCE
+	signoff run signoff/$*.toml --early $(EARLY_$*)
+
+early: $(foreach level,$(LEVELS),early-$(level))
+
+# locks, design files and the testbench by sign-off
+bench-%: FORCE
+	signoff run signoff/$*.toml --only lock,design,bench
+
+# what every landing runs: the bench, the partition through placement with its gate, check and
+# proof, and early sign-off on both levels
+ci: gate-emi_port check-emi_port equiv-emi_port early
+test: bench-sausalito_emi ci
+
+model:
+	@if [ -x protocol/run_models.sh ]; then protocol/run_models.sh; else echo "no protocol models"; fi
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

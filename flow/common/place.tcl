@@ -1,0 +1,64 @@
+source flow/common/read.tcl
+read_db $out/floorplan.odb
+source flow/common/constraints.tcl
+
+# scan flops in place of the plain ones
+set swapped [swap_scan_flops scan_en]
+global_connect
+puts "place: $swapped flops swapped for scan flops"
+
+# Repair inside the placer buffered the spine's buses half again as much as repair_design
+# does after it, for less slack, so the placer leaves the netlist alone.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0 {*}$place_options
+
+# chains by location
+set chains [stitch_scan_chains $scan_domains $scan_first_bit $sync_first_stage]
+set file [open $out/reports/scan_chains.txt w]
+foreach chain $chains {
+  puts $file [join $chain "\t"]
+}
+close $file
+
+# A buffer at every port that switches, which the partition's outputs need to drive the spine.
+# The functional constraints hold scan_en at 0, which else keeps its net from being buffered.
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports -max_wire_length $max_wire_length
+detailed_placement
+
+# long spine nets need more than the slew repair gives them
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out/reports/place_setup.rpt
+report_tns -digits 1
+report_wns -digits 1
+report_design_area
+check_setup -verbose -unconstrained_endpoints > $out/reports/place_unconstrained.rpt
+
+# threshold flavours, taps aside
+set flavours {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour] && ![string match TAPCELL* $master]} {
+    dict incr flavours $flavour
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $flavours]]
+set file [open $out/reports/place_flavours.txt w]
+dict for {flavour count} $flavours {
+  puts $file [format "%s %d %.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+}
+close $file
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
+if {[info exists write_views] && $write_views} {
+  write_timing_model -library_name $level $out/$level.lib
+}

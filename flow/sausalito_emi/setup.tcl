@@ -1,0 +1,98 @@
+# routing; signals that cross a partition do so on M7
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+
+# floorplan: two rows of four partitions facing the spine, north row at R0 and south row
+# mirrored, so that every partition's pins face the spine
+set core_margin 1.08
+set edge_margin 4.32
+set partition_channel 8.64
+set partition_channel_limit 10.0
+set spine_height 50.22
+set partition_rows {
+  north R0 {u_port0 u_port1 u_port2 u_port3}
+  south MX {u_port4 u_port5 u_port6 u_port7}
+}
+set macro_halo 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# The telemetry macros stand four at each end of the spine, in facing pairs with their
+# read-modify-write logic between them, where the region broadcast and the output OR chain
+# do not both pass.
+set macro_channel 19.44
+set telemetry_ends {
+  west {0 1 2 3}
+  east {4 5 6 7}
+}
+set macro_orientations [list {*u_port[0-3]} R0 {*u_port[4-7]} MX {*g_unit\[[0246]\]*} MY {*g_unit\[[1357]\]*} R0]
+
+# pins; each traffic-manager link enters above the column of its partitions
+set pin_layers_of_edge {bottom {M5 M7} top {M5 M7} left {M4 M6} right {M4 M6}}
+set supply_pin_layer M9
+set pin_corner_space 4.32
+set north_groups {}
+foreach column {0 1 2 3} {
+  set group {}
+  foreach port [list $column [expr {$column + 4}]] {
+    lappend group tm_desc_valid\[$port\]
+    for {set bit 0} {$bit < 128} {incr bit} {
+      lappend group tm_desc_data\[[expr {128 * $port + $bit}]\]
+    }
+    lappend group tm_credit\[$port\] tm_link_up\[$port\]
+  }
+  lappend north_groups $group
+}
+set pin_edges [list top [linsert $north_groups 2 {rst_tm_n clk_tm}]]
+append pin_edges {
+  left {
+    {prs_valid prs_ready prs_data[*] prs_tag[*] prs_port[*]}
+  }
+  right {
+    {dps_valid dps_data[*] dps_port[*] dps_tag[*] dps_miss}
+  }
+}
+
+# south edge, west to east: the scan pins of each column's two partitions under its east end,
+# where their own scan pins are, and the rest about clk_core in the middle
+set own_scan_first [expr {[package_value PORTS] * [package_value PORT_SCAN_CHAINS]}]
+set own_scan_last [expr {[package_value TOP_SCAN_CHAINS] - 1}]
+proc column_scan_pins {column} {
+  set chains [package_value PORT_SCAN_CHAINS]
+  set pins {}
+  foreach direction {scan_in scan_out} {
+    foreach port [list $column [expr {$column + 4}]] {
+      for {set k 0} {$k < $chains} {incr k} {
+        lappend pins $direction\[[expr {$port * $chains + $k}]\]
+      }
+    }
+  }
+  return $pins
+}
+set own_scan_in {scan_en}
+set own_scan_out {}
+for {set bit $own_scan_first} {$bit <= $own_scan_last} {incr bit} {
+  lappend own_scan_in scan_in\[$bit\]
+  lappend own_scan_out scan_out\[$bit\]
+}
+set south_middle [list $own_scan_in {mac_credit[*] mac_link_up} {tod_gray[*]} {rst_core_n clk_core} \
+  {clk_cfg rst_cfg_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*] cfg_ack cfg_rdata[*]} $own_scan_out]
+dict set pin_edges bottom [concat [list [column_scan_pins 0] [column_scan_pins 1]] $south_middle \
+  [list [column_scan_pins 2] [column_scan_pins 3]]]
+set south_pin_pitch 0.6
+set column_scan_span 24.0
+
+# placement
+set place_density 0.60
+set place_options {}
+
+# Without a bound, slew repair leaves long spine nets that timing repair then buffers
+# again at twice the count.
+set max_wire_length 150
+set setup_margin 0
+
+# scan: the partitions' chains pass through, the top's own follow them, clk_core first
+set scan_domains [list clk_core [package_value TOP_CORE_CHAINS] clk_cfg [package_value TOP_CFG_CHAINS]]
+set scan_first_bit $own_scan_first
+set sync_first_stage [list {*.stage1\[*} {*.stage1$*}]
