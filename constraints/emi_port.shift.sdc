@@ -19,7 +19,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
-# shift mode
+# clock drivers, left out of the timing views
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_tm}]
+
+# scan enable held high while chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # scan chains, from the tester through the top

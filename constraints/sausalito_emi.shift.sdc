@@ -19,12 +19,15 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
-# shift mode
+# scan enable held high while chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads at the die edge
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
+
+# clock drivers, left out of the timing views
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_core clk_tm clk_cfg}]
 
 # scan chains, each in its own clock
 set tm_chain_in {}

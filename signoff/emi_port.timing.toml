@@ -7,6 +7,14 @@ sdc = ["constraints/emi_port.func.sdc"]
 name = "shift"
 sdc = ["constraints/emi_port.shift.sdc"]
 
+# every port: the top's spine buffers drive it and load it
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # the partition's share of each path across its edge, from the mean clock arrival on its side
 [[timing.port]]
 name = "rin_*"

@@ -7,6 +7,14 @@ sdc = ["constraints/sausalito_emi.func.sdc"]
 name = "shift"
 sdc = ["constraints/sausalito_emi.shift.sdc"]
 
+# every port: a neighbouring block's buffer drives it and loads it
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # the project's own budgets for the top's control outputs
 [[timing.port]]
 name = "prs_ready"

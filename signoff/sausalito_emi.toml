@@ -10,6 +10,11 @@ gds = "build/flow/sausalito_emi/final.gds"
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# the hardened port partition, by its abstract
+[[macro]]
+name = "emi_port"
+lef = "build/flow/emi_port/emi_port.lef"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
