@@ -2,5 +2,19 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
-read_def $::env(OUT)/place.def
-save_image -width 1600 $::env(OUT)/place.png
+
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_def $::env(OUT)/$stage.def
+
+set width 1600
+if {[info exists ::env(WIDTH)]} {
+  set width $::env(WIDTH)
+}
+set picture $::env(OUT)/$stage.png
+if {[info exists ::env(PICTURE)]} {
+  set picture $::env(PICTURE)
+}
+save_image -width $width $picture
