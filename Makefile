@@ -154,12 +154,16 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 # locks, design files and the testbench by sign-off
 bench-%: FORCE
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
 # what every landing runs: the bench, the partition through placement with its gate, check and
 # proof, and early sign-off on both levels
 ci: gate-emi_port check-emi_port equiv-emi_port early
-test: bench-sausalito_emi ci
+CI_STEPS := bench-emi_port bench-sausalito_emi gate-emi_port check-emi_port equiv-emi_port \
+  early-emi_port early-sausalito_emi
+
+test:
+	checks/ci_steps.sh $(CI_STEPS)
 
 model:
 	@if [ -x protocol/run_models.sh ]; then protocol/run_models.sh; else echo "no protocol models"; fi
