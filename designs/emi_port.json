@@ -26,7 +26,9 @@
       "+test=reset_tm +seed=7",
       "+test=reset_cfg +seed=8",
       "+test=reset_phase +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=single_port +seed=11",
+      "+test=link_restart +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

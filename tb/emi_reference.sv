@@ -4,11 +4,19 @@ package emi_reference_pkg;
   localparam int TAGS = 128;
   localparam int QUEUES = 1024;
 
-  // a descriptor is written into the scoreboard at most this many clk_core cycles after it leaves the
-  // traffic manager (pin register, FIFO, pointer synchronizers, read); the bench spaces regions by it
-  localparam longint LAND_CYCLES = 48;
-  localparam longint MISS_HELD = 256;
-  localparam longint MISS_GONE = 512;
+  // Cycles from the clk_tm edge at which the traffic manager drives a descriptor to its scoreboard write. The
+  // pin samples it up to two clk_core edges later and the interface allows eight more. The lower bound is the
+  // pin register, the entry write and the two pointer synchronizer edges.
+  localparam longint LAND_MIN = 4;
+  localparam longint LAND_CYCLES = 10;
+
+  // a descriptor landing this many cycles after its region's read is surely late, and from LATE_NEVER on never
+  localparam longint LATE_SURE = 33;
+  localparam longint LATE_NEVER = 65;
+
+  // the region reads its tag two edges after the handshake at the earliest and six before it leaves at the latest
+  localparam longint READ_AFTER_ACCEPT = 2;
+  localparam longint READ_BEFORE_OUT = 6;
   localparam longint NEVER = -(64'sd1 << 60);
 
   localparam bit [31:0] ID_VALUE = 32'h454D_4901;
@@ -163,6 +171,8 @@ package emi_reference_pkg;
     tag_state_e state[PORTS][TAGS];
     descriptor_t entry[PORTS][TAGS];
     longint missed_cycle[PORTS][TAGS];
+    longint missed_latest[PORTS][TAGS];
+    int missed_serial[PORTS][TAGS];
     bit missed_maybe[PORTS][TAGS];
     pending_t pending[PORTS][$];
     bit error_low[PORTS];
@@ -223,7 +233,6 @@ package emi_reference_pkg;
         error_high[p] = 0;
         misses[p].clear();
         late_dropped[p].clear();
-        desc_dropped[p].forget();
       end
       for (int q = 0; q < QUEUES; q++) begin
         history[q].delete();
@@ -239,17 +248,8 @@ package emi_reference_pkg;
     // descriptors sent shortly before a tm reset may or may not have been read into the scoreboard
     function void reset_tm(longint cycle);
       for (int p = 0; p < PORTS; p++) begin
-        settle(p, cycle);
-        for (int i = 0; i < pending[p].size(); i++) begin
-          int t;
-          t = tag_of(pending[p][i].descriptor);
-          if (state[p][t] != EMPTY)
-            error_high[p] = 1;
-          state[p][t] = MAYBE;
-          entry[p][t] = pending[p][i].descriptor;
-        end
-        pending[p].delete();
-        desc_dropped[p].forget();
+        link_lost(p, cycle);
+        desc_dropped[p].clear();
         link_down(p);
       end
     endfunction
@@ -259,6 +259,20 @@ package emi_reference_pkg;
         missed_cycle[p][t] = NEVER;
         missed_maybe[p][t] = 0;
       end
+    endfunction
+
+    // descriptors still in the link when it fell may or may not reach the scoreboard
+    function void link_lost(int p, longint cycle);
+      settle(p, cycle);
+      for (int i = 0; i < pending[p].size(); i++) begin
+        int t;
+        t = tag_of(pending[p][i].descriptor);
+        if (state[p][t] != EMPTY)
+          error_high[p] = 1;
+        state[p][t] = MAYBE;
+        entry[p][t] = pending[p][i].descriptor;
+      end
+      pending[p].delete();
     endfunction
 
     // descriptor link
@@ -283,15 +297,16 @@ package emi_reference_pkg;
 
     function void land(int p, pending_t item);
       int t;
-      longint youngest;
-      longint oldest;
+      longint earliest;
+      longint latest;
       bit surely;
       bit possibly;
       t = tag_of(item.descriptor);
-      youngest = item.cycle - missed_cycle[p][t];
-      oldest = item.cycle + LAND_CYCLES - missed_cycle[p][t];
-      possibly = (missed_cycle[p][t] != NEVER) && (youngest < MISS_GONE);
-      surely = possibly && !missed_maybe[p][t] && (oldest < MISS_HELD);
+      latest = item.cycle + LAND_CYCLES - missed_cycle[p][t];
+      earliest = item.cycle + LAND_MIN - ((missed_latest[p][t] == NEVER) ? item.cycle + LAND_CYCLES :
+                                           missed_latest[p][t]);
+      possibly = (missed_cycle[p][t] != NEVER) && (earliest < LATE_NEVER);
+      surely = possibly && !missed_maybe[p][t] && (latest <= LATE_SURE);
       missed_cycle[p][t] = NEVER;
       missed_maybe[p][t] = 0;
       if (surely) begin
@@ -356,12 +371,16 @@ package emi_reference_pkg;
         region.may_miss = 1;
         region.descriptor = entry[p][tag];
         misses[p].add(0, 1);
-        missed_cycle[p][tag] = cycle;
+        missed_cycle[p][tag] = cycle + READ_AFTER_ACCEPT;
+        missed_latest[p][tag] = NEVER;
+        missed_serial[p][tag] = serial;
         missed_maybe[p][tag] = 1;
       end else begin
         region.may_miss = 1;
         misses[p].add(1, 0);
-        missed_cycle[p][tag] = cycle;
+        missed_cycle[p][tag] = cycle + READ_AFTER_ACCEPT;
+        missed_latest[p][tag] = NEVER;
+        missed_serial[p][tag] = serial;
         missed_maybe[p][tag] = 0;
       end
       state[p][tag] = EMPTY;
@@ -427,6 +446,8 @@ package emi_reference_pkg;
         return $sformatf("port %0d tag %0d: region out with none expected", p, tag);
       region = expected[p].pop_front();
       serial = region.serial;
+      if (missed_cycle[p][region.tag] != NEVER && missed_serial[p][region.tag] == serial)
+        missed_latest[p][region.tag] = cycle - READ_BEFORE_OUT;
       for (int j = region.first_map; j < maps[p].size(); j++)
         if (map_requested[p][j] <= cycle - 4)
           candidates.push_back(maps[p][j]);

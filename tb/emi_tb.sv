@@ -156,6 +156,18 @@ module emi_tb;
   longint tag_free[PORTS][TAGS];
   bit tag_taken[PORTS][TAGS];
   int tag_next[PORTS];
+  bit late_pending[int];
+
+  // a tag is reused only with its new descriptor landing more than 64 cycles after the old region's read
+  function automatic void release_tag(int p, int t, longint from);
+    tag_taken[p][t] = 0;
+    hold_tag(p, t, from + 64);
+  endfunction
+
+  function automatic void hold_tag(int p, int t, longint from_cycle);
+    if (tag_free[p][t] < from_cycle)
+      tag_free[p][t] = from_cycle;
+  endfunction
 
   function automatic int take_tag(int p);
     for (int i = 0; i < TAGS; i++) begin
@@ -191,17 +203,42 @@ module emi_tb;
   bit tm_hold[PORTS];
   bit tm_saw_down[PORTS];
   bit tm_void[PORTS];
+  bit tm_keep_late[PORTS];
+  int tm_down_edges[PORTS];
+  int tm_released_edges;
+  int tm_shortest_down;
+  int tm_discarded;
   int tm_reset_edges;
   longint sent_at[int];
   longint accepted_at[int];
   longint delivered_at[int];
+  longint flushed_at[int];
   int serial_next = 1;
+
+  // descriptors of regions already read are lost while the link is down, and the traffic manager drops them,
+  // because a core reset in that time clears the missed state that would have caught them
+  function automatic void discard_late(int p);
+    if (tm_keep_late[p])
+      return;
+    for (int i = tm_queue[p].size() - 1; i >= 0; i--)
+      if (tm_queue[p][i].after_region >= 0 && accepted_at.exists(tm_queue[p][i].after_region)) begin
+        late_pending.delete(tm_queue[p][i].after_region);
+        if (delivered_at.exists(tm_queue[p][i].after_region) || flushed_at.exists(tm_queue[p][i].after_region))
+          tag_taken[p][tag_of(tm_queue[p][i].descriptor)] = 0;
+        tm_queue[p].delete(i);
+        tm_discarded++;
+      end
+  endfunction
 
   always @(posedge clk_tm) begin
     if (!rst_tm_n)
       tm_reset_edges <= tm_reset_edges + 1;
     else
       tm_reset_edges <= 0;
+    if (!rst_tm_n || !rst_core_n)
+      tm_released_edges = 0;
+    else
+      tm_released_edges++;
     for (int p = 0; p < PORTS; p++) begin
       bit link_now;
       bit send;
@@ -210,6 +247,8 @@ module emi_tb;
       if (!rst_tm_n) begin
         if (tm_reset_edges >= 3 && (link_now || tm_credit[p]))
           fail($sformatf("port %0d: tm_link_up or tm_credit high while rst_tm_n is low", p));
+        discard_late(p);
+        tm_down_edges[p]++;
         tm_link[p] = 0;
         tm_credits[p] = 0;
         tm_saw_down[p] = 1;
@@ -225,7 +264,17 @@ module emi_tb;
       if (!link_now) begin
         tm_saw_down[p] = 1;
         tm_void[p] = 0;
+        tm_down_edges[p]++;
+        if (tm_released_edges == 16)
+          fail($sformatf("port %0d: tm_link_up still low 16 clk_tm edges after both resets were released", p));
+      end else begin
+        if (!tm_link[p] && tm_down_edges[p] > 0 && tm_down_edges[p] < tm_shortest_down)
+          tm_shortest_down = tm_down_edges[p];
+        tm_down_edges[p] = 0;
       end
+
+      if (!link_now)
+        discard_late(p);
       if (link_now && !tm_link[p]) begin
         tm_credits_since_up[p] = 0;
         tm_sent_since_up[p] = 0;
@@ -239,6 +288,10 @@ module emi_tb;
         tm_credits_since_up[p]++;
         if (tm_credits[p] > 16)
           fail($sformatf("port %0d: %0d descriptor credits held, at most 16 may be outstanding", p, tm_credits[p]));
+        // a credit beyond the first sixteen answers a read, and only a descriptor sent since the rise is read
+        if (tm_credits_since_up[p] > 16 + tm_sent_since_up[p])
+          fail($sformatf("port %0d: %0d credits since tm_link_up rose for %0d descriptors sent, more than the free entries",
+                         p, tm_credits_since_up[p], tm_sent_since_up[p]));
       end
       if (link_now) begin
         tm_edges_since_up[p]++;
@@ -252,9 +305,10 @@ module emi_tb;
         tm_item_t item;
         item = tm_queue[p][0];
         // a descriptor that follows its region waits until the region has left, so that the region's own
-        // scoreboard read, which a full skid can put off, has surely passed
+        // scoreboard read, which a full skid can put off, has surely passed; the delay counts from acceptance
         if (item.after_region < 0 ||
-            (delivered_at.exists(item.after_region) && cycle >= delivered_at[item.after_region] + item.delay)) begin
+            ((delivered_at.exists(item.after_region) || flushed_at.exists(item.after_region)) &&
+             cycle >= accepted_at[item.after_region] + item.delay)) begin
           if (tm_force[p] && !link_now) begin
             send = 1;
             model.descriptor_dropped(p, 0, 1);
@@ -262,6 +316,8 @@ module emi_tb;
             send = 1;
             tm_credits[p]--;
             tm_sent_since_up[p]++;
+            if (tm_sent_since_up[p] > tm_credits_since_up[p])
+              fail($sformatf("port %0d: traffic manager spent a credit from before tm_link_up rose", p));
             if (tm_first_gap[p] < 0)
               tm_first_gap[p] = tm_edges_since_up[p];
             // a core reset has begun and the link is not seen down yet, so the FIFO drops it
@@ -274,6 +330,11 @@ module emi_tb;
         if (send) begin
           sent_at[item.serial] = cycle;
           tm_sent_total[p]++;
+          if (item.after_region >= 0 && late_pending.exists(item.after_region)) begin
+            late_pending.delete(item.after_region);
+            tag_taken[p][tag_of(item.descriptor)] = 0;
+            hold_tag(p, tag_of(item.descriptor), cycle + LAND_CYCLES + 1);
+          end
           tm_desc_data[128*p +: 128] <= item.descriptor;
           void'(tm_queue[p].pop_front());
         end
@@ -305,6 +366,8 @@ module emi_tb;
   int mac_slots[PORTS];
   int mac_drain[PORTS];
   bit mac_hold[PORTS];
+  bit mac_rogue[PORTS];
+  int mac_void_sent;
   longint mac_busy[PORTS][$];
   int mac_uncredited[PORTS];
   int mac_credits_sent[PORTS];
@@ -321,6 +384,7 @@ module emi_tb;
   longint latency_max = 0;
   int core_reset_edges = 0;
   longint core_release = -100000;
+  longint core_reset_start = -100000;
   bit core_in_reset = 1;
   int prs_ready_low = 0;
   int status_changes = 0;
@@ -362,8 +426,12 @@ module emi_tb;
         accepted = cycle;
       check(model.region_out(p, dps_tag, dps_miss, dps_data, cycle, ptp_at($realtime - 24.0), ptp_at($realtime),
                              patched, departure, serial));
-      if (serial >= 0)
+      if (serial >= 0) begin
         delivered_at[serial] = cycle;
+        hold_tag(p, dps_tag, cycle + 64);
+        if (!late_pending.exists(serial))
+          tag_taken[p][dps_tag] = 0;
+      end
       if (patched) begin
         if (any_departure && departure - last_departure > 32'h8000_0000)
           fail($sformatf("departure time %08h is earlier than the one before, %08h", departure, last_departure));
@@ -385,6 +453,13 @@ module emi_tb;
     end
 
     if (!rst_core_n && core_reset_edges == 1) begin
+      core_reset_start = cycle;
+      for (int p = 0; p < PORTS; p++)
+        foreach (model.expected[p][i]) begin
+          flushed_at[model.expected[p][i].serial] = cycle;
+          if (!late_pending.exists(model.expected[p][i].serial))
+            release_tag(p, model.expected[p][i].tag, cycle - 64);
+        end
       model.reset_core(cycle);
       for (int p = 0; p < PORTS; p++)
         tm_void[p] = 1;
@@ -415,6 +490,11 @@ module emi_tb;
         mac_uncredited[p]--;
         mac_credits_sent[p]++;
       end
+      // a MAC that breaks its rule and sends while the link is low; the design must not count these
+      if (mac_rogue[p] && (!rst_core_n || cycle < core_release + 120) && cycle[0]) begin
+        pulse = 1;
+        mac_void_sent++;
+      end
       mac_credit[p] <= pulse;
     end
 
@@ -424,8 +504,6 @@ module emi_tb;
       item = parser_queue.pop_front();
       model.region_accepted(item.port, item.tag, item.data, cycle, item.serial);
       accepted_at[item.serial] = cycle;
-      tag_taken[item.port][item.tag] = 0;
-      tag_free[item.port][item.tag] = cycle + 520;
       accepted_count++;
       accepted_port[item.port]++;
       accept_history.push_back(cycle);
@@ -460,6 +538,7 @@ module emi_tb;
   // register port master
 
   int cfg_phase = 0;
+  int cfg_replays = 0;
   int cfg_reset_edges = 0;
   bit cfg_reset_seen = 0;
 
@@ -483,7 +562,9 @@ module emi_tb;
                             output bit [31:0] value, output bit done, output longint requested,
                             output longint acknowledged);
     int waited;
+    bit done_check;
     done = 0;
+    done_check = 1;
     value = 0;
     @(posedge clk_cfg);
     while (!rst_cfg_n || cfg_ack)
@@ -517,6 +598,15 @@ module emi_tb;
     end
     value = cfg_rdata;
     acknowledged = cycle;
+    // A core reset during the access either came after the core side had acknowledged, or cut the access off,
+    // which is then taken again after the reset. The tests keep the reset long enough to tell the two apart.
+    if (core_reset_start > requested) begin
+      if (core_release > core_reset_start && acknowledged > core_release + 10) begin
+        cfg_replays++;
+        model.register_requested(write, address, data, core_release);
+      end else
+        done_check = 0;
+    end
     model.register_acknowledged(write, address, cycle);
     cfg_req <= 0;
     cfg_phase = 2;
@@ -534,7 +624,7 @@ module emi_tb;
       end
     end
     cfg_phase = 0;
-    done = 1;
+    done = done_check;
   endtask
 
   function automatic bit credits_quiet();
@@ -655,6 +745,8 @@ module emi_tb;
     region_item.need_descriptor = (mode == DESC_FIRST) ? descriptor_serial : -1;
     region_item.land_wait = (mode == DESC_FIRST) ? delay + LAND_CYCLES : 0;
     region_item.not_before = 0;
+    if (mode == REGION_FIRST)
+      late_pending[region_serial] = 1;
     if (mode != REGION_ONLY)
       tm_queue[p].push_back(descriptor_item);
     if (mode != DESC_ONLY)
@@ -851,6 +943,9 @@ module emi_tb;
       tm_hold[p] = 0;
       tm_saw_down[p] = 0;
       tm_void[p] = 0;
+      tm_keep_late[p] = 0;
+      tm_down_edges[p] = 0;
+      mac_rogue[p] = 0;
       tag_next[p] = 0;
       accepted_port[p] = 0;
       out_port[p] = 0;
@@ -860,6 +955,10 @@ module emi_tb;
       end
     end
     tm_reset_edges = 0;
+    tm_released_edges = 0;
+    tm_shortest_down = 1 << 30;
+    tm_discarded = 0;
+    mac_void_sent = 0;
 
     start_clean();
     run_test();

@@ -115,6 +115,67 @@
     audit(8'(1 << p), 4);
   endtask
 
+  // one port alone at its full rate, its tags in turn and each reused after 128 regions, review finding R17
+
+  task automatic test_single_port();
+    int p;
+    int first;
+    int count;
+    int out_of_turn;
+    int tags_seen;
+    int last_tag;
+    longint span;
+    real rate;
+    p = $urandom_range(0, PORTS - 1);
+    program_map(p, metadata_map());
+    parser_hold = 1;
+    for (int i = 0; i < 100; i++)
+      void'(packet(p, -1));
+    wait_tm_idle();
+    wait_cycles(LAND_CYCLES + 4);
+    first = accept_history.size();
+    parser_hold = 0;
+    count = 100;
+    out_of_turn = 0;
+    tags_seen = 0;
+    last_tag = -1;
+    fork
+      while (count < 2600) begin
+        @(posedge clk_core);
+        while (count < 2600 && packet(p, -1) >= 0)
+          count++;
+      end
+      while (count < 2600 || model.in_flight(p) > 0 || parser_queue.size() > 0) begin
+        @(posedge clk_core);
+        if (dps_valid && dps_port == p) begin
+          if (last_tag >= 0 && dps_tag != 7'(last_tag + 1))
+            out_of_turn++;
+          last_tag = dps_tag;
+          tags_seen++;
+        end
+      end
+      begin
+        wait_cycles(1100);
+        measure(1000, "one port alone, sustained", rate);
+      end
+    join
+    drain();
+
+    // one region per cycle while the descriptors lead, then the rate of the descriptor link
+    span = accept_history[first + 599] - accept_history[first] + 1;
+    $display("port %0d alone: 600 regions accepted in %0d cycles, %0d of %0d tags out of turn, %0.1f regions per 1,000 cycles sustained",
+             p, span, out_of_turn, tags_seen, rate);
+    if (span > 606)
+      fail($sformatf("port %0d alone: 600 regions took %0d cycles with their descriptors landed", p, span));
+    if (out_of_turn > 0)
+      fail($sformatf("port %0d alone: %0d regions left with a tag out of turn", p, out_of_turn));
+    if (rate < 930)
+      fail($sformatf("port %0d alone: %0.1f regions per 1,000 cycles, the descriptor link carries 950", p, rate));
+    if (out_miss > 0)
+      fail($sformatf("port %0d alone: %0d regions missed with tags reused every 128 regions", p, out_miss));
+    audit(8'(1 << p), 4);
+  endtask
+
   // crossbar: review findings R1, R3 and R14
 
   task automatic test_crossbar();
@@ -251,11 +312,13 @@
   // late descriptors: review findings R7 and R12, overwrite and a descriptor racing its region
 
   task automatic test_late_descriptor();
-    int late[4];
+    int sure[4];
+    int band[4];
+    int never[4];
     int lost[4];
     int again[4];
     int racing[4];
-    int late_serial[4];
+    int serial[4];
     int over;
     bit [31:0] value;
     descriptor_t d;
@@ -263,19 +326,25 @@
       traffic(8'hF0, 900, -1, 24);
     join_none
 
-    // region ahead of its descriptor, region with none, descriptor racing its region
+    // delays count from acceptance: surely late, either outcome, never late (beyond the rules), no descriptor
     for (int p = 0; p < 4; p++) begin
-      late[p] = claim_tag(p);
+      sure[p] = claim_tag(p);
+      band[p] = claim_tag(p);
+      never[p] = claim_tag(p);
       lost[p] = claim_tag(p);
       again[p] = claim_tag(p);
       racing[p] = claim_tag(p);
-      late_serial[p] = send_packet(p, 7'(late[p]), random_descriptor(7'(late[p]), 100 + p), random_region(),
-                                   REGION_FIRST, 20 + 50 * p);
-      void'(send_packet(p, 7'(lost[p]), random_descriptor(7'(lost[p]), 110 + p), random_region(), REGION_ONLY, 0));
-      void'(send_packet(p, 7'(again[p]), random_descriptor(7'(again[p]), 120 + p), random_region(), REGION_FIRST,
-                        200));
+      serial[p] = send_packet(p, 7'(sure[p]), random_descriptor(7'(sure[p]), 100 + p), random_region(),
+                              REGION_FIRST, 19 + 2 * p);
+      void'(send_packet(p, 7'(band[p]), random_descriptor(7'(band[p]), 104 + p), random_region(), REGION_FIRST,
+                        40 + 6 * p));
+      void'(send_packet(p, 7'(never[p]), random_descriptor(7'(never[p]), 108 + p), random_region(), REGION_FIRST,
+                        95 + 4 * p));
+      void'(send_packet(p, 7'(lost[p]), random_descriptor(7'(lost[p]), 112 + p), random_region(), REGION_ONLY, 0));
+      void'(send_packet(p, 7'(again[p]), random_descriptor(7'(again[p]), 116 + p), random_region(), REGION_FIRST,
+                        12));
       void'(send_packet(p, 7'(racing[p]), random_descriptor(7'(racing[p]), 1000 + p), random_region(), DESC_FIRST,
-                        -LAND_CYCLES + 6 * p));
+                        -LAND_CYCLES + 3 * p));
     end
 
     // a second descriptor on a valid tag
@@ -287,21 +356,33 @@
     void'(send_packet(1, 7'(over), random_descriptor(7'(over), 131), random_region(), DESC_FIRST, 0));
     tag_taken[1][over] = 1;
     wait_parser_idle();
-    wait_cycles(300);
+    wait_tm_idle();
+    wait_cycles(100);
     for (int p = 0; p < 4; p++)
-      $display("port %0d tag %0d: region accepted at cycle %0d and missed, its descriptor sent at cycle %0d", p,
-               late[p], accepted_at[late_serial[p]], sent_at[late_serial[p] - 1]);
+      $display("port %0d tag %0d: region accepted at cycle %0d, out at %0d, its descriptor sent at cycle %0d", p,
+               sure[p], accepted_at[serial[p]], delivered_at[serial[p]], sent_at[serial[p] - 1]);
     cfg_read(16'h0900);
 
-    // reuse after the interface's 512 cycles: descriptor first, then region first
+    // reuse once the missed state has expired: the late one written as valid, then descriptor first, then
+    // region first and late again
     for (int p = 0; p < 4; p++) begin
-      reuse_wait(p, late[p]);
-      void'(send_packet(p, 7'(late[p]), random_descriptor(7'(late[p]), 140 + p), random_region(), DESC_FIRST, 0));
+      reuse_wait(p, never[p]);
+      void'(send_packet(p, 7'(never[p]), 0, random_region(), REGION_ONLY, 0));
       reuse_wait(p, lost[p]);
       void'(send_packet(p, 7'(lost[p]), random_descriptor(7'(lost[p]), 150 + p), random_region(), DESC_FIRST, 0));
+      reuse_wait(p, sure[p]);
+      void'(send_packet(p, 7'(sure[p]), random_descriptor(7'(sure[p]), 154 + p), random_region(), DESC_FIRST, 0));
+      reuse_wait(p, band[p]);
+      void'(send_packet(p, 7'(band[p]), random_descriptor(7'(band[p]), 158 + p), random_region(), DESC_FIRST, 0));
       reuse_wait(p, again[p]);
       void'(send_packet(p, 7'(again[p]), random_descriptor(7'(again[p]), 160 + p), random_region(), REGION_FIRST,
-                        30));
+                        14));
+    end
+    wait_parser_idle();
+    wait_tm_idle();
+    for (int p = 0; p < 4; p++) begin
+      reuse_wait(p, again[p]);
+      void'(send_packet(p, 7'(again[p]), random_descriptor(7'(again[p]), 164 + p), random_region(), DESC_FIRST, 0));
     end
     drain();
 
@@ -328,6 +409,7 @@
       mac_slots[p] = 8;
       mac_drain[p] = 60;
       mac_uncredited[p] = 8;
+      mac_rogue[p] = 1;
     end
 
     // the first synchronous reset already left 32 credits; a short reset sets the slots to 8
@@ -431,6 +513,75 @@
     drain();
     telemetry_read(pre_queue, 0, word);
     audit(8'hFF, 6);
+    register_across_core_reset();
+    $display("%0d MAC credits sent while mac_link_up was low", mac_void_sent);
+    if (mac_void_sent == 0)
+      fail("the MAC model sent no credit while mac_link_up was low");
+  endtask
+
+  // register accesses meeting a core reset, review finding R21
+
+  task automatic long_core_reset_at_once();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    wait_cycles(50);
+    @(negedge clk_core);
+    rst_core_n = 1;
+  endtask
+
+  task automatic register_across_core_reset();
+    bit [31:0] value;
+    bit [31:0] first;
+    bit [31:0] second;
+    int replays;
+    first = $urandom & 32'h7FFF_FFFF;
+    second = $urandom & 32'h7FFF_FFFF;
+    replays = cfg_replays;
+
+    // acknowledged just before the reset, so not performed again
+    fork
+      cfg_write_register(16'h0C12, first);
+      begin
+        @(posedge cfg_ack);
+        long_core_reset_at_once();
+      end
+    join
+    wait_links();
+    cfg_read_check(16'h0C12, value);
+    if (value != 32'hFFFF_FFFF)
+      fail($sformatf("write acknowledged before the core reset was performed again: %08h", value));
+
+    // cut off before its acknowledge, so performed again after the reset
+    fork
+      cfg_write_register(16'h0C13, second);
+      begin
+        @(posedge cfg_req);
+        @(posedge clk_cfg);
+        wait_cycles(4);
+        long_core_reset_at_once();
+      end
+    join
+    wait_links();
+    cfg_read_check(16'h0C13, value);
+    if (value != second)
+      fail($sformatf("write cut off by the core reset reads %08h after it, %08h written", value, second));
+    if (cfg_replays != replays + 1)
+      fail($sformatf("%0d accesses were acknowledged after the core reset, one was cut off", cfg_replays - replays));
+
+    // a read cut off the same way returns the state after the reset
+    cfg_write_register(16'h0C14, first);
+    fork
+      cfg_read_check(16'h0C14, value);
+      begin
+        @(posedge cfg_req);
+        @(posedge clk_cfg);
+        wait_cycles(3);
+        long_core_reset_at_once();
+      end
+    join
+    if (value != 32'hFFFF_FFFF)
+      fail($sformatf("read cut off by the core reset returned %08h, the reset value is FFFFFFFF", value));
+    wait_links();
   endtask
 
   // tm reset alone: review findings R5 and R12
@@ -439,6 +590,7 @@
     int consumed[PORTS][$];
     int lost[PORTS][$];
     int landed[PORTS][$];
+    drop_count_across_tm_reset();
     for (int i = 0; i < 10; i++)
       void'(packet(0, -1));
     for (int i = 0; i < 26; i++)
@@ -520,14 +672,71 @@
     audit(8'hFF, 6);
   endtask
 
-  // cfg reset alone: review findings R8 and R15
+  // DESC_DROPPED with many bits set when a tm reset clears it, review finding R25
+
+  task automatic drop_count_across_tm_reset();
+    bit [31:0] kept;
+    bit [31:0] value;
+    bit done;
+    longint requested;
+    longint acknowledged;
+    int offered;
+
+    // drops while a core reset holds the link down; the count survives the core reset
+    @(negedge clk_core);
+    rst_core_n = 0;
+    tm_force[3] = 1;
+    offered = 0;
+    repeat (300) begin
+      tm_item_t item;
+      item.descriptor = random_descriptor(7'(offered), -1);
+      item.serial = serial_next++;
+      item.after_region = -1;
+      item.delay = 0;
+      tm_queue[3].push_back(item);
+      offered++;
+    end
+    while (tm_queue[3].size() > 0)
+      @(posedge clk_tm);
+    tm_force[3] = 0;
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_links();
+    cfg_read_check(16'h0B02, kept);
+    $display("port 3 DESC_DROPPED %0d after %0d descriptors offered with the link down", kept, offered);
+    if (kept < offered - 4 || kept > offered)
+      fail($sformatf("port 3 DESC_DROPPED reads %0d after %0d descriptors offered with the link down", kept, offered));
+
+    // a read racing the tm reset returns the old count or zero, never a mix
+    fork
+      cfg_access(0, 16'h0B02, 0, value, done, requested, acknowledged);
+      begin
+        @(posedge cfg_req);
+        @(posedge clk_cfg);
+        #(1.5);
+        @(negedge clk_tm);
+        rst_tm_n = 0;
+        model.reset_tm(cycle);
+        repeat (3) @(negedge clk_tm);
+        rst_tm_n = 1;
+      end
+    join
+    if (value != kept && value != 0)
+      fail($sformatf("port 3 DESC_DROPPED read across the tm reset returned %08h, the count was %08h", value, kept));
+    wait_links();
+    cfg_read(16'h0B02);
+  endtask
+
+  // cfg reset alone: review findings R8, R15 and R20
 
   task automatic test_reset_cfg();
     int q;
     bit [63:0] word;
     bit [31:0] value;
     bit [31:0] shadow;
+    int other;
     q = $urandom_range(0, QUEUES - 1);
+    other = (q + 8 * $urandom_range(1, 100)) % QUEUES;
     fork
       begin
         int p;
@@ -537,7 +746,7 @@
         while (count < 2600) begin
           @(posedge clk_core);
           while (parser_queue.size() < 96) begin
-            if (packet(p, q) < 0)
+            if (packet(p, (count % 4 == 3) ? other : q) < 0)
               break;
             p = (p + 1) % PORTS;
             count++;
@@ -581,6 +790,25 @@
         join
         cfg_read(16'h0000);
         telemetry_read(q, 1, word);
+
+        // a read and clear cut by the reset, then at once a plain read of another queue, which the old access
+        // must not clear with the new address
+        fork
+          telemetry_read(q, 1, word);
+          begin
+            @(posedge cfg_req);
+            repeat (3) @(posedge clk_cfg);
+            @(negedge clk_cfg);
+            rst_cfg_n = 0;
+            repeat (2) @(negedge clk_cfg);
+            rst_cfg_n = 1;
+          end
+        join
+        telemetry_read(other, 0, word);
+        wait_cycles(300);
+        telemetry_read(other, 0, word);
+        if (word == 0)
+          fail($sformatf("queue %0d reads zero, its updates were cleared", other));
 
         // a reset while idle, and an access in the first cycle after it
         @(negedge clk_cfg);
@@ -680,6 +908,159 @@
     audit(8'hFF, 4);
   endtask
 
+  // descriptor link restarts, from the counterexamples of the link model
+
+  task automatic send_probes(output int probe[PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      probe[p] = claim_tag(p);
+      void'(send_packet(p, 7'(probe[p]), random_descriptor(7'(probe[p]), -1), 0, DESC_ONLY, 0));
+    end
+  endtask
+
+  task automatic check_probes(input int probe[PORTS]);
+    for (int p = 0; p < PORTS; p++) begin
+      tag_taken[p][probe[p]] = 1;
+      void'(send_packet(p, 7'(probe[p]), 0, random_region(), REGION_ONLY, 0));
+    end
+  endtask
+
+  task automatic queue_packets();
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 2; i++)
+        void'(packet(p, -1));
+  endtask
+
+  task automatic test_link_restart();
+    int probe[PORTS];
+    int held;
+    int discarded;
+    int serial;
+    bit [31:0] value;
+
+    // C1: a second core reset at growing depths into the restart after a first one, the last just after
+    // tm_link_up rises; descriptors in flight at either reset never land
+    for (int step = 0; step < 6; step++) begin
+      fork
+        traffic(8'hFF, 80, -1, 16);
+      join
+      send_probes(probe);
+      wait_cycles(2);
+      core_reset(3);
+      if (step < 5)
+        wait_cycles(2 + 3 * step);
+      else begin
+        while (tm_link_up != 8'hFF)
+          @(posedge clk_tm);
+        @(posedge clk_tm);
+      end
+      @(negedge clk_core);
+      rst_core_n = 0;
+      $display("restart %0d: second core reset at cycle %0d, probe tags %0d to %0d", step, cycle, probe[0], probe[7]);
+      while (tm_link_up != 0)
+        @(posedge clk_tm);
+      queue_packets();
+      repeat (2 + step % 2) @(negedge clk_core);
+      rst_core_n = 1;
+      wait_links();
+      first_descriptors();
+      check_probes(probe);
+    end
+    drain();
+
+    // C2: a region of port 2 misses while a tm reset restarts the link, and a core reset comes during the
+    // restart; its descriptor, still held by the traffic manager, must not land for a later packet
+    discarded = tm_discarded;
+    held = claim_tag(2);
+    @(negedge clk_tm);
+    rst_tm_n = 0;
+    model.reset_tm(cycle);
+    serial = send_packet(2, 7'(held), random_descriptor(7'(held), 200), random_region(), REGION_FIRST, 6);
+    repeat (3) @(negedge clk_tm);
+    rst_tm_n = 1;
+    while (!accepted_at.exists(serial))
+      @(posedge clk_core);
+    wait_cycles(4);
+    if (tm_link_up[2])
+      fail("port 2: tm_link_up already high again, the core reset should fall inside the restart");
+    core_reset(3);
+    wait_links();
+    if (tm_discarded != discarded + 1)
+      fail($sformatf("port 2: the traffic manager dropped %0d held descriptors, one was held", tm_discarded - discarded));
+    reuse_wait(2, held);
+    void'(send_packet(2, 7'(held), random_descriptor(7'(held), 201), random_region(), REGION_FIRST, 12));
+    wait_parser_idle();
+    wait_tm_idle();
+    reuse_wait(2, held);
+    void'(send_packet(2, 7'(held), random_descriptor(7'(held), 202), random_region(), DESC_FIRST, 0));
+    drain();
+
+    // C3: tm_link_up low for the shortest time, by the shortest legal reset of either side at several
+    // phases, with every traffic manager holding all its credits as the link falls
+    for (int step = 0; step < 8; step++) begin
+      send_probes(probe);
+      wait_tm_idle();
+      wait_cycles(40);
+      for (int p = 0; p < PORTS; p++)
+        tm_hold[p] = 1;
+      queue_packets();
+      @(posedge clk_core);
+      #(0.13 * step);
+      fork
+        if (step % 2 == 0) begin
+          rst_tm_n = 0;
+          model.reset_tm(cycle);
+          repeat (2) @(posedge clk_tm);
+          #(0.1);
+          rst_tm_n = 1;
+        end else begin
+          rst_core_n = 0;
+          repeat (2) @(posedge clk_core);
+          #(0.1);
+          rst_core_n = 1;
+        end
+        begin
+          while (tm_link_up != 0)
+            @(posedge clk_tm);
+          for (int p = 0; p < PORTS; p++)
+            tm_hold[p] = 0;
+        end
+      join
+      wait_links();
+      first_descriptors();
+      check_probes(probe);
+      fork
+        traffic(8'hFF, 60, -1, 16);
+      join
+    end
+    $display("shortest time tm_link_up was low: %0d clk_tm edges", tm_shortest_down);
+
+    // C4: a descriptor of port 5 held across a tm reset and sent after the link returns, by a traffic manager
+    // that breaks its rule; the tm reset cleared the missed state, so it is written as valid and the next
+    // region on the tag takes it
+    tm_keep_late[5] = 1;
+    held = claim_tag(5);
+    serial = send_packet(5, 7'(held), random_descriptor(7'(held), 210), random_region(), REGION_FIRST, 24);
+    while (!accepted_at.exists(serial))
+      @(posedge clk_core);
+    wait_cycles(3);
+    @(negedge clk_tm);
+    rst_tm_n = 0;
+    model.reset_tm(cycle);
+    repeat (2) @(negedge clk_tm);
+    rst_tm_n = 1;
+    wait_tm_idle();
+    tm_keep_late[5] = 0;
+    $display("port 5 tag %0d: region accepted at cycle %0d, its descriptor sent at cycle %0d after the link returned",
+             held, accepted_at[serial], sent_at[serial - 1]);
+    reuse_wait(5, held);
+    void'(send_packet(5, 7'(held), 0, random_region(), REGION_ONLY, 0));
+    drain();
+    cfg_read_check(16'h0D00, value);
+    if (value[1])
+      fail("port 5 STATUS: overwrite error after a held descriptor landed on a tag that was not valid");
+    audit(8'hFF, 4);
+  endtask
+
   // register map, reset values and marking at the thresholds
 
   task automatic test_registers();
@@ -759,6 +1140,8 @@
     case (test_name)
       "workload": test_workload();
       "single": test_single();
+      "single_port": test_single_port();
+      "link_restart": test_link_restart();
       "crossbar": test_crossbar();
       "telemetry_clear": test_telemetry_clear();
       "late_descriptor": test_late_descriptor();
