@@ -4,7 +4,8 @@ FLOW_HOME ?= /opt/orfs/flow
 SIM_BUILD ?= build/tb
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
-SIM_TESTS ?= workload single crossbar telemetry_clear late_descriptor reset_core reset_tm reset_cfg reset_phase registers
+SIM_TESTS ?= workload single crossbar telemetry_clear late_descriptor reset_core reset_tm reset_cfg reset_phase registers \
+  single_port link_restart
 SIM_EXTRA ?=
 
 SIM_KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
