@@ -168,6 +168,88 @@ test:
 model:
 	@if [ -x protocol/run_models.sh ]; then protocol/run_models.sh; else echo "no protocol models"; fi
 
+# clock tree, routing, final database, views and GDS, for the levels that have got that far
+ROUTED_LEVELS := emi_port
+LATE_STAGES := cts route final views gds
+CORNER_LIBS_SS := $(call cell_libs,SS)
+CORNER_LIBS_FF := $(call cell_libs,FF)
+CORNER_LIBS_TT := $(call cell_libs,TT)
+export CORNER_LIBS_SS CORNER_LIBS_FF CORNER_LIBS_TT
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+
+LATE_COMMON := flow/common/corners.tcl flow/common/constraints.tcl flow/common/latency.tcl flow/common/report.tcl \
+  flow/common/pins.tcl flow/common/scan.tcl
+CTS_SCRIPTS = $(LATE_COMMON) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/repair.tcl
+ROUTE_SCRIPTS = $(LATE_COMMON) flow/common/route.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/schedule.tcl
+FINAL_SCRIPTS = $(LATE_COMMON) flow/common/final.tcl flow/$(1)/setup.tcl
+VIEW_SCRIPTS = $(LATE_COMMON) flow/common/views.tcl flow/$(1)/setup.tcl
+
+stage_output_cts := cts.odb
+stage_output_route := route.odb
+stage_output_final := final.def
+stage_output_views := views/views.stamp
+stage_output_gds := final.gds
+
+$(foreach stage,$(LATE_STAGES),$(eval $(stage): $(foreach level,$(ROUTED_LEVELS),$(stage)-$(level))))
+$(foreach stage,$(LATE_STAGES),$(foreach level,$(ROUTED_LEVELS),\
+  $(eval .PHONY: $(stage) $(stage)-$(level))\
+  $(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage_output_$(stage)))))
+
+# slow and fast corners in one session
+late = LEVEL=$* OUT=$(BUILD)/$* SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" CORNERS="SS FF"
+
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
+	$(call stamp,$< $(call sdc,$*) $(call CTS_SCRIPTS,$*),$(PNR) $(VTS))
+
+$(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
+	$(call stamp,$< $(call sdc,$*) $(call ROUTE_SCRIPTS,$*),$(PNR) $(VTS))
+
+$(BUILD)/%/final.stamp: $(BUILD)/%/route.odb FORCE
+	$(call stamp,$< $(call sdc,$*) $(call FINAL_SCRIPTS,$*),$(PNR) $(VTS))
+
+# clock trees, scheduled macro clocks, repair at both corners
+$(BUILD)/%/cts.odb: $(BUILD)/%/cts.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(late) $(call pnr,flow/common/cts.tcl,$(@D)/logs/cts.log) || { tail -30 $(@D)/logs/cts.log; exit 1; }
+
+# global route, repair on its wires, detailed route
+$(BUILD)/%/route.odb: $(BUILD)/%/route.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(late) $(call pnr,flow/common/route.tcl,$(@D)/logs/route.log) || { tail -30 $(@D)/logs/route.log; exit 1; }
+
+# filler, extracted timing, the final database as DEF
+$(BUILD)/%/final.def: $(BUILD)/%/final.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(late) $(call pnr,flow/common/final.tcl,$(@D)/logs/final.log) || { tail -30 $(@D)/logs/final.log; exit 1; }
+$(BUILD)/%/final.odb $(BUILD)/%/final.v: $(BUILD)/%/final.def ;
+
+# Views for the top: an abstract, and a timing model at each corner, each in a session that
+# loads that corner alone. The model's constraints leave out the driving cells, which would
+# count a slow-library buffer into every arc.
+$(BUILD)/%/views/views.stamp: $(BUILD)/%/final.odb $$(call VIEW_SCRIPTS,$$*)
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	grep -v '^set_driving_cell' $(call sdc,$*) > $(@D)/$*.views.sdc
+	for corner in SS FF TT; do \
+	  LEVEL=$* OUT=$(BUILD)/$* SDC=$(@D)/$*.views.sdc MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	    CORNERS=$$corner $(call pnr,flow/common/views.tcl,$(BUILD)/$*/logs/views_$$corner.log) \
+	    || { tail -30 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# GDS from the final DEF and the cells' layouts
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS)" \
+	  $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $< $@ > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -30 $(BUILD)/$*/logs/gds.log; exit 1; }
+
+# a picture of the routed level
+picture-final-%: $(BUILD)/%/final.def
+	LEVEL=$* OUT=$(BUILD)/$* STAGE=final MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
+
+# quick sign-off of the final layout: slack, limits and clocks
+quick-%: $(BUILD)/%/final.def FORCE
+	signoff run signoff/$*.toml --only slack,electrical,clocks --out build/signoff_$(subst emi_,,$*)_quick
+
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 

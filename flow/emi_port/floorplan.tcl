@@ -58,7 +58,25 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} continue
   set macro_width [expr {double([$master getWidth]) / $dbu}]
   set macro_height [expr {double([$master getHeight]) / $dbu}]
-  set y [expr {$m + floor(($height - 2 * $m - $macro_height) / $row_height) * $row_height}]
+  set rows [expr {int(floor(($height - 2 * $m - $macro_height) / $row_height))}]
+
+  # The macro's pins run east and west on M4 and the router enters them only along a track, so
+  # the macro steps down by rows until its first M4 pin lies on one.
+  foreach mterm [$master getMTerms] {
+    foreach pin [$mterm getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[$mterm getSigType] eq "SIGNAL" && [[$shape getTechLayer] getName] eq "M4" && ![info exists pin_y]} {
+          set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        }
+      }
+    }
+  }
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+  while {$rows > 0 && (round(($m + $rows * $row_height) * $dbu) + $pin_y - $track_origin) % $track_step} {
+    incr rows -1
+  }
+  unset pin_y
+  set y [expr {$m + $rows * $row_height}]
   foreach {pattern orientation} $macro_orientations {
     if {[string match $pattern [$inst getName]]} break
   }
