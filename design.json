@@ -33,7 +33,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/emi_reference.sv",
-  "macros": [{"name": "fakeregfile_128x64", "model": "macros/fakeregfile_128x64.v"}],
+  "macros": [{"name": "fakeregfile_128x64", "model": "macros/fakeregfile_128x64.v"}, {"name": "emi_port"}],
   "platform": "asap7",
   "flow": {"config": null, "sdc": null},
   "goal": {"figure": "bench_regions_per_kcycle", "claimed": null},
