@@ -38,16 +38,17 @@ module emi_port_fifo_link (
   // phase sequence, one bit changes per step
   reg [1:0] phase_reg;
   reg [1:0] phase_next;
+  reg       restart;
 
   always @* begin
     if (initialize)
       phase_next = CLEARED;
     else begin
       case (phase_reg)
-        RUN:     phase_next = (blocked || peer_stopped) ? STOPPED : RUN;
+        RUN:     phase_next = (blocked || peer_stopped || restart) ? STOPPED : RUN;
         STOPPED: phase_next = peer_stopped ? CLEARED : STOPPED;
         CLEARED: phase_next = (!blocked && peer_cleared) ? READY : CLEARED;
-        READY:   phase_next = (peer_phase_seen == STOPPED || (!blocked && !peer_stopped)) ? RUN : READY;
+        READY:   phase_next = (peer_phase_seen == STOPPED || (!peer_stopped && (!blocked || restart))) ? RUN : READY;
         default: phase_next = STOPPED;
       endcase
     end
@@ -60,11 +61,22 @@ module emi_port_fifo_link (
     phase_reg <= phase_next;
   end
 
+  // own reset taken in READY
+  // READY holds through its own reset and the peer can miss a short one, so restart keeps the
+  // reset until the phase has gone through RUN to STOPPED, which the peer always sees. The
+  // power-up step clears it along with the phase.
+  wire restart_set = phase_reg == READY && !reset_n;
+  wire restart_hold = restart && (phase_next == RUN || phase_next == READY);
+
+  always @(posedge clock) begin
+    restart <= !initialize && (restart_set || restart_hold);
+  end
+
   assign phase = phase_reg;
 
-  // up is true exactly when the next phase is RUN and data may move; a READY side that sees the
-  // peer stopped passes through RUN with up low
-  assign up = !phase_reg[0] && !blocked && !peer_stopped;
+  // up is true when the next phase is RUN and data may move; a READY side that sees the peer
+  // stopped, or has a restart pending, passes through RUN with up low
+  assign up = !phase_reg[0] && !blocked && !peer_stopped && !restart;
   assign clear = phase_next[1];
 
 endmodule
