@@ -3,6 +3,9 @@ const
   VALUES: 2;
   COUNT_MODULUS: 3;
   WINDOW: 3;
+  -- The RTL takes five edges from acceptance to the macro read. Three keep the
+  -- run within five minutes, and the pipeline has no stall, so the slot that a
+  -- bubble frees reaches the read stage the same way at either depth.
   LATENCY: 3;
 
 type
@@ -34,13 +37,13 @@ var
   memory: array [queue_number] of word;
   read_data: word;
   in_flight: operation;
-  bypass_valid: boolean;
-  bypass_queue: queue_number;
+  bypass_hit: boolean;
   bypass_word: word;
   holding: word;
 
   -- updates already accepted at edge A, oldest first
   arriving: array [1..LATENCY] of boolean;
+  bubble_request: boolean;
 
   -- register access
   access: access_state;
@@ -91,13 +94,13 @@ begin
   undefine read_data;
   undefine in_flight;
   in_flight.kind := idle;
-  bypass_valid := false;
-  undefine bypass_queue;
+  bypass_hit := false;
   undefine bypass_word;
   undefine holding;
   for stage: 1..LATENCY do
     arriving[stage] := false;
   endfor;
+  bubble_request := false;
   access := no_access;
   undefine access_queue;
   undefine access_clear;
@@ -105,8 +108,8 @@ begin
 end;
 
 -- one clk_core edge
--- A read and a write of one word at the same edge return the old word, so the
--- operation that follows a write to its own word takes the bypass register.
+-- A read and a write of one word at the same edge return the old word, so an
+-- operation read at the edge that writes its own word takes the bypass register.
 ruleset accept: boolean; queue: queue_number; occupancy: measure; sojourn: measure; mark: boolean do
   rule "clk_core edge"
     arriving[1] | (queue = 0 & occupancy = 0 & sojourn = 0 & !mark)
@@ -115,14 +118,18 @@ ruleset accept: boolean; queue: queue_number; occupancy: measure; sojourn: measu
     old: word;
     result: word;
     before_write: array [queue_number] of word;
-    bubble: boolean;
+    written: boolean;
+    written_queue: queue_number;
     served: boolean;
   begin
     before_write := memory;
 
     -- write stage
+    written := false;
+    undefine written_queue;
+    undefine result;
     if in_flight.kind != idle then
-      if bypass_valid & bypass_queue = in_flight.queue then
+      if bypass_hit then
         old := bypass_word;
       else
         old := read_data;
@@ -133,20 +140,19 @@ ruleset accept: boolean; queue: queue_number; occupancy: measure; sojourn: measu
       case update:
         result := updated(old, in_flight);
         memory[in_flight.queue] := result;
-        bypass_valid := true;
-        bypass_queue := in_flight.queue;
-        bypass_word := result;
         expected[in_flight.queue] := result;
+        written := true;
+        written_queue := in_flight.queue;
       case read:
         holding := old;
         access := holding_low;
       case read_clear:
         holding := old;
-        memory[in_flight.queue] := zero_word();
-        bypass_valid := true;
-        bypass_queue := in_flight.queue;
-        bypass_word := zero_word();
-        expected[in_flight.queue] := zero_word();
+        result := zero_word();
+        memory[in_flight.queue] := result;
+        expected[in_flight.queue] := result;
+        written := true;
+        written_queue := in_flight.queue;
         access := holding_low;
       endswitch;
     endif;
@@ -178,12 +184,22 @@ ruleset accept: boolean; queue: queue_number; occupancy: measure; sojourn: measu
       read_data := before_write[in_flight.queue];
     endif;
 
-    -- bubble at edge A
-    bubble := access = waiting & waited = WINDOW;
+    -- bypass match, registered
+    bypass_hit := false;
+    undefine bypass_word;
+    if written & in_flight.kind != idle then
+      if written_queue = in_flight.queue then
+        bypass_hit := true;
+        bypass_word := result;
+      endif;
+    endif;
+
+    -- acceptance at edge A, held off by the bubble requested at the edge before
     for stage: 1..LATENCY - 1 do
       arriving[stage] := arriving[stage + 1];
     endfor;
-    arriving[LATENCY] := accept & !bubble;
+    arriving[LATENCY] := accept & !bubble_request;
+    bubble_request := access = waiting & waited = WINDOW - 1;
 
     if served then
       undefine waited;
