@@ -1150,7 +1150,11 @@ traffic manager and the MAC keep them.
        sampled since that rise at or before that edge.
    * - TM2
      - When tm_link_up falls, the traffic manager drops all credits it holds
-       and treats the descriptors in flight as lost.
+       and treats the descriptors in flight as lost. A descriptor that was not
+       presented before the fall, or that is held while tm_link_up is low, is
+       discarded and never sent after the link returns. The link can rise for
+       a few cycles and fall again after a short core reset, and each fall ends
+       a session.
    * - TM3
      - A tag is outstanding from its descriptor until its region is read. The
        traffic manager keeps at most one outstanding descriptor per tag and

@@ -192,7 +192,7 @@ side's peer is the read side and the reverse.
    * - RUN
      - 00
      - STOPPED
-     - blocked, or peer seen STOPPED or CLEARED
+     - blocked, peer seen STOPPED or CLEARED, or restart set
      - the side stops moving data and issuing credits
    * - STOPPED
      - 01
@@ -207,8 +207,8 @@ side's peer is the read side and the reverse.
    * - READY
      - 10
      - RUN
-     - not blocked, and peer seen READY or RUN
-     - data may move
+     - peer seen READY or RUN, and either not blocked or restart set
+     - data may move unless restart is set
    * - READY
      - 10
      - RUN
@@ -218,10 +218,18 @@ side's peer is the read side and the reverse.
      -
      - CLEARED
      - both resets seen together for 16 consecutive cycles
-     - the pointer is set to zero
+     - the pointer is set to zero, restart is cleared
 
-A side is up when its phase is RUN or READY, it is not blocked and it sees the
-peer in READY or RUN. Data moves and credits are issued only while the side is
+A side also keeps a restart flag. It is set at an edge where the phase is READY
+and the side's own reset is asserted, and it is kept while the next phase is
+RUN or READY, so it lasts until the phase reaches STOPPED. Without it a short
+core reset taken in READY would leave no trace in the phase, a write side that
+missed the pulse would keep the link up, and a descriptor written before the
+reset would land as valid on a tag whose missed bit the reset had cleared. The
+protocol model of the link found this case.
+
+A side is up when its phase is RUN or READY, it is not blocked, it sees the
+peer in READY or RUN and restart is clear. Data moves and credits are issued only while the side is
 up. The write side's up is registered as tm_link_up. The read side's up is
 registered as the partition's view of the link (STATUS bit 0), whose fall also
 clears the missed bits of the scoreboard. A pointer is cleared only after the peer has been
@@ -245,6 +253,11 @@ A reset of either side takes both through the whole sequence:
   scoreboard.
 * Both resets. The sides stop, clear and come up by the same steps, and after
   16 cycles together in reset they are set to CLEARED.
+* A short core reset taken while the read side is in READY. The restart flag
+  drives the read side through RUN to STOPPED, so the link always goes down.
+  tm_link_up can then stay high for a few cycles after the reset, or rise for a
+  few cycles, before it falls. Every descriptor of the session that ends there
+  and was not read is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -260,11 +273,15 @@ A reset of either side takes both through the whole sequence:
      - 8 clk_tm cycles
      - 9 clk_core cycles
    * - link up after a reset so short that it ends during the teardown
-     - 14 clk_tm cycles
-     - 16 clk_core cycles
+     - 18 clk_tm cycles
+     - 19 clk_core cycles
 
 The delays are upper bounds counted at the reset ports of the partition, and
-they include the two edges of the reset synchronizers.
+they include the two edges of the reset synchronizers. For the short reset a
+unit simulation of the FIFO at the nominal clocks measured at most 16.3 clk_tm
+and 17.4 clk_core cycles, with a synchronizer model that takes a bit changing
+near an edge at that edge or the next one, and the table keeps a margin of
+about one cycle over those figures.
 
 Reorder scoreboard
 ~~~~~~~~~~~~~~~~~~
