@@ -698,27 +698,63 @@ clock a chain of 1,500 flip-flops loads in 15 us.
 Protocol models
 ---------------
 
-The descriptor link with its reset handshake, and the tag protocol of the
-scoreboard, are model-checked before their RTL is written. The models are run by
-``make model`` outside continuous integration. The link model contains the
-messages between the two sides of the FIFO (descriptors, credits, pointer
-updates, resets and the steps of the reset handshake), and an unexpected
-message in any state is an
-error. The scoreboard model follows the pipeline cycle by cycle, with its
-valid flags, missed generations and epoch, and with only the bypass that this
-specification states. Both models check ownership of a tag and of a FIFO entry,
-that a region receives its own descriptor or misses, order, and freedom from
-deadlock after each reset. Each counterexample becomes a testbench run, named
-in the Sausalito-EMI design review.
+Two Murphi models are checked by ``make model`` (rumur), outside continuous
+integration. Each must finish within five minutes on four threads.
 
-.. admonition:: Model sizes and findings
+The link model (``protocol/link.m``) follows the descriptor FIFO as built: each
+side's link phase and restart flag with their step rules, the pointers held and
+cleared by phase, data and credits moving only while a side is up, the pin
+register and its drops, and the scoreboard's valid flag, two missed-bit
+generations, same-edge forward and next-edge miss forward, with the epoch as an
+abstract tick. Synchronizers have any delay, and the bits of one Gray sample
+can each be old or new. The traffic manager is the environment and keeps the
+rules TM1 to TM6 of the Sausalito-EMI interface specification. The model checks
+that credits never exceed the free entries, that no descriptor from before a
+reset reaches the scoreboard, that a region receives its own packet's
+descriptor or misses, that a late descriptor never lands on a later use of its
+tag, and that after every reset the link returns and a region hits. It uses a
+FIFO of two entries, one tag with two generations of packets, and the reset
+sequences of both sides at any phase. It leaves out the drop counter, ordering
+between tags, a full FIFO of live entries and any bound on synchronizer delay,
+and it checks recovery by a fixed schedule from every state in which a reset is
+asserted, not by a full liveness proof. It explores 2.3 million states in about
+70 seconds.
 
-   The link model uses a FIFO of two entries and two tags, which is the
-   smallest size at which a descriptor, a credit return and a reset of either
-   side meet. The scoreboard model uses two tags and an epoch of four cycles,
-   with the reuse and lateness rules scaled to it. Each model completes within
-   five minutes. What each model leaves out, and the decisions its writer had
-   to take, is stated in this paragraph from the model runs.
+The telemetry model (``protocol/telemetry.m``) follows one macro with two words
+cycle by cycle: its bypass of the word written at the same edge, the macro's old
+data on a read of the word being written, updates on consecutive cycles, reads
+and read-and-clears in free slots, the bubble request after the blocked window,
+and the holding register. It checks that no update is lost, that every value
+read was held by the word, that cleared counts add up to the marks sent, and
+that every access completes. It uses watermarks of one bit, a count modulo 3, a
+blocked window of 3 cycles in place of 64, and 3 edges from acceptance to the
+macro read in place of 5, and it leaves out the sweep, the register port's clock
+crossing and the skid. It explores 6.2 million states in about 100 seconds.
+
+The models found these cases, each now a testbench run or a rule of the
+interface:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Case
+     - Finding
+     - Outcome
+   * - short core reset while the read side is in READY
+     - the phase kept no trace of the reset, the link stayed up, and a
+       descriptor written before the reset landed as valid
+     - restart flag in the link phase; test=link_restart
+   * - traffic manager that keeps a descriptor across a link fall
+     - the descriptor lands as valid after the reset cleared the missed bit
+     - rule TM2; test=link_restart
+   * - shortest link-down
+     - an old credit could be spent after the link returned
+     - rules TM1 and TM2; test=link_restart
+   * - second core reset during a link restart
+     - a reset arriving while a side was coming back up could be answered by
+       the previous teardown
+     - handshake as built; test=link_restart
 
 Sizes and margins
 -----------------
