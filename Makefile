@@ -55,7 +55,8 @@ PLACE_NEEDS_sausalito_emi := $(PORT_VIEW_LIB)
 sdc = constraints/$(1).func.sdc
 
 FLOW_COMMON := flow/common/read.tcl flow/common/constraints.tcl flow/common/pins.tcl flow/common/scan.tcl
-FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl
+FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
+  $(wildcard flow/$(1)/reductions.tcl)
 PLACE_SCRIPTS = $(FLOW_COMMON) flow/common/place.tcl flow/$(1)/setup.tcl
 
 .PHONY: all $(STAGES) model check equiv early ci test clean FORCE
@@ -133,6 +134,13 @@ check-%: $(BUILD)/%/place.odb
 
 check: $(foreach level,$(LEVELS),check-$(level))
 
+# clock, schedule, hold-buffer, SLVT and outline figures of a level's final database
+figures-%: FORCE
+	LEVEL=$* OUT=$(BUILD)/$* MACRO_LEFS="$(MACRO_LEFS_$*)" $(OPENROAD) checks/figures.tcl
+
+.PHONY: figures
+figures: $(foreach level,$(LEVELS),figures-$(level))
+
 # the placed netlist against the RTL
 CLOCKS_emi_port := clk_core clk_tm
 CLOCKS_sausalito_emi := clk_core clk_tm clk_cfg
@@ -159,8 +167,14 @@ bench-%: FORCE
 # what every landing runs: the bench, the partition through placement with its gate, check and
 # proof, and early sign-off on both levels
 ci: gate-emi_port check-emi_port equiv-emi_port early
-CI_STEPS := bench-emi_port bench-sausalito_emi gate-emi_port check-emi_port equiv-emi_port \
+CI_STEPS := docs bench-emi_port bench-sausalito_emi gate-emi_port check-emi_port equiv-emi_port \
   early-emi_port early-sausalito_emi
+
+# every document parses, with warnings taken as errors
+docs:
+	for page in doc/*.rst tools/README.rst tb/README.rst runs/*.rst; do \
+	  python3 -m docutils --strict --halt=warning $$page /dev/null || exit 1; \
+	done
 
 test:
 	checks/ci_steps.sh $(CI_STEPS)
@@ -245,6 +259,21 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py
 # a picture of the routed level
 picture-final-%: $(BUILD)/%/final.def
 	LEVEL=$* OUT=$(BUILD)/$* STAGE=final MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
+
+# The top through its clock tree to global route, which is where its spine is judged.
+.PHONY: cts-sausalito_emi global-route-sausalito_emi
+cts-sausalito_emi: $(BUILD)/sausalito_emi/cts.odb
+global-route-sausalito_emi: $(BUILD)/sausalito_emi/global_route.odb
+
+$(BUILD)/sausalito_emi/global_route.stamp: $(BUILD)/sausalito_emi/cts.odb FORCE
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/global_route.tcl \
+	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/repair.tcl,$(PNR) $(VTS))
+
+$(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	LEVEL=sausalito_emi OUT=$(@D) SDC=$(call sdc,sausalito_emi) MACRO_LIBS="$(MACRO_LIBS_sausalito_emi)" \
+	  MACRO_LEFS="$(MACRO_LEFS_sausalito_emi)" CORNERS="SS FF" \
+	  $(call pnr,flow/sausalito_emi/global_route.tcl,$(@D)/logs/global_route.log) || { tail -30 $(@D)/logs/global_route.log; exit 1; }
 
 # quick sign-off of the final layout: slack, limits and clocks
 quick-%: $(BUILD)/%/final.def FORCE
