@@ -1,4 +1,7 @@
 run,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,area_um2,commit,note
+place-1,emi_port,place,0.1256,0.0,,,,,fa8d445,first placement; ideal clocks; sojourn subtract after the macro read worst
+place-1,sausalito_emi,place,0.0574,0.0,,,,,fa8d445,first placement with the partition's pre-tree timing model; 38700 cells of which 27588 buffers
+groute-1,sausalito_emi,global_route,,,,18% of the die over capacity (32405 gcell edges),,,fa8d445,spine 50.22 um; horizontal overflow in the spine and beside the east telemetry macros
 place-4,emi_port,place,0.1245,0.0,,,,4348.7,f34b684,ideal clocks; sojourn path worst at +0.125 ns; rebuilt after the link-phase RTL change
 cts-1,emi_port,cts,0.0708,0.0,0.0077,,,4658.1,f34b684,macro clock pins tapped on the tree; rclk at -100 ps; hold buffers 4.0%; 350.6 ps insertion; spread 15.2 ps at SS
 route-1,emi_port,global_route,0.0328,0.0,0.0084,9 edges over adjusted capacity (0 over tracks),,4699.2,f34b684,detailed route stopped at DRT-0073: 404 macro pins off the M4 tracks; rclk drifted to -125 and -134 ps on global-route wires
