@@ -251,6 +251,10 @@ $(BUILD)/%/views/views.stamp: $(BUILD)/%/final.odb $$(call VIEW_SCRIPTS,$$*)
 	done
 	touch $@
 
+# the abstract against the final layout: size, pins, and every pin open on its own layer
+abstract-%: $(BUILD)/%/views/views.stamp FORCE
+	python3 checks/abstract.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/final.def $(TECH_LEF)
+
 # GDS from the final DEF and the cells' layouts
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS)" \

@@ -30,6 +30,7 @@ All overflow was against the 25% that the layer adjustment holds back, and every
 tracks. The router ran in 29 s and stopped after four optimization passes with 267 markers, all
 of them within 4 um of the macros' pin edges: M4 spacing (170), shorts, end-of-line keep-out to
 the macros' own M4 supply pins, and V3 and V4 cut spacing. The macro pins stand 48 nm apart
-between supply pins, so a wire can reach each only straight along its track. This is open.
+between supply pins, so a wire can reach each only straight along its track. The pin
+access record gives the cause and the fix.
 
 Not checked: DRC and LVS of the GDS, and sign-off timing of the final DEF.

@@ -9,3 +9,12 @@ cts-4,emi_port,cts,0.0314,0.0,0.0068,,,4602,f34b684,macros a row lower on the M4
 route-4,emi_port,global_route,0.0708,0.0,0.0080,11 edges over adjusted capacity (0 over tracks),,4649,f34b684,tap buffers sized again on global-route wires; high wclk +16 ps
 route-4,emi_port,detailed_route,,,,0,267,4649,f34b684,router stopped after 4 optimization passes; every marker at the macros' M4 pin edges
 final-4,emi_port,final,0.0775,0.0,0.0055,0,267,4649.5,f34b684,extracted; insertion 347.1 ps; spread 10.4 ps; hold buffers 3.69%; SLVT 0.3%
+groute-2,sausalito_emi,global_route,0.0451,0.0,,1.7% of the die over capacity (20651 tracks),,,7e7822a,partition ORs rebuilt as column chains; spine 50.22 um
+groute-3,sausalito_emi,global_route,0.0111,0.0,,2.6% of the die over capacity (29495 tracks),,,7e7822a,deparser and update registers in the middle; descriptor pins above their partitions at 9.1 per um
+groute-4,sausalito_emi,global_route,0.0410,0.0,,0.9% of the die over capacity (7736 tracks),,,7e7822a,channel rows cut; descriptor pins at 4.5 per um; 1408 nets beside the east macros against 1388 free tracks
+groute-5,sausalito_emi,global_route,0.0595,0.0,,1.7% of the die over capacity (15270 tracks),,,7e7822a,spine 61.29 um; north margin full of the descriptor input buffers
+groute-6,sausalito_emi,global_route,0.0436,0.0,,0.1% of the die over capacity (1062 tracks),,,7e7822a,north margin 8.64 um; 1387 nets beside the east macros against 2013 free tracks (69%)
+cts-1,sausalito_emi,cts,-0.0017,-0.0017,0.0086,,,4299.6,7e7822a,H-tree to the partitions at 237 ps; registers 573 to 626 ps at SS; hold buffers 5.6%; stand-in partition views
+route-1,sausalito_emi,global_route,-0.1067,-5.7234,-0.0071,1829 edges over adjusted capacity (0 over tracks),,4299.6,7e7822a,after the tree; before repair
+route-1,sausalito_emi,global_route,-0.3200,-161.8492,-0.0060,9058 edges over adjusted capacity (0 over tracks),,6541.0,7e7822a,slew and timing repair on global routes; 24538 buffers
+route-2,sausalito_emi,global_route,-0.0048,-0.0122,0.0087,1648 edges over adjusted capacity (0 over tracks),,5194.7,7e7822a,timing repair alone on global routes; hold buffers 8.9%; registers 624 to 705 ps at SS

@@ -31,6 +31,9 @@ proc latency_spread {clock corner} {
       lappend times $time
     }
   }
+  if {![llength $times]} {
+    return {}
+  }
   set times [lsort -real $times]
   list [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end]
 }

@@ -51,6 +51,7 @@ proc stage_report {stage} {
     set name [get_full_name $clock]
     foreach corner $::env(CORNERS) {
       lassign [latency_spread $name $corner] low mean high
+      if {$low eq ""} continue
       lappend lines [format "latency_%s_%s_ps min %.1f mean %.1f max %.1f spread %.1f" $name $corner $low $mean $high [expr {$high - $low}]]
     }
   }

@@ -10,9 +10,59 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 
-# The top's router reaches the pins from the south edge, so the abstract keeps the layers open
-# along that edge and blocks the rest of the area.
-set abstract_edge_detail 2.0
+# The abstract blocks every layer in use over the whole die, pins included. The top's router
+# reaches the pins straight from the south edge, so on each pin layer a window round every pin,
+# a spacing wide beside it and a track deep beyond it, is opened again. Internal wires near the
+# edge stay blocked between the windows.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers -edge_detail $abstract_edge_detail $out/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] != 0} continue
+        set layer [$box getTechLayer]
+        set side [expr {[$layer getPitch] - [$layer getWidth]}]
+        dict lappend windows [$layer getName] \
+          [list [expr {[$box xMin] - $side}] [expr {[$box xMax] + $side}] [expr {[$box yMax] + [$layer getPitch]}]]
+      }
+    }
+  }
+  set die [$block getDieArea]
+  set file [open $out/views/$level.lef]
+  set text [read $file]
+  close $file
+  dict for {layer boxes} $windows {
+    set boxes [lsort -integer -index 0 $boxes]
+    set depth [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    set rects [list [list [$die xMin] $depth [$die xMax] [$die yMax]]]
+    set x [$die xMin]
+    foreach box $boxes {
+      lassign $box left right
+      if {$left > $x} {
+        lappend rects [list $x 0 $left $depth]
+      }
+      set x [expr {max($x, $right)}]
+    }
+    if {$x < [$die xMax]} {
+      lappend rects [list $x 0 [$die xMax] $depth]
+    }
+    set lines [lmap rect $rects {
+      format "     RECT  %s ;" [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}] " "]
+    }]
+    set full [format "     RECT  0 0 %s %s ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    set pattern "\n    LAYER $layer ;\n$full\n"
+    if {[string first $pattern $text] < 0} {
+      error "no $layer obstruction over the die in the abstract"
+    }
+    set text [string map [list $pattern "\n    LAYER $layer ;\n[join $lines \n]\n"] $text]
+    puts "views: [llength $boxes] pins on $layer open to [format %.3f [expr {double($depth) / $dbu}]] um"
+  }
+  set file [open $out/views/$level.lef w]
+  puts -nonewline $file $text
+  close $file
 }

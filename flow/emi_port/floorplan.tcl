@@ -97,4 +97,19 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $halo)}] \
     [expr {max([$core yMin], [$box yMin] - $halo)}] [expr {min([$core xMax], [$box xMax] + $halo)}] \
     [expr {min([$core yMax], [$box yMax] + $halo)}]
+
+  # The macro's M4 pins are 24 nm long and end 24 nm short of its own supply pins, so a via
+  # dropped onto one puts its M4 enclosure against those pins or the macro's obstruction. No V3
+  # or V4 cut may lie over the pin column, and the router enters each pin along its track.
+  set pin_column {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    lappend pin_column [[$iterm getBBox] xMin] [[$iterm getBBox] xMax]
+  }
+  set pin_column [lsort -integer $pin_column]
+  set keepout [expr {round($macro_pin_via_keepout * $dbu)}]
+  foreach layer {V3 V4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {[lindex $pin_column 0] - $keepout}] \
+      [$box yMin] [expr {[lindex $pin_column end] + $keepout}] [$box yMax]
+  }
 }

@@ -16,6 +16,7 @@ set tap_distance 25
 # edge turned inwards. Rows between them must be at least 14 um wide, or they get no taps.
 set macro_channel 19.44
 set macro_orientations {*u_sram_low* MY *u_sram_high* R0}
+set macro_pin_via_keepout 0.08
 
 # pins, west to east on the south edge, which faces the spine; supplies on M6
 set pin_layers_of_edge {bottom {M3 M5}}
