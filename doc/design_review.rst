@@ -30,7 +30,7 @@ project's table of runs.
      - serious
      - The metadata words are the sojourn, the mark with profile, queue and
        length (29 bits), the occupancy, and the departure time.
-     - test=metadata_limits, each word mapped to a container and compared bit
+     - test=crossbar, each word mapped to a container and compared bit
        for bit with the model
    * - R2
      - The low half of a telemetry word is read with the sojourn watermark at
@@ -54,7 +54,7 @@ project's table of runs.
      - The map is written into a shadow and made active by a commit write.
        Each region takes a copy at A+1, and its staging entry keeps what
        the departure patch needs (a mask since R14).
-     - test=map_commit, map rewritten and committed at line rate with regions
+     - test=crossbar, map rewritten and committed at line rate with regions
        in staging
    * - R4
      - A cut through a mid-spine macro row crosses about 950 signals against
@@ -150,7 +150,7 @@ project's table of runs.
        epoch and live 256 to 512 cycles. The traffic manager delivers a
        descriptor no more than 256 cycles after its region, and reuses a tag no
        sooner than 512 cycles after its last region.
-     - test=missed_expiry, a reset in mid-traffic that loses descriptors,
+     - test=late_descriptor, a reset in mid-traffic that loses descriptors,
        then reuse of their tags, and a descriptor 256 cycles late, and the
        scoreboard model
    * - R13
@@ -176,7 +176,7 @@ project's table of runs.
      - serious
      - Each staged region keeps a 12-bit patch mask. A missed region has a
        zero mask and leaves unchanged.
-     - test=patch_mask, maps that select the departure time never, once and
+     - test=crossbar, maps that select the departure time never, once and
        twice, with hits and misses
    * - R15
      - A telemetry read is in progress in clk_core when rst_cfg_n pulses for
@@ -187,7 +187,7 @@ project's table of runs.
      - An armed flag records that the request was seen low, or a cfg reset
        arrived, since the access began. The next access is taken only when
        armed.
-     - test=reset_cfg_short, the write performed once and acknowledged with
+     - test=reset_cfg, the write performed once and acknowledged with
        its own data
    * - R16
      - A core reset alone occurs while three regions of port 1 occupy MAC
@@ -315,6 +315,26 @@ project's table of runs.
      - minor
      - clk_tm and rst_tm_n are pins of the north edge.
      - text
+
+   * - R29
+     - The link model of the descriptor FIFO as built: the read side waits in
+       READY after a reset, a two-edge core reset arrives, and READY holds
+       through it. The write side misses the pulse and keeps tm_link_up high,
+       the reset clears a missed bit, and a descriptor written before the
+       reset lands as valid on that tag.
+     - serious
+     - A restart flag, set by the side's own reset in READY and kept until the
+       phase reaches STOPPED, holds the side down and drives it through a
+       teardown that the peer acknowledges.
+     - test=link_restart, the link model, and the FIFO's unit simulation
+   * - R30
+     - The link model with a traffic manager that keeps a descriptor while
+       tm_link_up is low: the region of that packet misses, a reset clears
+       its missed bit, and the held descriptor is sent after the link returns
+       and lands as valid.
+     - serious
+     - Interface rule TM2: descriptors held across a link fall are discarded.
+     - test=link_restart and the link model
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of
