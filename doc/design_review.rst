@@ -336,6 +336,37 @@ project's table of runs.
      - Interface rule TM2: descriptors held across a link fall are discarded.
      - test=link_restart and the link model
 
+   * - R31
+     - The two resets at power-up are not required to overlap, so neither side
+       of the descriptor FIFO counts sixteen cycles of both resets, and a
+       pointer left over from power-up could be taken as live.
+     - serious
+     - The clear acts at every edge whose next phase is CLEARED or READY, so a
+       pointer is zero throughout those phases, and the interface requires
+       both resets together for at least 24 clk_tm cycles at power-up.
+     - the link model (any start state) and the four-state run
+   * - R32
+     - A reset that ends while a side waits in READY with restart set takes
+       ten more phase steps before the link is up, beyond the table's
+       8 cycles.
+     - minor
+     - A row of its own in the delay table, derived from the phase steps.
+     - text
+   * - R33
+     - After a core reset caught the read side in READY, tm_link_up can rise
+       for one clk_tm cycle with one credit and fall, which the interface said
+       could not happen.
+     - minor
+     - The interface states the short rise and that a descriptor accepted in
+       it is lost without a count.
+     - test=link_restart
+   * - R34
+     - tm_link_up can fall at the fourth clk_tm edge after rst_core_n is
+       asserted, not the third, when the reset lands just before an edge.
+     - minor
+     - Four edges in the interface and the delay table.
+     - text
+
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of
 its own and named in the row of the finding that it concerns.

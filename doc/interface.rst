@@ -473,7 +473,10 @@ Clocks and resets
 The clocks are asynchronous to each other. All clocks must run while any
 reset is asserted and after it is released, because each domain resets
 synchronously and follows the other domains' resets by sampling them. A reset
-must stay asserted for at least two cycles of its own clock. The domains'
+must stay asserted for at least two cycles of its own clock. At power-up
+rst_core_n and rst_tm_n must be asserted together, with both clocks running,
+for at least 24 clk_tm cycles, so that both sides of the descriptor FIFO take
+a known phase. The domains'
 behaviour under each reset alone is given in `Resets`_.
 
 Descriptor link
@@ -557,7 +560,7 @@ restart sequence, which is given with its delays in the Sausalito-EMI
 specification, section Descriptor FIFO. At the ports it has these outcomes:
 
 * tm_link_up and tm_credit fall at the first clk_tm edge of a tm reset. After
-  rst_core_n is asserted they stay high for up to three more clk_tm edges,
+  rst_core_n is asserted they stay high for up to four more clk_tm edges,
   while the clk_tm side samples the core reset. A descriptor accepted in that
   window is lost without a count.
 * After rst_tm_n is asserted, the clk_core side goes on reading for up to three
@@ -568,9 +571,13 @@ specification, section Descriptor FIFO. At the ports it has these outcomes:
 * Unread entries are dropped, and no descriptor that was in the FIFO when the
   link went down reaches the scoreboard after the partition's view of the link
   (STATUS bit 0) has fallen.
-* tm_link_up rises only when both sides are out of reset and have cleared
-  their pointers. Both sides then start from empty with no credits issued, and
-  sixteen credits follow.
+* tm_link_up rises for good only when both sides are out of reset and have
+  cleared their pointers. Both sides then start from empty with no credits
+  issued, and sixteen credits follow. Before that final rise, tm_link_up can
+  rise for one clk_tm cycle with one credit and fall again, when a core reset
+  caught the read side in READY. A descriptor accepted in that cycle is lost
+  without a count. The partition's view of the link (STATUS bit 0) can rise for
+  one or two clk_core cycles in the same way after a tm reset.
 
 Regions in
 ----------
@@ -1093,7 +1100,9 @@ FIFO`_).
        traffic manager and the MAC
      - prs_ready and mac_link_up rise together when the sweep ends. The first
        region offered is accepted at the first edge with prs_ready high.
-       tm_link_up rises after the FIFO handshake, and sixteen credits follow.
+       tm_link_up rises for good after the FIFO handshake, and sixteen credits
+       follow. It can first rise for one clk_tm cycle and fall again (see
+       `Reset handshake of the descriptor FIFO`_).
        A register access that waited, or that the reset cut off before its
        acknowledge, is performed. A telemetry access waits for the sweep and
        sees zero words.

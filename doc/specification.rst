@@ -233,15 +233,19 @@ peer in READY or RUN and restart is clear. Data moves and credits are issued onl
 up. The write side's up is registered as tm_link_up. The read side's up is
 registered as the partition's view of the link (STATUS bit 0), whose fall also
 clears the missed bits of the scoreboard. A pointer is cleared only after the peer has been
-seen stopped, so neither side ever samples a pointer that jumps. The last row
-sets a known phase at power-up, when both sides have been in reset long enough
-that neither can be using its pointer.
+seen stopped, so neither side ever samples a pointer that jumps. The clear acts
+at every edge whose next phase is CLEARED or READY, so a side's pointer is zero
+for as long as it stays in those phases, whatever it held at power-up. The last
+row sets a known phase at power-up, when both sides have been in reset long
+enough that neither can be using its pointer. At power-up rst_core_n and
+rst_tm_n must therefore be asserted together, with both clocks running, for at
+least 24 clk_tm cycles.
 
 A reset of either side takes both through the whole sequence:
 
 * Core reset alone. At the first clk_core edge in reset the read side stops and
   the partition's view of the link falls. The write side sees the reset or the
-  STOPPED phase within three clk_tm edges, and tm_link_up and tm_credit fall.
+  STOPPED phase within four clk_tm edges, and tm_link_up and tm_credit fall.
   The write side clears its pointer one clk_tm edge later, and the read side
   clears its pointer two or three clk_core edges after that. Unread entries are
   dropped without a count. Descriptors presented while tm_link_up is low are
@@ -253,11 +257,13 @@ A reset of either side takes both through the whole sequence:
   scoreboard.
 * Both resets. The sides stop, clear and come up by the same steps, and after
   16 cycles together in reset they are set to CLEARED.
-* A short core reset taken while the read side is in READY. The restart flag
-  drives the read side through RUN to STOPPED, so the link always goes down.
-  tm_link_up can then stay high for a few cycles after the reset, or rise for a
-  few cycles, before it falls. Every descriptor of the session that ends there
-  and was not read is dropped.
+* A core reset taken while the read side is in READY. The restart flag drives
+  the read side through one cycle of RUN to STOPPED, so the link always goes
+  down. The write side can sample that cycle and come up, so tm_link_up can
+  rise for one clk_tm cycle, with one credit, before it falls for the teardown.
+  A descriptor accepted in that cycle is lost without a count. A tm reset taken
+  while the write side is in READY can likewise raise the partition's view of
+  the link (STATUS bit 0) for one or two clk_core cycles.
 
 .. list-table::
    :header-rows: 1
@@ -267,21 +273,27 @@ A reset of either side takes both through the whole sequence:
      - clk_tm side
      - clk_core side
    * - link down after the other side's reset is asserted
-     - 3 clk_tm edges
-     - 3 clk_core edges
+     - 4 clk_tm edges
+     - 4 clk_core edges
    * - link up after the later reset is released, teardown complete
      - 8 clk_tm cycles
      - 9 clk_core cycles
    * - link up after a reset so short that it ends during the teardown
      - 18 clk_tm cycles
      - 19 clk_core cycles
+   * - link up after a reset that ends while a side is in READY with restart
+       set
+     - 20 clk_tm cycles
+     - 22 clk_core cycles
 
 The delays are upper bounds counted at the reset ports of the partition, and
 they include the two edges of the reset synchronizers. For the short reset a
 unit simulation of the FIFO at the nominal clocks measured at most 16.3 clk_tm
 and 17.4 clk_core cycles, with a synchronizer model that takes a bit changing
 near an edge at that edge or the next one, and the table keeps a margin of
-about one cycle over those figures.
+about one cycle over those figures. The last row is derived, not measured: the
+restart takes ten phase steps, each seen by the other side two to three of its
+own periods after it is made.
 
 Reorder scoreboard
 ~~~~~~~~~~~~~~~~~~

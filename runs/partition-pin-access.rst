@@ -53,15 +53,15 @@ Trials
 
 Each trial re-ran only the detailed route of the same global route.
 
-=================================================  =======
-Detailed route from the same global route           Markers
-=================================================  =======
-as built                                            122
-high macro 0.108 um east (M5 track on pin centre)   307
-high macro 0.036 um west (M5 track on pin centre)   312
-no V3 or V4 cut within 0.08 um of the pin column    0
-no M3 or M5 metal within 0.08 um of the pin column  0
-=================================================  =======
+====================================================  =======
+Detailed route from the same global route              Markers
+====================================================  =======
+as built                                               122
+high macro 0.108 um east (M5 track on pin centre)      307
+high macro 0.036 um west (M5 track on pin centre)      312
+no V3 or V4 cut within 0.08 um of the pin column       0
+no M3 or M5 metal within 0.08 um of the pin column     0
+====================================================  =======
 
 The cut keep-out was chosen, because it leaves M3 and M5 free to pass over the
 pin column. It extends 80 nm on either side of the pins: on the inner side it
