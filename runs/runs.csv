@@ -18,3 +18,8 @@ cts-1,sausalito_emi,cts,-0.0017,-0.0017,0.0086,,,4299.6,7e7822a,H-tree to the pa
 route-1,sausalito_emi,global_route,-0.1067,-5.7234,-0.0071,1829 edges over adjusted capacity (0 over tracks),,4299.6,7e7822a,after the tree; before repair
 route-1,sausalito_emi,global_route,-0.3200,-161.8492,-0.0060,9058 edges over adjusted capacity (0 over tracks),,6541.0,7e7822a,slew and timing repair on global routes; 24538 buffers
 route-2,sausalito_emi,global_route,-0.0048,-0.0122,0.0087,1648 edges over adjusted capacity (0 over tracks),,5194.7,7e7822a,timing repair alone on global routes; hold buffers 8.9%; registers 624 to 705 ps at SS
+route-3,sausalito_emi,global_route,-0.1189,-6.0432,0.0109,1680 edges over adjusted capacity (0 over tracks),,4534.2,7e7822a,one register pad off for the spread; access mux and deparser outputs left failing; hold buffers 10.5%
+route-4,sausalito_emi,global_route,0.0021,0.0,0.0077,1822 edges over adjusted capacity (0 over tracks),,5164.7,7e7822a,setup repaired again after hold; registers 582 to 663 ps at SS; about 94 ps across the hierarchy; hold buffers 11.3%
+cts-2,sausalito_emi,cts,-0.0041,-0.0041,0.0082,,,4154.8,7e7822a,partition's routed views; partition pins 247 to 262 ps; registers 573 to 625 ps at SS; hold buffers 3.7%
+route-5,sausalito_emi,global_route,-0.1030,-11.3100,-0.0048,1269 edges over adjusted capacity (0 over tracks),,4154.8,7e7822a,routed views; before repair; deparser outputs and telemetry access mux worst
+route-5,sausalito_emi,global_route,-0.0169,-0.0771,0.0098,1566 edges over adjusted capacity (0 over tracks),,5124.7,7e7822a,routed views; one register pad off; about 78 ps across the hierarchy; hold buffers 8.0%; 13 deparser outputs miss

@@ -10,7 +10,7 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 set column_grid 0.432
 set column_pitch [expr {ceil(($partition_width + $partition_channel) / $column_grid) * $column_grid}]
 set width [expr {2 * $edge_margin + 3 * $column_pitch + $partition_width}]
-set height [expr {2 * $edge_margin + 2 * $partition_height + $spine_height}]
+set height [expr {$edge_margin + $north_margin + 2 * $partition_height + $spine_height}]
 set spine_bottom [expr {$edge_margin + $partition_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
 puts [format "floorplan: die %.2f x %.2f um, columns every %.3f um, channels %.2f um, spine %.2f um" \
@@ -42,6 +42,33 @@ foreach {row orientation names} $partition_rows {
     incr column
   }
 }
+
+# spine reductions in column order
+source flow/sausalito_emi/reductions.tcl
+set pairs [lmap upper [lindex $partition_rows 2] lower [lindex $partition_rows 5] {list $upper $lower}]
+lassign [chain_reductions $chained_outputs $pairs {*}$chain_gates] middle kept
+puts "floorplan: [llength $middle] partition outputs chained, $kept left as synthesized"
+
+# The flops are swapped for their scan twins here rather than at placement, because a swap
+# makes new instances, which would leave the region.
+puts "floorplan: [swap_scan_flops scan_en] flops swapped for scan flops"
+set region [odb::dbRegion_create $block spine_middle]
+$region setRegionType INCLUSIVE
+set left [expr {round(($width - $middle_width) / 2 / 0.054) * 0.054}]
+odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+  [expr {round(($left + $middle_width) * $dbu)}] [expr {round($spine_top * $dbu)}]
+foreach inst $middle {
+  $region addInst $inst
+}
+foreach inst [$block getInsts] {
+  foreach pattern $middle_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      break
+    }
+  }
+}
+puts "floorplan: [llength [$region getRegionInsts]] cells in the middle of the spine"
 
 # telemetry macros in facing pairs at each end of the spine, centred in its height
 set macros {}
@@ -75,19 +102,45 @@ foreach inst [$block getInsts] {
     [expr {min([$core yMax], [$box yMax] + $halo)}]
 }
 
-# parser and deparser across the spine's ends
-place_edge_pins left [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] \
-  [ports_in_order [lindex [dict get $pin_edges left] 0]] [dict get $pin_layers_of_edge left]
-place_edge_pins right [expr {$spine_bottom + 1}] [expr {$spine_top - 1}] \
-  [ports_in_order [lindex [dict get $pin_edges right] 0]] [dict get $pin_layers_of_edge right]
+# Parser and deparser across the spine's ends. Beside the telemetry macros, whose M4
+# blockage starts 1.2 um from the die edge, the pins go on M6 alone, every second track.
+set macro_box [[dict get $macros 0] getBBox]
+set shadow_bottom [expr {double([$macro_box yMin]) / $dbu}]
+set shadow_top [expr {double([$macro_box yMax]) / $dbu}]
+set shadow_slots [expr {int(($shadow_top - $shadow_bottom) / $shadow_pin_pitch)}]
+foreach edge {left right} {
+  set names [ports_in_order [lindex [dict get $pin_edges $edge] 0]]
+  set lower_length [expr {$shadow_bottom - $spine_bottom - 1}]
+  set upper_length [expr {$spine_top - 1 - $shadow_top}]
+  set banded [expr {[llength $names] - $shadow_slots}]
+  set lower [expr {round($banded * $lower_length / ($lower_length + $upper_length))}]
+  set upper [expr {$lower + $shadow_slots}]
+  place_edge_pins $edge [expr {$spine_bottom + 1}] $shadow_bottom [lrange $names 0 [expr {$lower - 1}]] \
+    [dict get $pin_layers_of_edge $edge]
+  place_edge_pins $edge $shadow_bottom $shadow_top [lrange $names $lower [expr {$upper - 1}]] M6
+  place_edge_pins $edge $shadow_top [expr {$spine_top - 1}] [lrange $names $upper end] \
+    [dict get $pin_layers_of_edge $edge]
+}
 
-# traffic manager over the columns, clk_tm in the middle
+# Traffic manager above the descriptor pins of each column, the two ports' bits side by side,
+# so that each link drops straight down on M7. clk_tm enters in the middle.
+set descriptor_low 1e9
+set descriptor_high -1e9
+foreach mterm [$partition getMTerms] {
+  if {![string match tm_* [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  set descriptor_low [expr {min($descriptor_low, double([$box xMin]) / $dbu)}]
+  set descriptor_high [expr {max($descriptor_high, double([$box xMax]) / $dbu)}]
+}
 set middle [expr {$width / 2}]
 set north [dict get $pin_edges top]
 foreach column {0 1 2 3} group [concat [lrange $north 0 1] [lrange $north 3 4]] {
-  set x [lindex $columns $column]
-  place_edge_pins top [expr {$x + 1}] [expr {$x + $partition_width - 1}] [ports_in_order $group] \
-    [dict get $pin_layers_of_edge top]
+  set span [expr {[llength $group] / $north_pins_per_um}]
+  set from [expr {max($pin_corner_space, [lindex $columns $column] + ($descriptor_low + $descriptor_high - $span) / 2)}]
+  if {$from < $middle + 2 && $from + $span > $middle - 2} {
+    set from [expr {$column < 2 ? $middle - 2 - $span : $middle + 2}]
+  }
+  place_edge_pins top $from [expr {$from + $span}] $group [dict get $pin_layers_of_edge top]
 }
 place_edge_pins top [expr {$middle - 1.5}] [expr {$middle + 1.5}] {rst_tm_n clk_tm {}} {M7}
 

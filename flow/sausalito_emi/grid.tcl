@@ -1,4 +1,6 @@
-# taps, with rows cut round the partitions and macros
+# Taps, with rows cut round the partitions and macros. The row pieces left in the channels
+# beside the partitions go, so that no repeater crowds the channel mouths at the spine.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 

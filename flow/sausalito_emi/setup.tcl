@@ -7,9 +7,12 @@ set max_routing_layer M7
 # mirrored, so that every partition's pins face the spine
 set core_margin 1.08
 set edge_margin 4.32
+# The traffic manager's 1,050 inputs each get a buffer in the rows above the north partitions,
+# which a margin of 4.32 um left full.
+set north_margin 8.64
 set partition_channel 8.64
 set partition_channel_limit 10.0
-set spine_height 50.22
+set spine_height 61.29
 set partition_rows {
   north R0 {u_port0 u_port1 u_port2 u_port3}
   south MX {u_port4 u_port5 u_port6 u_port7}
@@ -17,6 +20,7 @@ set partition_rows {
 set macro_halo 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set row_min_width 6.0
 
 # The telemetry macros stand four at each end of the spine, in facing pairs with their
 # read-modify-write logic between them, where the region broadcast and the output OR chain
@@ -28,20 +32,28 @@ set telemetry_ends {
 }
 set macro_orientations [list {*u_port[0-3]} R0 {*u_port[4-7]} MX {*g_unit\[[0246]\]*} MY {*g_unit\[[1357]\]*} R0]
 
+# The partitions' outputs that the top ORs together are chained column by column. The
+# deparser output register, the telemetry update register and the register port's read
+# register stand in the middle of the spine with the gates that join the two halves.
+set chained_outputs {rout_valid rout_data* rout_tag* rout_miss tel_* csr_rdata* csr_rvalid}
+set chain_gates {OR2x2_ASAP7_75t_R OR3x2_ASAP7_75t_R}
+set middle_width 30.24
+set middle_cells {u_deparser_output.* u_update_merge.* u_register_access.csr_read*}
+
 # pins; each traffic-manager link enters above the column of its partitions
 set pin_layers_of_edge {bottom {M5 M7} top {M5 M7} left {M4 M6} right {M4 M6}}
 set supply_pin_layer M9
 set pin_corner_space 4.32
+set north_pins_per_um 4.5
+set shadow_pin_pitch 0.128
 set north_groups {}
 foreach column {0 1 2 3} {
-  set group {}
-  foreach port [list $column [expr {$column + 4}]] {
-    lappend group tm_desc_valid\[$port\]
-    for {set bit 0} {$bit < 128} {incr bit} {
-      lappend group tm_desc_data\[[expr {128 * $port + $bit}]\]
-    }
-    lappend group tm_credit\[$port\] tm_link_up\[$port\]
+  set south_port [expr {$column + 4}]
+  set group [list tm_desc_valid\[$column\] tm_desc_valid\[$south_port\]]
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend group tm_desc_data\[[expr {128 * $column + $bit}]\] tm_desc_data\[[expr {128 * $south_port + $bit}]\]
   }
+  lappend group tm_credit\[$column\] tm_credit\[$south_port\] tm_link_up\[$column\] tm_link_up\[$south_port\]
   lappend north_groups $group
 }
 set pin_edges [list top [linsert $north_groups 2 {rst_tm_n clk_tm}]]
@@ -91,6 +103,15 @@ set place_options {}
 # again at twice the count.
 set max_wire_length 150
 set setup_margin 0
+
+# clock trees
+set clock_cell BUFx16f_ASAP7_75t_R
+set partition_pin_latency 245
+set partition_insertion 350
+set pad_step 15
+set tap_buffer_delay 80
+set tap_reach 25
+set read_clock_offset -60
 
 # scan: the partitions' chains pass through, the top's own follow them, clk_core first
 set scan_domains [list clk_core [package_value TOP_CORE_CHAINS] clk_cfg [package_value TOP_CFG_CHAINS]]

@@ -1,0 +1,266 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set spine_bottom [expr {double([[[$block findInst [lindex $partition_rows 5 0]] getBBox] yMax]) / $dbu}]
+set spine_top [expr {double([[[$block findInst [lindex $partition_rows 2 0]] getBBox] yMin]) / $dbu}]
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+
+# trees of the top's own registers, clk_core and clk_cfg
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -no_inverters -max_skew 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# buffers put in by hand, kept out of later repairs
+set hand_buffers {}
+proc add_clock_buffer {cell name location input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  $inst setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+  lappend ::hand_buffers $name
+  return $output
+}
+
+# a point moved sideways out of any macro and its halo, where a buffer can stand
+proc free_point {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+  set halo [expr {$::macro_halo + 0.5}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set low [expr {double([$box xMin]) / $dbu - $halo}]
+    set high [expr {double([$box xMax]) / $dbu + $halo}]
+    set bottom [expr {double([$box yMin]) / $dbu - $halo}]
+    set top [expr {double([$box yMax]) / $dbu + $halo}]
+    if {$x > $low && $x < $high && $y > $bottom && $y < $top} {
+      set x [expr {$x - $low < $high - $x && $low > $core_left ? $low : $high}]
+    }
+  }
+  list $x $y
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+# H-tree along the middle of the spine over columns of {x pins}, with a buffer at the middle
+# of each span. The last buffer of a column stands midway between its north and south pins.
+proc spine_tree {name input columns cell} {
+  set x [expr {([lindex $columns 0 0] + [lindex $columns end 0]) / 2}]
+  set net [add_clock_buffer $cell $name [free_point $x $::spine_middle] $input]
+  if {[llength $columns] > 1} {
+    set half [expr {[llength $columns] / 2}]
+    spine_tree ${name}_0 $net [lrange $columns 0 [expr {$half - 1}]] $cell
+    spine_tree ${name}_1 $net [lrange $columns $half end] $cell
+    return
+  }
+  foreach iterm [lindex $columns 0 1] {
+    $iterm connect $net
+  }
+}
+
+proc partition_columns {pins} {
+  set columns {}
+  foreach iterm $pins {
+    lassign [pin_point $iterm] x
+    dict lappend columns [format %.1f $x] $iterm
+  }
+  set result {}
+  foreach x [lsort -real [dict keys $columns]] {
+    lappend result [list $x [dict get $columns $x]]
+  }
+  return $result
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach iterm $pins {
+    set total [expr {$total + [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName] SS]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
+# Moves the loads of a net behind one more buffer at the same spot.
+proc pad_net {cell name location net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set output [add_clock_buffer $cell $name $location $net]
+  foreach iterm $loads {
+    $iterm connect $output
+  }
+  return $output
+}
+
+# clock pins taken off the nets before the tree
+set partition_core {}
+set partition_tm {}
+set sram_read {}
+set sram_write {}
+foreach pair $macro_clock_pins {
+  set iterm [lindex $pair 0]
+  set pin [[$iterm getMTerm] getName]
+  switch $pin {
+    clk_core { lappend partition_core $iterm }
+    clk_tm { lappend partition_tm $iterm }
+    rclk { lappend sram_read $iterm }
+    wclk { lappend sram_write $iterm }
+    default { error "clock pin [[$iterm getInst] getName]/$pin has no place in the tree" }
+  }
+}
+
+# clk_core: the pin's wire runs up the middle channel to the spine centre, where the H-tree to
+# the partitions starts, and beside it the register tree behind a chain of pads, which puts the
+# top's registers level with the partitions' own
+set port_net [[$block findBTerm clk_core] getNet]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  lappend register_roots $iterm
+  $iterm disconnect
+}
+set box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set port_x [expr {double([$box xCenter]) / $dbu}]
+spine_tree clk_core_spine $port_net [partition_columns $partition_core] $clock_cell
+estimate_parasitics -placement
+set partition_arrival [mean_arrival $partition_core]
+set spine_root [$block findInst clk_core_spine]
+set pads 0
+while {$partition_arrival < $partition_pin_latency - $pad_step && $pads < 8} {
+  set input [[$spine_root findITerm A] getNet]
+  [$spine_root findITerm A] disconnect
+  [$spine_root findITerm A] connect [add_clock_buffer BUFx4_ASAP7_75t_R clk_core_spine_pad$pads [list $port_x [expr {$spine_middle + 2}]] $input]
+  estimate_parasitics -placement
+  set partition_arrival [mean_arrival $partition_core]
+  incr pads
+}
+puts [format "cts: clk_core partition pins at %.1f ps with %d pads, from %.1f to %.1f ps" $partition_arrival $pads \
+  [tcl::mathfunc::min {*}[lmap iterm $partition_core {clock_arrival [[$iterm getInst] getName]/clk_core SS}]] \
+  [tcl::mathfunc::max {*}[lmap iterm $partition_core {clock_arrival [[$iterm getInst] getName]/clk_core SS}]]]
+
+set register_net [add_clock_buffer BUFx12f_ASAP7_75t_R clk_core_registers [list $port_x [expr {$spine_middle - 2}]] $port_net]
+foreach iterm $register_roots {
+  $iterm connect $register_net
+}
+estimate_parasitics -placement
+lassign [latency_spread clk_core SS] low mean high
+set pads 0
+foreach {cell short} {BUFx4_ASAP7_75t_R 60 BUFx2_ASAP7_75t_R 12} {
+  while {$mean < $partition_arrival + $partition_insertion - $short && $pads < 20} {
+    set register_net [pad_net $cell clk_core_registers_pad$pads [list $port_x [expr {$spine_middle - 2}]] $register_net]
+    estimate_parasitics -placement
+    lassign [latency_spread clk_core SS] low mean high
+    incr pads
+  }
+}
+puts [format "cts: clk_core registers from %.1f to %.1f ps, mean %.1f ps, with %d pads" $low $high $mean $pads]
+
+# clk_tm: the pin's wire down the middle channel, and an H-tree of its own
+set port_net [[$block findBTerm clk_tm] getNet]
+set box [[lindex [[$block findBTerm clk_tm] getBPins] 0] getBBox]
+set port_x [expr {double([$box xCenter]) / $dbu}]
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+spine_tree clk_tm_spine $port_net [partition_columns $partition_tm] $clock_cell
+estimate_parasitics -placement
+puts [format "cts: clk_tm partition pins from %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}[lmap iterm $partition_tm {clock_arrival [[$iterm getInst] getName]/clk_tm SS}]] \
+  [tcl::mathfunc::max {*}[lmap iterm $partition_tm {clock_arrival [[$iterm getInst] getName]/clk_tm SS}]]]
+
+# register-tree nets of clk_core near a point, each with its driver's arrival at SS
+proc register_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match clk_tm* [$net getName]] || [string match clk_core_spine* [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set arrival [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] SS clk_core]
+      if {$arrival eq ""} continue
+      lappend taps [list $net $arrival [pin_point $iterm]]
+    }
+  }
+  return $taps
+}
+
+# Hangs a macro clock pin on the register tree: a buffer beside the pin, fed from the nearest
+# tap that arrives early enough, and small pads ahead of it until the pin is within a pad of
+# its target. A tap within reach of the pin comes first, because a long branch would also slow
+# the registers on the tap's net.
+proc hang_clock_pin {iterm target taps} {
+  lassign [pin_point $iterm] px py
+  set name [string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set location [free_point $px $py]
+  set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  for {set try 0} {$try < 4} {incr try} {
+    set best ""
+    foreach reach [list $::tap_reach 1e9] {
+      foreach tap $taps {
+        lassign $tap net arrival tap_location
+        set distance [expr {abs([lindex $tap_location 0] - $px) + abs([lindex $tap_location 1] - $py)}]
+        if {$arrival > $target - $::tap_buffer_delay || $distance > $reach} continue
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $net $arrival]
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} {
+      error "no register tree net reaches $pin before $target ps"
+    }
+    lassign $best distance net arrival
+    $iterm connect [add_clock_buffer BUFx4_ASAP7_75t_R $name $location $net]
+    estimate_parasitics -placement
+    set latency [clock_arrival $pin SS]
+    set ::tap_buffer_delay [expr {max($::tap_buffer_delay, $latency - $arrival)}]
+    if {$latency <= $target + $::pad_step / 2} break
+    set output [$iterm getNet]
+    $iterm disconnect
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+    odb::dbNet_destroy $output
+    set ::hand_buffers [lrange $::hand_buffers 0 end-1]
+  }
+  set tap_buffer [[ord::get_db_block] findInst $name]
+  set pads 0
+  while {$latency < $target - $::pad_step / 2 && $pads < 12} {
+    set input [[$tap_buffer findITerm A] getNet]
+    [$tap_buffer findITerm A] disconnect
+    [$tap_buffer findITerm A] connect [add_clock_buffer BUFx2_ASAP7_75t_R ${name}_pad$pads $location $input]
+    estimate_parasitics -placement
+    set latency [clock_arrival $pin SS]
+    incr pads
+  }
+  puts [format "cts: %s from %s at %.1f ps, %d pads, %.1f ps at SS for a target of %.1f ps" $pin [$net getName] $arrival $pads $latency $target]
+  return $latency
+}
+
+# The register files' write clocks stand at the registers' balanced latency and the read
+# clocks ahead of it, which gives the read-modify-write loop the slack that the read address
+# has to spare. An early read clock costs no hold, since the paths it launches start with the
+# macro's access time.
+set taps [register_taps]
+set scheduled {}
+foreach iterm $sram_write {
+  hang_clock_pin $iterm $mean $taps
+  lappend scheduled [list [[$iterm getInst] getName]/wclk $mean]
+}
+foreach iterm $sram_read {
+  set target [expr {$mean + $read_clock_offset}]
+  hang_clock_pin $iterm $target $taps
+  lappend scheduled [list [[$iterm getInst] getName]/rclk $target]
+}
+set_dont_touch $hand_buffers
