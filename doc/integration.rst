@@ -3,7 +3,7 @@ Sausalito-EMI integration notes
 
 Sausalito-EMI is the egress metadata and queue-telemetry inserter of one egress
 pipe, and the chip places sixteen of them. Each is delivered as a hardened top,
-``sausalito_emi``, of about 552 um by 183 um, which contains eight copies of
+``sausalito_emi``, of 568.40 um by 207.63 um, which contains eight copies of
 the hardened port partition ``emi_port``. The block routes up to M7 and leaves
 M8 and M9 to its own power mesh. Its function, floorplan and budgets are given
 in the Sausalito-EMI specification, and its ports and registers in the

@@ -585,9 +585,9 @@ with the supply pins on M6.
 Top
 ~~~
 
-The top is about 552 um by 183 um from the first synthesis (`Top outline and
-spine`_). The north row of four partitions is placed at R0 and the south row at
-MX, so that both rows face a spine about 50 um tall. Channels between
+The top is 568.40 um by 207.63 um (`Top outline and spine`_). The north row of
+four partitions is placed at R0 and the south row at MX, so that both rows face
+a spine 61.29 um tall, set by the routing demand measured at global route. Channels between
 partitions are at most 10 um. The parser input stage stands at the west end of
 the spine. The arbiter, register port, time of day and the telemetry update
 register stand in the middle, together with the root of the output OR and the
@@ -973,6 +973,19 @@ column's rout buses over the length between their pins and the macros. Where
 the two overlap, the demand approaches that of the middle. The spine height and
 the position of the east macros are confirmed at global route, where the
 horizontal demand beside the macros must stay under 70% of the free tracks.
+
+The first global route of the top, at a 50.22 um spine, found 19% of the die
+over capacity. Synthesis had built each OR of the partitions' rout, tel and
+csr_rdata outputs as one gate pair in one place, so that a cut of the spine
+crossed 3,036 nets. The flow now rebuilds those 478 ORs as chains in column
+order and holds the deparser, telemetry-update and register-read registers in
+a region at the spine centre. A cut beside the east macros then crosses 1,408
+nets. Free tracks beside a macro come to 1,388 at 50.22 um and rise by 56.4 for
+each micron of spine, so 70% of them needs a spine of 61.29 um (227 rows),
+where the cut uses 69% (M2 75%, M4 69%, M6 65%). The die is therefore 568.40 um
+by 207.63 um, with partitions of 133.38 um by 66.69 um, channels of 8.75 um and
+a north margin of 8.64 um for the traffic manager's input buffers. The runs are
+recorded in the run records on the spine's demand.
 
 The parser's 396 pins on the west edge and the deparser's 396 pins on the east
 edge stand on M4 and M6 at every fourth track, 9.1 pins per micron, and need
