@@ -104,6 +104,9 @@ package emi_reference_pkg;
     bit mark;
     int first_map;
     int serial;
+    bit racing;
+    int session;
+    int reads;
   endclass
 
   // a counter whose value is known to lie in [low, high]
@@ -111,6 +114,7 @@ package emi_reference_pkg;
     longint low;
     longint high;
     bit known;
+    int reads;
 
     function new();
       clear();
@@ -133,11 +137,20 @@ package emi_reference_pkg;
       high += sure + maybe;
     endfunction
 
+    // one event counted as maybe is now known
+    function void resolve(bit happened);
+      if (happened)
+        low++;
+      else
+        high--;
+    endfunction
+
     function string check(string name, bit [31:0] value, int width);
       longint span;
       longint seen;
       span = longint'(1) << width;
       seen = value;
+      reads++;
       if (!known) begin
         low = seen;
         high = seen;
@@ -195,6 +208,7 @@ package emi_reference_pkg;
     int hits;
     int regions;
     int flushed;
+    int session[PORTS];
 
     function new();
       for (int p = 0; p < PORTS; p++) begin
@@ -263,6 +277,7 @@ package emi_reference_pkg;
 
     // descriptors still in the link when it fell may or may not reach the scoreboard
     function void link_lost(int p, longint cycle);
+      session[p]++;
       settle(p, cycle);
       for (int i = 0; i < pending[p].size(); i++) begin
         int t;
@@ -286,6 +301,16 @@ package emi_reference_pkg;
 
     function void descriptor_dropped(int p, int sure, int maybe);
       desc_dropped[p].add(sure, maybe);
+    endfunction
+
+    // sampled after tm_link_up fell, so the FIFO drops and counts it
+    function void descriptor_refused(int p, descriptor_t d);
+      for (int i = pending[p].size() - 1; i >= 0; i--)
+        if (pending[p][i].descriptor == d) begin
+          pending[p].delete(i);
+          desc_dropped[p].add(1, 0);
+          return;
+        end
     endfunction
 
     function void settle(int p, longint cycle);
@@ -346,6 +371,8 @@ package emi_reference_pkg;
       region.data = data;
       region.cycle = cycle;
       region.serial = serial;
+      region.session = session[p];
+      region.reads = misses[p].reads + late_dropped[p].reads;
       settle(p, cycle);
 
       racing = -1;
@@ -357,6 +384,7 @@ package emi_reference_pkg;
         // the descriptor may land before or after the read: a hit, or a miss and a late drop
         region.may_hit = 1;
         region.may_miss = 1;
+        region.racing = 1;
         region.descriptor = pending[p][racing].descriptor;
         pending[p].delete(racing);
         misses[p].add(0, 1);
@@ -453,6 +481,13 @@ package emi_reference_pkg;
           candidates.push_back(maps[p][j]);
       if (tag != region.tag)
         return $sformatf("port %0d: tag %0d out, expected %0d (regions of a port leave in order)", p, tag, region.tag);
+
+      // a race that missed leaves its descriptor to land on the missed tag, which then counts it as late
+      if (region.racing && region.session == session[p] &&
+          region.reads == misses[p].reads + late_dropped[p].reads) begin
+        misses[p].resolve(miss);
+        late_dropped[p].resolve(miss);
+      end
       if (miss) begin
         if (!region.may_miss)
           return $sformatf("port %0d tag %0d: miss flag set, descriptor queue %0d expected a hit", p, tag,

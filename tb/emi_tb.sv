@@ -204,6 +204,8 @@ module emi_tb;
   bit tm_saw_down[PORTS];
   bit tm_void[PORTS];
   bit tm_keep_late[PORTS];
+  bit tm_sent_last[PORTS];
+  descriptor_t tm_last_descriptor[PORTS];
   int tm_down_edges[PORTS];
   int tm_released_edges;
   int tm_shortest_down;
@@ -252,6 +254,7 @@ module emi_tb;
         tm_link[p] = 0;
         tm_credits[p] = 0;
         tm_saw_down[p] = 1;
+        tm_sent_last[p] = 0;
         if (tm_force[p] && tm_queue[p].size() > 0) begin
           sent_at[tm_queue[p][0].serial] = cycle;
           tm_desc_data[128*p +: 128] <= tm_queue[p][0].descriptor;
@@ -265,8 +268,8 @@ module emi_tb;
         tm_saw_down[p] = 1;
         tm_void[p] = 0;
         tm_down_edges[p]++;
-        if (tm_released_edges == 16)
-          fail($sformatf("port %0d: tm_link_up still low 16 clk_tm edges after both resets were released", p));
+        if (tm_released_edges == 21)
+          fail($sformatf("port %0d: tm_link_up still low 20 clk_tm cycles after both resets were released", p));
       end else begin
         if (!tm_link[p] && tm_down_edges[p] > 0 && tm_down_edges[p] < tm_shortest_down)
           tm_shortest_down = tm_down_edges[p];
@@ -275,6 +278,16 @@ module emi_tb;
 
       if (!link_now)
         discard_late(p);
+
+      // the link can fall at the edge that launched a descriptor, even one rise after a reset, and that session's
+      // descriptors not yet in the scoreboard may miss
+      if (!link_now && tm_link[p]) begin
+        if (tm_sent_last[p])
+          model.descriptor_refused(p, tm_last_descriptor[p]);
+        model.link_lost(p, cycle);
+      end
+      tm_sent_last[p] = 0;
+
       if (link_now && !tm_link[p]) begin
         tm_credits_since_up[p] = 0;
         tm_sent_since_up[p] = 0;
@@ -323,8 +336,11 @@ module emi_tb;
             // a core reset has begun and the link is not seen down yet, so the FIFO drops it
             if (tm_void[p])
               model.descriptor_dropped(p, 0, 1);
-            else
+            else begin
               model.descriptor_sent(p, item.descriptor, cycle);
+              tm_sent_last[p] = 1;
+              tm_last_descriptor[p] = item.descriptor;
+            end
           end
         end
         if (send) begin

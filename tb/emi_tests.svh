@@ -386,6 +386,20 @@
     end
     drain();
 
+    // races at one-cycle steps on port 0 with the metadata in containers, so that a forwarded descriptor shows;
+    // odd queues set the lowest bit of the forwarded fields
+    program_map(0, metadata_map());
+    for (int k = 0; k < 20; k++) begin
+      int t;
+      t = claim_tag(0);
+      void'(send_packet(0, 7'(t), random_descriptor(7'(t), 201 + 2 * k), random_region(), DESC_FIRST,
+                        -LAND_CYCLES + k % 10));
+      wait_parser_idle();
+      wait_tm_idle();
+      wait_cycles(16);
+    end
+    drain();
+
     // the overwrite error is sticky until written
     cfg_read_check(16'h0900, value);
     if (!value[1])
@@ -966,6 +980,23 @@
       check_probes(probe);
     end
     drain();
+    audit(8'hFF, 0);
+
+    // the shortest core reset as tm_link_up rises, with one descriptor of each port sent at the rise; a read side
+    // still in READY must restart the link, so that none of them lands after the reset
+    for (int step = 0; step < 8; step++) begin
+      core_reset(3);
+      queue_packets();
+      while (tm_link_up != 8'hFF)
+        @(posedge clk_tm);
+      #(0.13 * step);
+      rst_core_n = 0;
+      repeat (2) @(posedge clk_core);
+      #(0.1);
+      rst_core_n = 1;
+      wait_links();
+    end
+    drain();
 
     // C2: a region of port 2 misses while a tm reset restarts the link, and a core reset comes during the
     // restart; its descriptor, still held by the traffic manager, must not land for a later packet
@@ -1092,6 +1123,20 @@
     end
     cfg_write_register(16'h1000 + 16'(2 * 17), 32'hFFFF_FFFF);
     telemetry_read(17, 0, word);
+
+    // every threshold of port 0 reset, then written with its own value
+    for (int i = 0; i < 16; i++) begin
+      cfg_read(16'h0810 + 16'(i));
+      cfg_read(16'h0820 + 16'(i));
+    end
+    for (int i = 0; i < 16; i++) begin
+      cfg_write_register(16'h0810 + 16'(i), 32'h0101_0101 * (i + 1) ^ 32'hA5C3_0000);
+      cfg_write_register(16'h0820 + 16'(i), 32'h0000_1111 * (i + 1) ^ 32'h0005_A5C3);
+    end
+    for (int i = 0; i < 16; i++) begin
+      cfg_read(16'h0810 + 16'(i));
+      cfg_read(16'h0820 + 16'(i));
+    end
 
     // thresholds keep their widths
     cfg_write_register(16'h0913, 32'hDEAD_BEEF);
