@@ -41,16 +41,25 @@ MACRO_LIBS_emi_port := $(SRAM_LIB)
 SYNTH_LIBS_emi_port := $(SRAM_LIB)
 MACRO_LEFS_emi_port := $(SRAM_LEF)
 
-# the top sees the partition as a black box, by its abstract once that exists
+# The top sees the partition as a black box, by the views of the routed partition. Synthesis
+# and placement time at SS alone, and the later stages read each corner's own model.
 RTL_sausalito_emi := $(SHARED_RTL) $(TOP_RTL) $(PORT_RTL)
 BLACKBOXES_sausalito_emi := emi_port
-PORT_VIEW_LIB := $(BUILD)/emi_port/emi_port.lib
-PORT_VIEW_LEF := $(BUILD)/emi_port/emi_port.lef
-SYNTH_LIBS_sausalito_emi := $(SRAM_LIB) $(wildcard $(PORT_VIEW_LIB))
+PORT_VIEWS := $(BUILD)/emi_port/views
+PORT_VIEW_LEF := $(PORT_VIEWS)/emi_port.lef
+PORT_VIEW_LIB := $(PORT_VIEWS)/emi_port_SS.lib
+PORT_VIEW_LIB_SS := $(PORT_VIEW_LIB)
+PORT_VIEW_LIB_FF := $(PORT_VIEWS)/emi_port_FF.lib
+SYNTH_LIBS_sausalito_emi := $(SRAM_LIB) $(PORT_VIEW_LIB)
 MACRO_LIBS_sausalito_emi := $(SRAM_LIB) $(PORT_VIEW_LIB)
 MACRO_LEFS_sausalito_emi := $(SRAM_LEF) $(PORT_VIEW_LEF)
+SYNTH_NEEDS_sausalito_emi := $(PORT_VIEW_LIB)
 FLOORPLAN_NEEDS_sausalito_emi := $(PORT_VIEW_LEF) $(PORT_VIEW_LIB)
 PLACE_NEEDS_sausalito_emi := $(PORT_VIEW_LIB)
+LATE_MACRO_LIBS_sausalito_emi := $(SRAM_LIB)
+CORNER_VIEWS_SS_sausalito_emi := $(PORT_VIEW_LIB_SS)
+CORNER_VIEWS_FF_sausalito_emi := $(PORT_VIEW_LIB_FF)
+LATE_NEEDS_sausalito_emi := $(PORT_VIEW_LIB_SS) $(PORT_VIEW_LIB_FF)
 
 sdc = constraints/$(1).func.sdc
 
@@ -81,7 +90,7 @@ define stamp
 	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
-$(BUILD)/%/synth.stamp: $$(RTL_$$*) FORCE
+$(BUILD)/%/synth.stamp: $$(RTL_$$*) $$(SYNTH_NEEDS_$$*) FORCE
 	$(call stamp,$(RTL_$*) $(SYNTH_LIBS_$*) $(call sdc,$*) tools/synth.tcl,$(SYNTH) $(VTS) $(DONT_USE) $(BLACKBOXES_$*))
 
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v $$(FLOORPLAN_NEEDS_$$*) FORCE
@@ -119,13 +128,13 @@ run-%: FORCE
 	LEVEL=$* OUT=$(BUILD)/$* SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
 	  $(PNR) $(SCRIPT)
 
-# a picture of the placed level
-picture-%: $(BUILD)/%/place.def
-	LEVEL=$* OUT=$(BUILD)/$* MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
+# a picture of a level at a stage, placement unless STAGE names another
+STAGE ?= place
+picture-%: $(BUILD)/%/$(STAGE).def
+	LEVEL=$* OUT=$(BUILD)/$* STAGE=$(STAGE) MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
 
 # views of the partition for the top
-$(PORT_VIEW_LEF): $(BUILD)/emi_port/floorplan.odb ;
-$(PORT_VIEW_LIB): $(BUILD)/emi_port/place.odb ;
+$(PORT_VIEW_LEF) $(PORT_VIEW_LIB_SS) $(PORT_VIEW_LIB_FF): $(PORT_VIEWS)/views.stamp ;
 
 # floorplan and scan targets of the placed design
 check-%: $(BUILD)/%/place.odb
@@ -164,10 +173,14 @@ early: $(foreach level,$(LEVELS),early-$(level))
 bench-%: FORCE
 	signoff run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
 
+# the testbench against mutants of the RTL
+mutants-%: FORCE
+	signoff run signoff/$*.toml --only mutants --out build/signoff/$*.mutants
+
 # what every landing runs: the bench, the partition through placement with its gate, check and
 # proof, and early sign-off on both levels
 ci: gate-emi_port check-emi_port equiv-emi_port early
-CI_STEPS := docs bench-emi_port bench-sausalito_emi gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
+CI_STEPS := docs bench-emi_port bench-sausalito_emi mutants-emi_port gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
   early-emi_port early-sausalito_emi
 
 # every document parses, with warnings taken as errors
@@ -210,11 +223,16 @@ $(foreach stage,$(LATE_STAGES),$(foreach level,$(ROUTED_LEVELS),\
   $(eval .PHONY: $(stage) $(stage)-$(level))\
   $(eval $(stage)-$(level): $(BUILD)/$(level)/$(stage_output_$(stage)))))
 
-# slow and fast corners in one session
-late = LEVEL=$* OUT=$(BUILD)/$* SDC=$(call sdc,$*) MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" CORNERS="SS FF"
+# Slow and fast corners in one session. A macro with a view for each corner is read with that
+# corner's cells, and one with a typical view alone at both.
+late_env = LEVEL=$(1) OUT=$(BUILD)/$(1) SDC=$(call sdc,$(1)) MACRO_LEFS="$(MACRO_LEFS_$(1))" CORNERS="SS FF" \
+  MACRO_LIBS="$(or $(LATE_MACRO_LIBS_$(1)),$(MACRO_LIBS_$(1)))" \
+  CORNER_LIBS_SS="$(strip $(CORNER_LIBS_SS) $(CORNER_VIEWS_SS_$(1)))" \
+  CORNER_LIBS_FF="$(strip $(CORNER_LIBS_FF) $(CORNER_VIEWS_FF_$(1)))"
+late = $(call late_env,$*)
 
-$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb FORCE
-	$(call stamp,$< $(call sdc,$*) $(call CTS_SCRIPTS,$*),$(PNR) $(VTS))
+$(BUILD)/%/cts.stamp: $(BUILD)/%/place.odb $$(LATE_NEEDS_$$*) FORCE
+	$(call stamp,$< $(call sdc,$*) $(call CTS_SCRIPTS,$*) $(LATE_NEEDS_$*),$(PNR) $(VTS))
 
 $(BUILD)/%/route.stamp: $(BUILD)/%/cts.odb FORCE
 	$(call stamp,$< $(call sdc,$*) $(call ROUTE_SCRIPTS,$*),$(PNR) $(VTS))
@@ -275,9 +293,9 @@ $(BUILD)/sausalito_emi/global_route.stamp: $(BUILD)/sausalito_emi/cts.odb FORCE
 
 $(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
-	LEVEL=sausalito_emi OUT=$(@D) SDC=$(call sdc,sausalito_emi) MACRO_LIBS="$(MACRO_LIBS_sausalito_emi)" \
-	  MACRO_LEFS="$(MACRO_LEFS_sausalito_emi)" CORNERS="SS FF" \
+	$(call late_env,sausalito_emi) \
 	  $(call pnr,flow/sausalito_emi/global_route.tcl,$(@D)/logs/global_route.log) || { tail -30 $(@D)/logs/global_route.log; exit 1; }
+$(BUILD)/sausalito_emi/global_route.def: $(BUILD)/sausalito_emi/global_route.odb ;
 
 # quick sign-off of the final layout: slack, limits and clocks
 quick-%: $(BUILD)/%/final.def FORCE
