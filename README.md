@@ -20,40 +20,30 @@ The picture is generated from the placed top of the first placement by
 
 ## Targets and results
 
-Figures come from the runs named in the last column, at commit 2a6c8c5 unless a row says otherwise.
-The run table is `runs/runs.csv`.
+Each figure names the run that made it; the run table is `runs/runs.csv` and the records are in
+`runs/`. Partition figures come from its first whole sign-off run (`runs/partition-signoff.rst`,
+layout of commit 8ec0e7c); top figures from the private global-route run of the top recorded in
+`runs/top-clock-tree.rst` (commit bfade87), which used run-time copies of the partition's views, so
+they are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Partition (`emi_port`) | Top (`sausalito_emi`) |
 |---|---|---|---|
-| clk_core period at SS | 1.0 ns | placed, ideal clocks: partition +126 ps, top +57 ps | first placement |
-| Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000.0 | testbench, test=workload |
-| One port alone | STAGE_DEPTH regions in 4 cycles (3 at depth 3) | 4 of 4 cycles at depth 5 | testbench, test=single |
-| Region to staging, grant to region out | at most 6 and 3 cycles | 5 and 3 | RTL as designed |
-| Partition cells | planned 26,000 (ceiling 52,000) | 20,071 at synthesis | first placement |
-| Top cells, own logic | planned 17,000 (ceiling 34,000 at synthesis) | 10,609 at synthesis, 38,700 placed with repeaters | first placement |
-| Partition outline | 2:1 at 56% starting utilization | 133.38 x 66.69 um, 56% at floorplan, 59% placed | first placement |
-| Channels between partitions | at most 10 um | 8.75 um | first placement |
-| SLVT share | at most 32% at each level | partition 0.6%, top 2.7% | first placement |
-| Spine routing (horizontal demand beside the macros) | under 70% of free tracks | 165%, does not route | first global route of the top |
-| Clock insertion, spread, schedule | 350 ps and 80 ps in a partition, 595 ps and 100 ps across | not built yet | |
-| Hold buffers | under 8% (partition), 10% (top) of cell area | not built yet | |
-| Static IR drop | 1.0% partition, 2.0% top | not run yet | |
-| Setup and hold with extracted parasitics, both modes, SS and FF | no negative slack | not run yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run whole yet | |
-
-## Status
-
-The design is not signed off.
-
-Closed: the specification, interface and review table; the protocol model of the telemetry
-pipeline; the RTL of both levels at full size; the testbench with its reference model (10 runs);
-constraints for both levels in both modes; synthesis, floorplan, grid, scan insertion and global
-placement of both levels; early sign-off of the placed partition.
-
-Open: the protocol model of the descriptor link found a fault in the FIFO's reset handshake (a
-short core reset while the read side is ready); the spine of the top does not route; clock trees,
-routing, views, GDS and the whole sign-off of both levels; coverage and mutants. Every miss of the
-testbench stands in `tb/pending`, and every sign-off miss in `signoff/pending`.
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +82.9 ps, extracted (sign-off) | -16.9 ps at global route, 13 deparser outputs |
+| Hold at FF, 8 ps | no negative slack | +5.9 ps, extracted (sign-off) | +9.8 ps at global route |
+| Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000.0 (testbench, test=workload) | |
+| One port alone | STAGE_DEPTH regions in 4 cycles | 4 in 4 at depth 5 (test=single), 950 per 1000 with tag reuse (test=single_port) | |
+| Cells | planned 26,000 / 17,000 (ceilings 52,000 / 34,000) | 20,064 at synthesis | 10,609 at synthesis |
+| Outline | partition 2:1 at 56% | 133.38 x 66.69 um, 55.9% at floorplan | 568.40 x 207.63 um, spine 61.29 um |
+| Channels | at most 10 um | | 8.75 um |
+| clk_core insertion and spread | 350 ps and 80 ps; 595 ps and 100 ps across | 347.0 ps, 10.7 ps (figures check) | partition pins 262-278 ps, spread about 78 ps at global route |
+| Skew schedule | offsets within 120 ps, each within 15 ps of target | read clocks -101.0 and -97.2 ps against -100 | telemetry read clocks about 60 ps early |
+| Hold buffers | under 8% / 10% of cell area | 3.69% | 8.0% at global route |
+| SLVT cells | at most 32% | 0.34% | not measured |
+| Static IR drop | 1.0% / 2.0% | 0.34% (sign-off) | not run |
+| Spine demand beside the macros | under 70% of free tracks | | 69% at a 61.29 um spine (global route) |
+| Router markers, DRC, LVS | none | 0, pass, pass (sign-off) | not routed |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | not scored yet |
+| Sign-off | SIGNOFF PASS at both levels | FAIL: gate-level runs, record row | not run |
 
 ## Building and testing
 
