@@ -32,7 +32,8 @@ fi
 cp -r "$folder/stages" "$work/in/stages"
 
 clocks=$(echo $CLOCKS | sed 's/ /, /g')
-liberty=$(echo $CELL_LIBS $MACRO_LIBS | sed "s/ /', '/g")
+# eqcheck runs in its own folder, so the libraries go by their full paths
+liberty=$(for lib in $CELL_LIBS $MACRO_LIBS; do realpath "$lib"; done | paste -sd ' ' | sed "s/ /', '/g")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
