@@ -157,7 +157,7 @@ CLOCKS_sausalito_emi := clk_core clk_tm clk_cfg
 equiv-%: $(BUILD)/%/place.odb
 	RTL="$(RTL_$*)" MACRO_LIBS="$(MACRO_LIBS_$*)" BLACKBOXES="$(BLACKBOXES_$*)" CLOCKS="$(CLOCKS_$*)" $(EQUIV) $* $(BUILD)/$*
 
-equiv: equiv-emi_port
+equiv: equiv-emi_port equiv-sausalito_emi
 
 # early sign-off on every level: the partition as placed, the top as synthesized
 EARLY_emi_port ?= $(BUILD)/emi_port/place.def

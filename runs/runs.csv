@@ -23,3 +23,12 @@ route-4,sausalito_emi,global_route,0.0021,0.0,0.0077,1822 edges over adjusted ca
 cts-2,sausalito_emi,cts,-0.0041,-0.0041,0.0082,,,4154.8,7e7822a,partition's routed views; partition pins 247 to 262 ps; registers 573 to 625 ps at SS; hold buffers 3.7%
 route-5,sausalito_emi,global_route,-0.1030,-11.3100,-0.0048,1269 edges over adjusted capacity (0 over tracks),,4154.8,7e7822a,routed views; before repair; deparser outputs and telemetry access mux worst
 route-5,sausalito_emi,global_route,-0.0169,-0.0771,0.0098,1566 edges over adjusted capacity (0 over tracks),,5124.7,7e7822a,routed views; one register pad off; about 78 ps across the hierarchy; hold buffers 8.0%; 13 deparser outputs miss
+views-5,emi_port,views,,,,,,,1d9650d,reset pins as recovery and removal; removal 314.4 ps (rst_core_n) and 81.0 ps (rst_tm_n) at SS; top gate check clean
+make-1,sausalito_emi,place,0.0524,0.0,-0.0059,,,4586.6,1d9650d,through make on the routed partition's views and the committed constraints; ideal clocks; 37562 cells of which 25019 buffers
+make-1,sausalito_emi,cts,-0.3454,-11.5079,0.0060,,,4594.8,1d9650d,clk_tm ports worst (scan_out and tm_credit); hold buffers 14.3%
+make-1,sausalito_emi,global_route,-0.3481,-26.6295,-0.0411,1756 edges over adjusted capacity (0 over tracks),,4594.8,1d9650d,before repair
+make-1,sausalito_emi,global_route,-0.3430,-14.3197,-0.0010,6121 edges over adjusted capacity (0 over tracks),,6655.4,1d9650d,after repair; deparser outputs -100.5 ps; hold buffers 27.1% of which 17896 on the descriptor inputs
+make-2,sausalito_emi,place,0.0418,0.0,-0.0044,,,3915.2,1d9650d,deparser register in its own region 49.68 um east of the spine centre; 29328 cells of which 16794 buffers
+make-2,sausalito_emi,cts,-0.3500,-10.4978,-0.0551,,,4411.9,1d9650d,hold repair stopped at its buffer limit; hold buffers 14.8%
+make-2,sausalito_emi,global_route,-0.3459,-22.0958,-0.0565,474 edges over adjusted capacity (0 over tracks),,4411.9,1d9650d,before repair
+make-2,sausalito_emi,global_route,-0.3441,-12.1110,0.0100,495 edges over adjusted capacity (0 over tracks),,4771.5,1d9650d,after repair; deparser outputs -19.3 ps; prs_valid to the parser clock gates -115.1 ps; hold buffers 21.2%; placed netlist equivalent to the RTL

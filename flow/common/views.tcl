@@ -10,6 +10,49 @@ set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
 
+# The model writes the synchronizers' recovery check on each reset pin as setup_rising with no
+# removal, which the top counts as an unconstrained endpoint. The pins get recovery_rising and
+# removal_rising instead. Removal is measured from the pin at its clock's edge, without the
+# hold false path and hold uncertainty, which the top sets itself.
+set reset_pins {rst_core_n clk_core rst_tm_n clk_tm}
+unset_path_exceptions -hold -from [get_ports [dict keys $reset_pins]]
+set_clock_uncertainty -hold 0 [all_clocks]
+set file [open $out/views/${level}_$corner.lib]
+set text [read $file]
+close $file
+foreach {pin clock} $reset_pins {
+  set_input_delay 0 -clock $clock [get_ports $pin]
+  set path [lindex [find_timing_paths -rise_from [get_ports $pin] -path_delay min] 0]
+  if {$path eq ""} {
+    error "no removal path from $pin"
+  }
+  set removal [expr {-[get_property $path slack]}]
+  puts [format "views: %s removal %.1f ps at %s against %s" $pin $removal $corner \
+    [get_full_name [get_property $path endpoint]]]
+
+  set start [string first "pin(\"$pin\")" $text]
+  set end [string first "\n    pin(" $text $start]
+  set group [string range $text $start [expr {$end - 1}]]
+  if {$start < 0 || $end < 0 || [string first "timing_type : setup_rising;" $group] < 0} {
+    error "no setup check on $pin in the model"
+  }
+  set close [string last "\n    \}" $group]
+  set group [string replace $group $close $close "
+      timing() {
+        related_pin : \"$clock\";
+        timing_type : removal_rising;
+        rise_constraint(scalar) {
+          values(\"[format %.2f $removal]\");
+        }
+      }
+"]
+  set group [string map {"timing_type : setup_rising;" "timing_type : recovery_rising;"} $group]
+  set text [string replace $text $start [expr {$end - 1}] $group]
+}
+set file [open $out/views/${level}_$corner.lib w]
+puts -nonewline $file $text
+close $file
+
 # The abstract blocks every layer in use over the whole die, pins included. The top's router
 # reaches the pins straight from the south edge, so on each pin layer a window round every pin,
 # a spacing wide beside it and a track deep beyond it, is opened again. Internal wires near the

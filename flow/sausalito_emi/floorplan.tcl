@@ -52,23 +52,31 @@ puts "floorplan: [llength $middle] partition outputs chained, $kept left as synt
 # The flops are swapped for their scan twins here rather than at placement, because a swap
 # makes new instances, which would leave the region.
 puts "floorplan: [swap_scan_flops scan_en] flops swapped for scan flops"
-set region [odb::dbRegion_create $block spine_middle]
-$region setRegionType INCLUSIVE
-set left [expr {round(($width - $middle_width) / 2 / 0.054) * 0.054}]
-odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
-  [expr {round(($left + $middle_width) * $dbu)}] [expr {round($spine_top * $dbu)}]
-foreach inst $middle {
-  $region addInst $inst
-}
-foreach inst [$block getInsts] {
-  foreach pattern $middle_cells {
-    if {[string match $pattern [$inst getName]]} {
-      $region addInst $inst
-      break
+proc spine_region {name centre width insts patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  set left [expr {round(($centre - $width / 2) / 0.054) * 0.054}]
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($::spine_bottom * $dbu)}] \
+    [expr {round(($left + $width) * $dbu)}] [expr {round($::spine_top * $dbu)}]
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend insts $inst
+        break
+      }
     }
   }
+  foreach inst $insts {
+    if {[$inst getRegion] eq "NULL"} {
+      $region addInst $inst
+    }
+  }
+  puts [format "floorplan: %d cells in %s, %.2f to %.2f um" [llength [$region getRegionInsts]] $name $left [expr {$left + $width}]]
 }
-puts "floorplan: [llength [$region getRegionInsts]] cells in the middle of the spine"
+spine_region spine_deparser [expr {$width / 2 + $deparser_offset}] $deparser_width {} $deparser_cells
+spine_region spine_middle [expr {$width / 2}] $middle_width $middle $middle_cells
 
 # telemetry macros in facing pairs at each end of the spine, centred in its height
 set macros {}

@@ -33,12 +33,20 @@ set telemetry_ends {
 set macro_orientations [list {*u_port[0-3]} R0 {*u_port[4-7]} MX {*g_unit\[[0246]\]*} MY {*g_unit\[[1357]\]*} R0]
 
 # The partitions' outputs that the top ORs together are chained column by column. The
-# deparser output register, the telemetry update register and the register port's read
-# register stand in the middle of the spine with the gates that join the two halves.
+# telemetry update register and the register port's read register stand in the middle of
+# the spine with the gates that join the two halves.
 set chained_outputs {rout_valid rout_data* rout_tag* rout_miss tel_* csr_rdata* csr_rvalid}
 set chain_gates {OR2x2_ASAP7_75t_R OR3x2_ASAP7_75t_R}
 set middle_width 30.24
-set middle_cells {u_deparser_output.* u_update_merge.* u_register_access.csr_read*}
+set middle_cells {u_update_merge.* u_register_access.csr_read*}
+
+# The deparser output register and the gates that join its chains stand east of the middle.
+# From the middle, the 270 um to the dps pins used up the 470 ps that the output budget
+# leaves, while the chains into the register had 63 ps (east column) and 129 ps (west column)
+# to spare. The register stands about 45 um further east.
+set deparser_cells {u_deparser_output.* reduction_rout_*_middle}
+set deparser_offset 49.68
+set deparser_width 21.6
 
 # pins; each traffic-manager link enters above the column of its partitions
 set pin_layers_of_edge {bottom {M5 M7} top {M5 M7} left {M4 M6} right {M4 M6}}
