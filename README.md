@@ -51,14 +51,18 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
     make test
 
-It runs the sign-off command's lock, design and testbench checks, the flow through global
+It runs, in turn and to the end whatever fails: the documents' parse; the sign-off command's lock,
+design and testbench checks at both levels; the partition's mutants; the flow through global
 placement of the partition with its gate (no unconstrained endpoint, no constraint that matches
-nothing, legal macros, connected supplies), the floorplan and scan check, the equivalence of the
-placed partition with its RTL, and the early sign-off of both levels.
+nothing, legal macros, connected supplies); the floorplan and scan check; a scan shift through
+every chain of the placed partition; the equivalence of the placed partition with its RTL; and the
+early sign-off of both levels. It ends with the count of passed and failed steps.
 
 Other targets: `make synth`, `make floorplan`, `make place` (both levels, or per level as
-`place-emi_port`), `make model` (the protocol models, outside CI), `make check-LEVEL`,
-`make equiv-emi_port`, `make early-LEVEL`.
+`place-emi_port`), `make cts`, `make route`, `make final`, `make views`, `make gds` (the partition
+today; the top through global route), `make model` (the protocol models, outside CI),
+`make check-LEVEL`, `make equiv-LEVEL`, `make early-LEVEL`, `make figures-LEVEL` (insertion,
+spread, schedule, hold-buffer and SLVT shares, outline), `make scan-shift-LEVEL`.
 
 ## Tools
 
