@@ -387,8 +387,9 @@ Register port
 The register port is a four-phase request and acknowledge on clk_cfg. The top
 registers cfg_* at the pins on clk_cfg, synchronizes the request into clk_core,
 performs the access and returns the acknowledge through a synchronizer on
-clk_cfg. The clk_cfg pin registers load write, address and write data only
-while no request is open, and the core side copies them when it takes the
+clk_cfg. The clk_cfg pin registers load write, address and write data while
+cfg_req is sampled high and no request is open, which is never at the edge
+where the master drives them. The core side copies them when it takes the
 request. An access that is still running after a cfg reset therefore completes
 with its own address and data.
 
@@ -546,8 +547,8 @@ clock of each other. Other crossings are bounded to one clk_core period.
    * - cfg_write, cfg_addr, cfg_wdata
      - clk_cfg to clk_core
      - qualified data
-     - the pin registers load only while no request is open, and the core
-       side copies them when it takes the request
+     - the pin registers load while cfg_req is sampled high and no request
+       is open, and the core side copies them when it takes the request
    * - read data
      - clk_core to clk_cfg
      - qualified data

@@ -26,7 +26,8 @@ module emi_top_config_port (
   );
 
   // pin registers
-  // address and data load only while no request is open, so that the core side can take them at any time during the request
+  // address and data load while cfg_req is sampled high and no request is open. the core side can then take them at
+  // any time during the request, and they are never sampled at the edge where the master raises cfg_req and drives them.
   reg  request_pin;
   wire idle;
 
@@ -40,7 +41,7 @@ module emi_top_config_port (
   end
 
   always @(posedge clock) begin
-    if (idle & ~request_pin) begin
+    if (idle & request_pin) begin
       write <= cfg_write;
       address <= cfg_addr;
       write_data <= cfg_wdata;
