@@ -180,7 +180,7 @@ mutants-%: FORCE
 # what every landing runs: the bench, the partition through placement with its gate, check and
 # proof, and early sign-off on both levels
 ci: gate-emi_port check-emi_port equiv-emi_port early
-CI_STEPS := docs bench-emi_port bench-sausalito_emi mutants-emi_port gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
+CI_STEPS := docs bench-emi_port bench-sausalito_emi mutants-emi_port mutants-sausalito_emi gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
   early-emi_port early-sausalito_emi
 
 # every document parses, with warnings taken as errors
