@@ -402,6 +402,7 @@ module emi_tb;
   longint core_release = -100000;
   longint core_reset_start = -100000;
   bit core_in_reset = 1;
+  bit core_reset_acted = 0;
   int prs_ready_low = 0;
   int status_changes = 0;
   longint status_changed_at = 0;
@@ -409,6 +410,7 @@ module emi_tb;
 
   always @(posedge clk_core) begin
     bit [15:0] status_now;
+    bit mac_link_now;
 
     // reset phases
     if (!rst_core_n) begin
@@ -419,9 +421,14 @@ module emi_tb;
       core_reset_edges = 0;
       core_release = cycle;
     end
-    if (core_reset_edges >= 2 && (dps_valid || prs_ready))
+
+    // The reset synchronizer starts unknown at power-up and only catches the reset at the first edge, so the
+    // outputs are judged from the third edge. A later reset reaches the synchronizer at once.
+    if (core_reset_edges >= 3)
+      core_reset_acted = 1;
+    if (core_reset_acted && core_reset_edges >= 2 && (dps_valid || prs_ready))
       fail("dps_valid or prs_ready high while rst_core_n is low");
-    if ((core_reset_edges >= 2 || (rst_core_n && cycle < core_release + 128)) && mac_link_up)
+    if (core_reset_acted && (core_reset_edges >= 2 || (rst_core_n && cycle < core_release + 128)) && mac_link_up)
       fail("mac_link_up high before the telemetry sweep can have ended");
     if (rst_core_n && cycle < core_release + 128 && prs_ready)
       fail("prs_ready high before the telemetry sweep can have ended");
@@ -429,7 +436,7 @@ module emi_tb;
       fail("mac_link_up still low 200 cycles after the core reset, the sweep takes 128");
 
     // regions out
-    if (dps_valid && core_reset_edges < 2) begin
+    if (dps_valid && core_reset_acted && core_reset_edges < 2) begin
       int p;
       bit patched;
       bit [31:0] departure;
@@ -482,23 +489,24 @@ module emi_tb;
     end
 
     // MAC agents
+    mac_link_now = core_reset_acted && mac_link_up;
     for (int p = 0; p < PORTS; p++) begin
       while (mac_busy[p].size() > 0 && mac_busy[p][0] <= cycle && !mac_hold[p]) begin
         void'(mac_busy[p].pop_front());
         mac_uncredited[p]++;
       end
-      if (mac_link && !mac_link_up) begin
+      if (mac_link && !mac_link_now) begin
         mac_uncredited[p] = mac_slots[p] - mac_busy[p].size();
         mac_credits_sent[p] = 0;
         mac_delivered[p] = 0;
       end
     end
-    if (!mac_link_up)
+    if (!mac_link_now)
       for (int p = 0; p < PORTS; p++) begin
         mac_credits_sent[p] = 0;
         mac_delivered[p] = 0;
       end
-    mac_link = mac_link_up;
+    mac_link = mac_link_now;
     for (int p = 0; p < PORTS; p++) begin
       bit pulse;
       pulse = mac_link && mac_uncredited[p] > 0;
@@ -556,6 +564,7 @@ module emi_tb;
   int cfg_phase = 0;
   int cfg_replays = 0;
   int cfg_reset_edges = 0;
+  bit cfg_reset_acted = 0;
   bit cfg_reset_seen = 0;
 
   // a cfg reset shorter than a clk_cfg period still resets the master
@@ -568,7 +577,9 @@ module emi_tb;
       cfg_reset_edges++;
     else
       cfg_reset_edges = 0;
-    if (cfg_reset_edges >= 2 && cfg_ack)
+    if (cfg_reset_edges >= 3)
+      cfg_reset_acted = 1;
+    if (cfg_reset_acted && cfg_reset_edges >= 2 && cfg_ack)
       fail("cfg_ack high while rst_cfg_n is low");
     if (rst_cfg_n && cfg_phase == 0 && cfg_ack)
       fail("cfg_ack high with no request (an acknowledge from an earlier access)");
@@ -884,7 +895,11 @@ module emi_tb;
     rst_core_n = 0;
     rst_tm_n = 0;
     rst_cfg_n = 0;
-    repeat (12) @(negedge clk_cfg);
+    // both sides of the descriptor FIFO need 24 clk_tm cycles of common reset to take a known phase
+    fork
+      repeat (24) @(posedge clk_tm);
+      repeat (12) @(negedge clk_cfg);
+    join
     rst_tm_n = 1;
     rst_cfg_n = 1;
     @(negedge clk_core);
