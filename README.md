@@ -20,16 +20,18 @@ The picture is generated from the placed top of the first placement by
 
 ## Targets and results
 
-Each figure names the run that made it; the run table is `runs/runs.csv` and the records are in
-`runs/`. Partition figures come from its first whole sign-off run (`runs/partition-signoff.rst`,
-layout of commit 8ec0e7c); top figures from the private global-route run of the top recorded in
-`runs/top-clock-tree.rst` (commit bfade87), which used run-time copies of the partition's views, so
-they are estimates.
+Each figure names the run that made it; the run table is `runs/runs.csv`, the sign-off record is
+`runs/signoff.csv`, and the records are in `runs/`. Partition figures come from its second whole
+sign-off run (layout of commit 8ec0e7c, recorded at commit 0c531fd); the figures check and the
+scan shift ran on the same layout. Top figures come from the global-route runs of the top recorded
+in `runs/top-clock-tree.rst` and `runs/top-make-flow.rst` (commits bfade87 and a2d7527); the
+setup and hold figures of the top are those before the clk_tm budgets were settled, so they are
+estimates. Figures that rest on the register file's typical-only model are estimates.
 
 | Target | Specification | Partition (`emi_port`) | Top (`sausalito_emi`) |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +82.9 ps, extracted (sign-off) | -16.9 ps at global route, 13 deparser outputs |
-| Hold at FF, 8 ps | no negative slack | +5.9 ps, extracted (sign-off) | +9.8 ps at global route |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +82.9 ps, extracted (sign-off) | -344 ps at global route on the clk_tm ports; clk_core -19.3 ps on the deparser outputs |
+| Hold at FF, 8 ps | no negative slack | +5.9 ps, extracted (sign-off) | +10.0 ps at global route |
 | Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000.0 (testbench, test=workload) | |
 | One port alone | STAGE_DEPTH regions in 4 cycles | 4 in 4 at depth 5 (test=single), 950 per 1000 with tag reuse (test=single_port) | |
 | Cells | planned 26,000 / 17,000 (ceilings 52,000 / 34,000) | 20,064 at synthesis | 10,609 at synthesis |
@@ -37,13 +39,15 @@ they are estimates.
 | Channels | at most 10 um | | 8.75 um |
 | clk_core insertion and spread | 350 ps and 80 ps; 595 ps and 100 ps across | 347.0 ps, 10.7 ps (figures check) | partition pins 262-278 ps, spread about 78 ps at global route |
 | Skew schedule | offsets within 120 ps, each within 15 ps of target | read clocks -101.0 and -97.2 ps against -100 | telemetry read clocks about 60 ps early |
-| Hold buffers | under 8% / 10% of cell area | 3.69% | 8.0% at global route |
+| Hold buffers | under 8% / 10% of cell area | 3.69% | 21.2% at global route, driven by the clk_tm budgets |
 | SLVT cells | at most 32% | 0.34% | not measured |
 | Static IR drop | 1.0% / 2.0% | 0.34% (sign-off) | not run |
 | Spine demand beside the macros | under 70% of free tracks | | 69% at a 61.29 um spine (global route) |
 | Router markers, DRC, LVS | none | 0, pass, pass (sign-off) | not routed |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | not scored yet |
-| Sign-off | SIGNOFF PASS at both levels | FAIL: gate-level runs, record row | not run |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | 27 of 30, 17 of 20 |
+| Gate-level runs | every run from three random starts and all ones | 24 of 24 | not run |
+| Coverage | 90% of lines and branches | passes (sign-off) | not run |
+| Sign-off | SIGNOFF PASS at both levels | 26 checks pass; failed only on two pending rows that it closed (run 2, `runs/partition-signoff.rst`) | not run |
 
 ## Building and testing
 
