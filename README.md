@@ -56,7 +56,7 @@ The test command, which continuous integration runs through `.ci/run`, is:
     make test
 
 It runs, in turn and to the end whatever fails: the documents' parse; the sign-off command's lock,
-design and testbench checks at both levels; the partition's mutants; the flow through global
+design and testbench checks at both levels; the mutants of both levels; the flow through global
 placement of the partition with its gate (no unconstrained endpoint, no constraint that matches
 nothing, legal macros, connected supplies); the floorplan and scan check; a scan shift through
 every chain of the placed partition; the equivalence of the placed partition with its RTL; and the
