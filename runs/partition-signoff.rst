@@ -75,3 +75,48 @@ rst_core_n is low. The outputs show the start state until the synchronous reset
 has acted, and the bench judges them from cycle 0. This lies in the bench or
 the RTL, not in the layout, and is listed in signoff/pending with coverage,
 mutants and the missing record row.
+
+Confirming run
+--------------
+
+A third whole run on the committed testbench and settings, with no pending row, passed every
+check (testbench and settings of commit 1336901, layout of commit 8ec0e7c). Its verdict lines:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  grid         7 of 7 items passed, 55 s
+   PASS  macros       7 of 7 items passed, 74 s
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  structure    6 of 6 items passed, 101 s
+   PASS  equiv        6 of 6 items passed, 290 s
+   PASS  crossings    7 of 7 items passed, 376 s
+   PASS  lvs          7 of 7 items passed, 477 s
+   PASS  coverage     3 of 3 items passed, 488 s
+   PASS  bench        16 of 16 items passed, 502 s
+   PASS  parasitics   3 of 3 items passed, 514 s
+   PASS  electrical   13 of 13 items passed, 514 s
+   PASS  corners      11 of 11 items passed, 516 s
+   PASS  slack        42 of 42 items passed, 518 s
+   PASS  routing      6 of 6 items passed, 642 s
+   PASS  rtl          6 of 6 items passed, 835 s
+   PASS  gatesim      24 of 24 items passed, 1157 s
+   PASS  drc          3 of 3 items passed, 1212 s
+   PASS  mutants      2 of 2 items passed, 1228 s
+   PASS  constrained  19 of 19 items passed, 1530 s
+   PASS  exceptions   3 of 3 items passed, 1530 s
+   PASS  clocks       16 of 16 items passed, 1530 s
+   PASS  sdc          21 of 21 items passed, 1531 s
+   PASS  power        4 of 4 items passed, 1562 s
+   PASS  ir           2 of 2 items passed, 1624 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_regions_per_kcycle=1000 synth_cells=20064 die_area_um2=8895.1 core_area_um2=8467.6 cell_area_um2=4649.5 wire_length_um=1.8373e+05 power_mw=22.129 period_ns=1 setup_slack_ns=0.082928 hold_slack_ns=0.005851 timed_endpoints=33386 exceptions=14 excepted_endpoints=656 max_delays_ns=1.6
+   SIGNOFF PASS emi_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults

@@ -32,3 +32,4 @@ make-2,sausalito_emi,place,0.0418,0.0,-0.0044,,,3915.2,1d9650d,deparser register
 make-2,sausalito_emi,cts,-0.3500,-10.4978,-0.0551,,,4411.9,1d9650d,hold repair stopped at its buffer limit; hold buffers 14.8%
 make-2,sausalito_emi,global_route,-0.3459,-22.0958,-0.0565,474 edges over adjusted capacity (0 over tracks),,4411.9,1d9650d,before repair
 make-2,sausalito_emi,global_route,-0.3441,-12.1110,0.0100,495 edges over adjusted capacity (0 over tracks),,4771.5,1d9650d,after repair; deparser outputs -19.3 ps; prs_valid to the parser clock gates -115.1 ps; hold buffers 21.2%; placed netlist equivalent to the RTL
+signoff-3,emi_port,signoff,0.0829,0.0,0.0059,0,0,4649.5,1336901,SIGNOFF PASS; 28 checks; gate-level 24 of 24; mutants and coverage pass

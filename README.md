@@ -21,8 +21,8 @@ The picture is generated from the placed top of the first placement by
 ## Targets and results
 
 Each figure names the run that made it; the run table is `runs/runs.csv`, the sign-off record is
-`runs/signoff.csv`, and the records are in `runs/`. Partition figures come from its second whole
-sign-off run (layout of commit 8ec0e7c, recorded at commit 0c531fd); the figures check and the
+`runs/signoff.csv`, and the records are in `runs/`. Partition figures come from its third whole
+sign-off run (layout of commit 8ec0e7c, testbench and settings of commit 1336901); the figures check and the
 scan shift ran on the same layout. Top figures come from the global-route runs of the top recorded
 in `runs/top-clock-tree.rst` and `runs/top-make-flow.rst` (commits bfade87 and a2d7527); the
 setup and hold figures of the top are those before the clk_tm budgets were settled, so they are
@@ -47,7 +47,7 @@ estimates. Figures that rest on the register file's typical-only model are estim
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 18 of 20 | 27 of 30, 17 of 20 |
 | Gate-level runs | every run from three random starts and all ones | 24 of 24 | not run |
 | Coverage | 90% of lines and branches | passes (sign-off) | not run |
-| Sign-off | SIGNOFF PASS at both levels | 26 checks pass; failed only on two pending rows that it closed (run 2, `runs/partition-signoff.rst`) | not run |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 28 checks (run 3 at commit 1336901, `runs/partition-signoff.rst`) | not run |
 
 ## Building and testing
 
