@@ -49,6 +49,29 @@ estimates. Figures that rest on the register file's typical-only model are estim
 | Coverage | 90% of lines and branches | passes (sign-off) | not run |
 | Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 28 checks (run 3 at commit 1336901, `runs/partition-signoff.rst`) | not run |
 
+## Status
+
+The partition `emi_port` is signed off: its third whole sign-off run gave SIGNOFF PASS. The top
+`sausalito_emi` is not, so the design is not signed off.
+
+Closed: the specification, interface and review table; both protocol models; the RTL of both
+levels at full size; the testbench with its reference model (twelve runs, passing in both
+simulators, at gate level and against mutants at both levels); constraints for both levels in both
+modes; the partition through routing, GDS, views and sign-off; the top's spine routing at global
+route; CI (`make test`, 11 of 11 steps passing on a clean clone at commit 1336901).
+
+Open:
+
+- The top's clk_tm port budgets count from the clock edge, because every clk_tm register sits
+  inside a partition, 511 ps after it at SS (`runs/top-clk-tm-budgets.rst`). The top misses setup
+  on those ports by about 344 ps and hold repair on the descriptor inputs takes 21% of its cell
+  area, against 10%. A clk_tm register stage at the top's traffic-manager pins would give the
+  budgets registers to count from; it changes the architecture and needs a review first.
+- The top's deparser outputs miss by 19.3 ps at global route (`runs/deparser-outputs.rst`).
+- The top's detailed routing, views, GDS and whole sign-off, and flat timing across the hierarchy,
+  have not been run.
+- Sign-off misses stand in `signoff/pending` once a level's run shows them; the top has not run.
+
 ## Building and testing
 
 The test command, which continuous integration runs through `.ci/run`, is:
