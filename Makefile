@@ -59,6 +59,7 @@ PLACE_NEEDS_sausalito_emi := $(PORT_VIEW_LIB)
 LATE_MACRO_LIBS_sausalito_emi := $(SRAM_LIB)
 CORNER_VIEWS_SS_sausalito_emi := $(PORT_VIEW_LIB_SS)
 CORNER_VIEWS_FF_sausalito_emi := $(PORT_VIEW_LIB_FF)
+CORNER_VIEWS_TT_sausalito_emi := $(PORT_VIEWS)/emi_port_TT.lib
 LATE_NEEDS_sausalito_emi := $(PORT_VIEW_LIB_SS) $(PORT_VIEW_LIB_FF)
 
 sdc = constraints/$(1).func.sdc
@@ -196,7 +197,7 @@ model:
 	@if [ -x protocol/run_models.sh ]; then protocol/run_models.sh; else echo "no protocol models"; fi
 
 # clock tree, routing, final database, views and GDS, for the levels that have got that far
-ROUTED_LEVELS := emi_port
+ROUTED_LEVELS := emi_port sausalito_emi
 LATE_STAGES := cts route final views gds
 CORNER_LIBS_SS := $(call cell_libs,SS)
 CORNER_LIBS_FF := $(call cell_libs,FF)
@@ -263,7 +264,11 @@ $(BUILD)/%/views/views.stamp: $(BUILD)/%/final.odb $$(call VIEW_SCRIPTS,$$*)
 	@mkdir -p $(@D) $(BUILD)/$*/logs
 	grep -v '^set_driving_cell' $(call sdc,$*) > $(@D)/$*.views.sdc
 	for corner in SS FF TT; do \
-	  LEVEL=$* OUT=$(BUILD)/$* SDC=$(@D)/$*.views.sdc MACRO_LIBS="$(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	  LEVEL=$* OUT=$(BUILD)/$* SDC=$(@D)/$*.views.sdc MACRO_LEFS="$(MACRO_LEFS_$*)" \
+	    MACRO_LIBS="$(or $(LATE_MACRO_LIBS_$*),$(MACRO_LIBS_$*))" \
+	    CORNER_LIBS_SS="$(strip $(CORNER_LIBS_SS) $(CORNER_VIEWS_SS_$*))" \
+	    CORNER_LIBS_FF="$(strip $(CORNER_LIBS_FF) $(CORNER_VIEWS_FF_$*))" \
+	    CORNER_LIBS_TT="$(strip $(CORNER_LIBS_TT) $(CORNER_VIEWS_TT_$*))" \
 	    CORNERS=$$corner $(call pnr,flow/common/views.tcl,$(BUILD)/$*/logs/views_$$corner.log) \
 	    || { tail -30 $(BUILD)/$*/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -274,17 +279,50 @@ abstract-%: $(BUILD)/%/views/views.stamp FORCE
 	python3 checks/abstract.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/final.def $(TECH_LEF)
 
 # GDS from the final DEF and the cells' layouts
+# The top's GDS leaves the partitions as empty cells, which sign-off fills from the partition's
+# own GDS; the hand-off copy is merged.
+GDS_EMPTY_emi_port := fake.*
+GDS_EMPTY_sausalito_emi := fake.*|emi_port
 $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="$(GDS_EMPTY_$*)" \
 	  $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $< $@ > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -30 $(BUILD)/$*/logs/gds.log; exit 1; }
 
 # a picture of the routed level
 picture-final-%: $(BUILD)/%/final.def
 	LEVEL=$* OUT=$(BUILD)/$* STAGE=final MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
 
-# The top through its clock tree to global route, which is where its spine is judged.
-.PHONY: cts-sausalito_emi global-route-sausalito_emi
-cts-sausalito_emi: $(BUILD)/sausalito_emi/cts.odb
+# Sign-off of every level, from the sources to GDS: the partition first, since the top is built
+# on its views and judged on its run, then the top, then the project's own checks. Each step
+# runs to the end whatever an earlier one did, and the count of failed steps decides.
+SIGNOFF_OUT ?= build/signoff
+signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
+  signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing sim-xcheck handoff
+.PHONY: signoff
+signoff:
+	checks/ci_steps.sh $(SIGNOFF_STEPS)
+
+# hand-off views of each level: GDS, abstract, Liberty at each corner, netlist, parasitics and
+# the constraints of both modes
+HANDOFF := build/handoff
+handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp $(BUILD)/%/final.spef FORCE
+	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
+	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib \
+	  $(BUILD)/$*/final.v $(BUILD)/$*/final.spef constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" \
+	  CELL_GDS="$(CELL_GDS) $(if $(filter sausalito_emi,$*),$(BUILD)/emi_port/final.gds)" GDS_ALLOW_EMPTY="fake.*" \
+	  $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $(BUILD)/$*/final.def $(HANDOFF)/$*/$*.gds \
+	  > $(BUILD)/$*/logs/handoff_gds.log 2>&1 || { tail -30 $(BUILD)/$*/logs/handoff_gds.log; exit 1; }
+	cd $(HANDOFF)/$* && sha256sum * > SHA256SUMS
+
+.PHONY: handoff
+handoff: handoff-emi_port handoff-sausalito_emi
+
+# The top's global route is a stage of its own, where its spine is judged, and the detailed
+# route follows its guides.
+.PHONY: global-route-sausalito_emi
 global-route-sausalito_emi: $(BUILD)/sausalito_emi/global_route.odb
 
 $(BUILD)/sausalito_emi/global_route.stamp: $(BUILD)/sausalito_emi/cts.odb FORCE
@@ -296,6 +334,24 @@ $(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.sta
 	$(call late_env,sausalito_emi) \
 	  $(call pnr,flow/sausalito_emi/global_route.tcl,$(@D)/logs/global_route.log) || { tail -30 $(@D)/logs/global_route.log; exit 1; }
 $(BUILD)/sausalito_emi/global_route.def: $(BUILD)/sausalito_emi/global_route.odb ;
+
+$(BUILD)/sausalito_emi/route.stamp: $(BUILD)/sausalito_emi/global_route.odb FORCE
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl \
+	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/repair.tcl,$(PNR) $(VTS))
+
+$(BUILD)/sausalito_emi/route.odb: $(BUILD)/sausalito_emi/route.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(call late_env,sausalito_emi) \
+	  $(call pnr,flow/sausalito_emi/route.tcl,$(@D)/logs/route.log) || { tail -30 $(@D)/logs/route.log; exit 1; }
+
+# the top's filler, extracted timing and register-file schedule
+$(BUILD)/sausalito_emi/final.stamp: $(BUILD)/sausalito_emi/route.odb FORCE
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/final.tcl flow/sausalito_emi/setup.tcl,$(PNR) $(VTS))
+
+$(BUILD)/sausalito_emi/final.def: $(BUILD)/sausalito_emi/final.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(call late_env,sausalito_emi) \
+	  $(call pnr,flow/sausalito_emi/final.tcl,$(@D)/logs/final.log) || { tail -30 $(@D)/logs/final.log; exit 1; }
 
 # quick sign-off of the final layout: slack, limits and clocks
 quick-%: $(BUILD)/%/final.def FORCE

@@ -10,10 +10,12 @@ gds = "build/flow/sausalito_emi/final.gds"
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
-# the hardened port partition, by its abstract
+# the hardened port partition, by its routed views
 [[macro]]
 name = "emi_port"
-lef = "build/flow/emi_port/emi_port.lef"
+lef = "build/flow/emi_port/views/emi_port.lef"
+gds = "build/flow/emi_port/final.gds"
+lib = { SS = "build/flow/emi_port/views/emi_port_SS.lib", TT = "build/flow/emi_port/views/emi_port_TT.lib", FF = "build/flow/emi_port/views/emi_port_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,7 +14,11 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/$
 # removal, which the top counts as an unconstrained endpoint. The pins get recovery_rising and
 # removal_rising instead. Removal is measured from the pin at its clock's edge, without the
 # hold false path and hold uncertainty, which the top sets itself.
-set reset_pins {rst_core_n clk_core rst_tm_n clk_tm}
+set reset_pins {}
+foreach port [get_ports rst_*_n] {
+  regexp {^rst_(\w+)_n$} [get_full_name $port] -> domain
+  lappend reset_pins [get_full_name $port] clk_$domain
+}
 unset_path_exceptions -hold -from [get_ports [dict keys $reset_pins]]
 set_clock_uncertainty -hold 0 [all_clocks]
 set file [open $out/views/${level}_$corner.lib]
@@ -33,8 +37,17 @@ foreach {pin clock} $reset_pins {
   set start [string first "pin(\"$pin\")" $text]
   set end [string first "\n    pin(" $text $start]
   set group [string range $text $start [expr {$end - 1}]]
-  if {$start < 0 || $end < 0 || [string first "timing_type : setup_rising;" $group] < 0} {
-    error "no setup check on $pin in the model"
+  if {$start < 0 || $end < 0} {
+    error "no pin $pin in the model"
+  }
+
+  # A reset that only reaches a hardened block already has that block's recovery and removal.
+  if {[string first "timing_type : setup_rising;" $group] < 0} {
+    if {[string first "timing_type : recovery_rising;" $group] < 0 || [string first "timing_type : removal_rising;" $group] < 0} {
+      error "no setup or recovery check on $pin in the model"
+    }
+    puts "views: $pin keeps the recovery and removal of the blocks it reaches"
+    continue
   }
   set close [string last "\n    \}" $group]
   set group [string replace $group $close $close "
@@ -57,7 +70,10 @@ close $file
 # reaches the pins straight from the south edge, so on each pin layer a window round every pin,
 # a spacing wide beside it and a track deep beyond it, is opened again. Internal wires near the
 # edge stay blocked between the windows.
-if {$corner eq "SS"} {
+if {$corner eq "SS" && !([info exists write_views] && $write_views)} {
+  write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+}
+if {$corner eq "SS" && [info exists write_views] && $write_views} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 
   set block [ord::get_db_block]

@@ -1,0 +1,16 @@
+source flow/common/corners.tcl
+source flow/common/latency.tcl
+source flow/common/report.tcl
+read_db $out/global_route.odb
+source flow/common/constraints.tcl
+source flow/$level/repair.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# detailed route on the repaired global route's guides
+read_guides $out/reports/global_route_repaired.guide
+detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $out/reports/route_antennas.rpt
+write_db $out/route.odb
