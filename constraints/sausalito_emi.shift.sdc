@@ -48,6 +48,8 @@ foreach chain {48 49 50} {
   lappend core_chain_in scan_in[$chain]
   lappend core_chain_out scan_out[$chain]
 }
+lappend tm_chain_in scan_in[52]
+lappend tm_chain_out scan_out[52]
 set_input_delay {*}[at_mean_arrival clk_core] -max 2000 [get_ports $core_chain_in]
 set_input_delay {*}[at_mean_arrival clk_core] -min 0 [get_ports $core_chain_in]
 set_output_delay {*}[at_mean_arrival clk_core] -max 2000 [get_ports $core_chain_out]

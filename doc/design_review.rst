@@ -9,7 +9,7 @@ comes with the case that fails, and the plan was changed for each of them.
 A second review of the changed plan found R12 to R16, and a review of the plan
 as changed after that found R17 to R28. Later work that changes the
 architecture is reviewed in the same way, and its findings are added to this
-table.
+table. R35 was found in the timing of the top's global route, not by a review.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
 project's table of runs.
@@ -366,6 +366,28 @@ project's table of runs.
      - minor
      - Four edges in the interface and the delay table.
      - text
+
+   * - R35
+     - At the top's global route every clk_tm register was inside a
+       partition, so the top's clk_tm budgets (descriptors in, tm_credit and
+       tm_link_up out, the partitions' clk_tm scan chains) counted from the
+       clock edge at the port, while the partitions' clk_tm registers sit
+       about 511 ps (SS) and 295 ps (FF) behind it. The outputs missed setup
+       by 314 ps, the clk_tm scan outputs by 344 ps, and hold repair on the
+       1,032 descriptor inputs took the top's hold-buffer share to 21%
+       against 10%.
+     - serious
+     - The top registers tm_credit and tm_link_up on clk_tm before its pins,
+       in registers whose clock is balanced to the partitions' clk_tm
+       registers, so the clk_tm budgets count from that latency. The traffic
+       manager sees credits and the link one clk_tm cycle later, and a
+       descriptor sampled at the edge at which the pin's link falls is dropped
+       and counted. The descriptor inputs and the partition are unchanged. The
+       registers take a clk_tm scan chain of their own (bit 52).
+     - test=reset_core (DESC_DROPPED rises by exactly two at a link fall),
+       test=reset_tm, test=reset_phase and test=link_restart (outputs low from
+       the second edge of a tm reset, drops counted at every fall), and run:
+       top sign-off timing in both modes
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

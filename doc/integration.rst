@@ -47,7 +47,8 @@ the north and south edges on M5 and M7.
 
 The block expects the following at its edges. The times count from the mean
 clock arrival at the block's registers, which lie 595 ps after the clk_core
-port (`Clocks`_).
+port (`Clocks`_). On clk_tm they are the registers that drive tm_credit and
+tm_link_up, which are balanced to the partitions' own clk_tm registers.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +149,10 @@ section Rules on the traffic manager and the MAC. These follow for the chip:
 * Each port's link returns sixteen credits when tm_link_up rises, and one per
   descriptor that the block reads. The traffic manager's credit count is void
   whenever tm_link_up falls, and descriptors it sent before the fall are lost.
+* tm_credit and tm_link_up leave registers at the block's edge and lag the
+  partitions by one clk_tm cycle. A descriptor presented in the last cycle in
+  which tm_link_up is high is dropped and counted in DESC_DROPPED, because the
+  partition's link has already fallen.
 * Tags are per port. A descriptor must reach the block's scoreboard no more
   than 32 clk_core cycles after its packet head, and a tag must not be used
   again within 64 cycles. A port takes at most one head per cycle, so a port
@@ -193,13 +198,14 @@ again after the reset, so a write or a read and clear can take effect twice.
 Scan
 ----
 
-The top has 52 scan chains on scan_in[51:0] and scan_out[51:0]. Bits
+The top has 53 scan chains on scan_in[52:0] and scan_out[52:0]. Bits
 [6p+5:6p] belong to partition p, with its two clk_tm chains on the lower two
 bits and its four clk_core chains above them. Bits [50:48] are the top's
-clk_core chains and bit 51 its clk_cfg chain. Each chain lies within one clock
-domain and one level and holds 1,000 to 1,500 flip-flops, and the first
-synthesis confirmed the counts. The reset synchronizers are not scanned,
-so the three resets must be held released during shift.
+clk_core chains, bit 51 its clk_cfg chain and bit 52 its clk_tm chain. Each
+chain lies within one clock domain and one level. The chains hold 1,000 to
+1,500 flip-flops, apart from the top's clk_tm chain, which holds only the
+sixteen output registers of tm_credit and tm_link_up. The reset synchronizers
+are not scanned, so the three resets must be held released during shift.
 
 Hand-off views
 --------------

@@ -80,13 +80,13 @@ Top ports
      - 0 in func, 1 in shift
    * - scan_in
      - in
-     - 52
+     - 53
      - shift
      -
-     - chain inputs, [6p+5:6p] to partition p, [51:48] the top's own
+     - chain inputs, [6p+5:6p] to partition p, [52:48] the top's own
    * - scan_out
      - out
-     - 52
+     - 53
      - shift
      -
      - chain outputs, numbered as scan_in
@@ -482,28 +482,57 @@ behaviour under each reset alone is given in `Resets`_.
 Descriptor link
 ---------------
 
-Each port has a descriptor link on clk_tm. A descriptor is accepted at a
-clk_tm edge at which tm_desc_valid and tm_link_up are both high and the FIFO is
-not full. It is registered at the pin and written into the FIFO one cycle
-later. The FIFO holds sixteen descriptors.
+Each port has a descriptor link on clk_tm. The partition drives tm_credit and
+tm_link_up, and the top registers both once more on clk_tm, so at the top's
+pins they follow the partition's by exactly one clk_tm cycle. tm_desc_valid and
+tm_desc_data are not registered at the top and reach the partition's pin
+register directly. This section gives the link as the top's pins show it. At
+the partition's own pins tm_credit and tm_link_up are one cycle earlier, and a
+descriptor is accepted at an edge at which tm_desc_valid and tm_link_up are
+both sampled high and the FIFO is not full.
+
+A descriptor sampled at clk_tm edge e is accepted when tm_link_up is high in
+cycle e, that is, when tm_link_up is still high at edge e+1, and the FIFO is
+not full. It is registered at the partition's pin and written into the FIFO one
+cycle later. The FIFO holds sixteen descriptors.
 
 The traffic manager counts one credit at each clk_tm edge at which tm_credit
 is high. tm_credit is first high in the cycle in which tm_link_up rises, and it
 stays high until sixteen credits are outstanding, so the first sixteen come on
 consecutive cycles and a descriptor sampled at the first edge after the rise is
 accepted. After that the partition returns one credit for each entry that the
-clk_core side reads, no later than six clk_tm cycles after the clk_core edge
+clk_core side reads, no later than seven clk_tm cycles after the clk_core edge
 of the read. No more than sixteen credits are ever outstanding. With the FIFO
 empty, a descriptor sampled at a clk_tm edge is written into the scoreboard no
 more than eight clk_core cycles later.
 
-A descriptor that is sampled while tm_link_up is low, or while the FIFO is
-full, is dropped and counted in DESC_DROPPED, unless the clk_tm side is itself
-in reset. When tm_link_up falls, all credits that the traffic manager holds are
-void, and descriptors still in the FIFO, or sampled in the last cycles before
-the fall and not yet written, are dropped without a count. The traffic manager
-must treat them as lost, and their regions will miss. Credits are counted from
-zero again after the next rise.
+A descriptor sampled at edge e while tm_link_up is low in cycle e, or while the
+FIFO is full, is dropped and counted in DESC_DROPPED, unless the clk_tm side is
+itself in reset. When tm_link_up falls, all credits that the traffic manager
+holds are void. With F the clk_tm edge at which tm_link_up falls, so that it is
+high in cycle F-1 and low in cycle F, a descriptor sampled near the fall has
+this outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Sampled at
+     - Outcome
+   * - F-3 or earlier
+     - Written into the FIFO. Unread entries are dropped without a count when
+       the link goes down (`Reset handshake of the descriptor FIFO`_).
+   * - F-2 or F-1
+     - Not written, and dropped without a count.
+   * - F or later, while tm_link_up is low
+     - Dropped and counted in DESC_DROPPED, unless the clk_tm side is in reset.
+
+The descriptor sampled at F was presented in cycle F-1, while the pin still
+showed the link up. The partition's own link had fallen at F-1, so the
+descriptor arrives while the link is down and is dropped and counted like any
+other. The traffic manager must treat the descriptors dropped at a fall, with
+or without a count, as lost, and their regions will miss. Credits are counted
+from zero again after the next rise.
 
 Descriptor layout
 ~~~~~~~~~~~~~~~~~
@@ -559,10 +588,13 @@ A reset of either side takes both sides of the FIFO through a stop, clear and
 restart sequence, which is given with its delays in the Sausalito-EMI
 specification, section Descriptor FIFO. At the ports it has these outcomes:
 
-* tm_link_up and tm_credit fall at the first clk_tm edge of a tm reset. After
-  rst_core_n is asserted they stay high for up to four more clk_tm edges,
-  while the clk_tm side samples the core reset. A descriptor accepted in that
-  window is lost without a count.
+* tm_link_up and tm_credit fall at the second clk_tm edge of a tm reset, one
+  edge after the partition's. A descriptor sampled while the clk_tm side is in
+  reset is lost without a count. After rst_core_n is asserted tm_link_up and
+  tm_credit stay high for up to five more clk_tm edges, while the clk_tm side
+  samples the core reset. A descriptor sampled in that window is lost without
+  a count, except the one sampled at the edge at which tm_link_up falls, which
+  is counted (`Descriptor link`_).
 * After rst_tm_n is asserted, the clk_core side goes on reading for up to three
   clk_core edges, while it samples the tm reset. Up to three descriptors that
   were written before the reset can reach the scoreboard in that window, so a
@@ -575,9 +607,10 @@ specification, section Descriptor FIFO. At the ports it has these outcomes:
   cleared their pointers. Both sides then start from empty with no credits
   issued, and sixteen credits follow. Before that final rise, tm_link_up can
   rise for one clk_tm cycle with one credit and fall again, when a core reset
-  caught the read side in READY. A descriptor accepted in that cycle is lost
-  without a count. The partition's view of the link (STATUS bit 0) can rise for
-  one or two clk_core cycles in the same way after a tm reset.
+  caught the read side in READY. A descriptor sampled at the edge at which it
+  falls again is dropped and counted. The partition's view of the link (STATUS
+  bit 0) can rise for one or two clk_core cycles in the same way after a tm
+  reset.
 
 Regions in
 ----------
@@ -848,8 +881,8 @@ Top registers
      - STATUS
      - RO
      - 0x00000000
-     - [0] sweep done (as mac_link_up), [8+p] tm_link_up[p] as seen in
-       clk_core
+     - [0] sweep done (as mac_link_up), [8+p] partition p's tm_link_up as
+       seen in clk_core, one clk_tm cycle ahead of the pin
    * - 0x0010 + p
      - MAC_CREDIT[p]
      - RO
@@ -1068,18 +1101,24 @@ In this table E is the edge at which a region reads its tag (A+1).
      - See `Resets`_.
    * - descriptor while tm_link_up is low
      - Dropped, and counted unless the clk_tm side is in reset.
+   * - descriptor presented in the last cycle in which the pin shows
+       tm_link_up high
+     - Sampled at the edge at which tm_link_up falls, after the partition's
+       link fell. Dropped and counted (`Descriptor link`_).
+   * - descriptor sampled at either of the two edges before tm_link_up falls
+     - Not written, and dropped without a count.
 
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. prs_ready
-and mac_link_up are low during a core reset and the sweep after it, and the
-register port takes no request while either clk_cfg or clk_core is in reset.
-tm_link_up is low while the clk_tm side is in reset. A core reset reaches the
-clk_tm side through a synchronizer, so tm_link_up falls no later than the third
-clk_tm edge after rst_core_n is asserted, and it stays low until the FIFO
-handshake ends after both resets (`Reset handshake of the descriptor
-FIFO`_).
+No port accepts a transfer while the logic behind it is in reset. prs_ready and
+mac_link_up are low during a core reset and the sweep after it, and the register
+port takes no request while either clk_cfg or clk_core is in reset. tm_link_up
+is low from the second clk_tm edge of a tm reset, and no descriptor is accepted
+while the clk_tm side is in reset. A core reset reaches the clk_tm side through
+a synchronizer, so tm_link_up falls no later than the fifth clk_tm edge after
+rst_core_n is asserted, and it stays low until the FIFO handshake ends after
+both resets (`Reset handshake of the descriptor FIFO`_).
 
 .. list-table::
    :header-rows: 1

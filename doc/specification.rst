@@ -287,13 +287,54 @@ A reset of either side takes both through the whole sequence:
      - 22 clk_core cycles
 
 The delays are upper bounds counted at the reset ports of the partition, and
-they include the two edges of the reset synchronizers. For the short reset a
-unit simulation of the FIFO at the nominal clocks measured at most 16.3 clk_tm
-and 17.4 clk_core cycles, with a synchronizer model that takes a bit changing
-near an edge at that edge or the next one, and the table keeps a margin of
-about one cycle over those figures. The last row is derived, not measured: the
-restart takes ten phase steps, each seen by the other side two to three of its
-own periods after it is made.
+they include the two edges of the reset synchronizers. At the top's pins
+tm_link_up and tm_credit follow one clk_tm cycle later (`Traffic-manager
+outputs`_). For the short reset a unit simulation of the FIFO at the nominal
+clocks measured at most 16.3 clk_tm and 17.4 clk_core cycles, with a
+synchronizer model that takes a bit changing near an edge at that edge or the
+next one, and the table keeps a margin of about one cycle over those figures.
+The last row is derived, not measured: the restart takes ten phase steps, each
+seen by the other side two to three of its own periods after it is made.
+
+Traffic-manager outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers each partition's tm_credit and tm_link_up once more on
+clk_tm, in ``emi_top_link_outputs``, and its ports tm_credit[7:0] and
+tm_link_up[7:0] are driven by these sixteen flip-flops. The traffic manager
+therefore sees the credits and the link one clk_tm cycle after the partition
+issues them. The descriptor inputs are not registered at the top. They go
+straight to the partition, whose pin register takes them, so a descriptor that
+the traffic manager presents in the cycle after the partition's link fell, while
+the pin still shows the link up, is sampled with the link low. It is dropped
+and counted like any descriptor that arrives while the link is down. The
+resulting rule at the top's pins is given in the Sausalito-EMI interface,
+section Descriptor link.
+
+The registers exist to give the clk_tm port budgets a register at the top to
+count from. Without them every clk_tm register was inside a partition, so the
+budgets of tm_desc_*, tm_credit, tm_link_up and the partitions' clk_tm scan
+chains counted from the clock edge at the port, while the partitions' clk_tm
+registers sit about 511 ps (SS) and 295 ps (FF) behind that edge. At the top's
+global route the outputs then missed setup by 314 ps, the clk_tm scan outputs by
+344 ps, and hold repair on the 1,032 descriptor inputs took the top's
+hold-buffer share to 21% (run record Budgets of the clk_tm ports). The clock of
+the output registers is balanced to the partitions' clk_tm registers (`Top
+tree`_), so the clk_tm budgets count from that latency, as every other budget
+counts from the registers on its side (`Budgets`_). The partition is unchanged.
+
+The registers have no reset. A partition drives tm_credit and tm_link_up low
+from the first clk_tm edge of a tm reset until the link comes up again, so the
+ports are low from the second edge. At power-up the partition's reset
+synchronizer catches the reset only at its first clk_tm edge, and the ports are
+low from the third. The registers are scanned, on a clk_tm chain of their own
+(`Test`_).
+
+The top's STATUS register reads the partitions' own tm_link_up through its
+synchronizer, not the output registers. The synchronizer takes two or three
+clk_core edges in any case, so the cycle by which the partition leads the pin
+makes no difference to software, and the output registers keep the ports as
+their only loads, on the path that the output budget covers.
 
 Reorder scoreboard
 ~~~~~~~~~~~~~~~~~~
@@ -435,7 +476,9 @@ asynchronously and releases after two edges of its clock. Its flip-flops are
 the only ones with an asynchronous reset, and they are not scanned. All other
 flip-flops are reset synchronously from the synchronizer's output, because the
 kit's scan flip-flops have no reset pin. A partition receives the raw rst_core_n
-and rst_tm_n and synchronizes them itself.
+and rst_tm_n and synchronizes them itself. The top has no reset on clk_tm,
+because its only clk_tm flip-flops are the output registers of
+`Traffic-manager outputs`_, which follow the partitions.
 
 A domain that must follow another domain's reset samples that domain's
 synchronized reset through a plain two-flop synchronizer (``emi_sync``). The
@@ -466,7 +509,8 @@ Clocks and modes
    * - clk_tm
      - 1.0526 ns
      - port, traffic-manager PLL
-     - descriptor FIFO write side of each partition
+     - descriptor FIFO write side of each partition, the top's output
+       registers of tm_credit and tm_link_up
    * - clk_cfg
      - 10 ns
      - port, management clock
@@ -535,7 +579,7 @@ clock of each other. Other crossings are bounded to one clk_core period.
    * - tm_link_up
      - clk_tm to clk_core
      - synchronizer
-     - in the top (STATUS)
+     - in the top (STATUS), from the partition's output
    * - cfg_req
      - clk_cfg to clk_core
      - synchronizer
@@ -622,7 +666,11 @@ centre of the spine, and an H-tree along the spine reaches the eight partition
 pins at about 245 ps, so that partition flip-flops sit at 595 ps from the root.
 The top's own flip-flops are balanced to 595 ps. The spread across the
 hierarchy is at most 100 ps. clk_tm enters at the middle of the north edge and
-reaches the eight partition pins. clk_cfg enters on the south edge.
+reaches the eight partition pins. A branch of its own reaches the top's sixteen
+clk_tm output registers, padded so that their mean arrival matches the mean
+arrival at the partitions' own clk_tm registers, which was about 511 ps at SS
+and 295 ps at FF from the port at the top's global route. clk_cfg enters on the
+south edge.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -691,20 +739,24 @@ project's choice, and the other figures are the design's targets.
 Budgets, at the die edge and at the partition edge, count from the mean clock
 arrival at the registers on their side, not from the clock pin.
 Partition and top flip-flops both sit at 595 ps from the root, so the two sides
-of a split add up to one period. Paths across the partition edge are budgeted
+of a split add up to one period. On clk_tm the registers on the top's side are
+the output registers of `Traffic-manager outputs`_, which are balanced to the
+partitions' clk_tm registers. Paths across the partition edge are budgeted
 by the project and kept in the partition's sign-off settings. The flat
 timing run across the hierarchy confirms the split (`Cross-boundary split`_).
 
 Test
 ----
 
-Scan chains lie within one clock domain and one level, with about 1,000 to
-1,500 flip-flops each, and they are stitched by placement. A partition has six
-chains, two on clk_tm and four on clk_core. The top brings each partition
-chain to its bits of the scan_in and scan_out buses (bits [6p+5:6p] for
-partition p) and adds four chains for its own logic, three on clk_core and one on
-clk_cfg (bits [51:48]). The top therefore has 52 chains. The first synthesis
-confirmed these counts (`Scan chains`_). No chain ends at the first stage of a
+Scan chains lie within one clock domain and one level, with about 1,000 to 1,500
+flip-flops each, and they are stitched by placement. A partition has six chains,
+two on clk_tm and four on clk_core. The top brings each partition chain to its
+bits of the scan_in and scan_out buses (bits [6p+5:6p] for partition p) and adds
+five chains for its own logic: three on clk_core (bits [50:48]), one on clk_cfg
+(bit 51) and one on clk_tm (bit 52). The top therefore has 53 chains. The clk_tm
+chain holds only the sixteen output registers of `Traffic-manager outputs`_,
+because a chain does not leave its clock domain. The first synthesis confirmed
+the other counts (`Scan chains`_). No chain ends at the first stage of a
 synchronizer, and the reset synchronizers are not scanned. At the 100 MHz shift
 clock a chain of 1,500 flip-flops loads in 15 us.
 
@@ -1001,6 +1053,8 @@ Cross-boundary split
 Both levels' flip-flops sit at 595 ps from the root, and each budget counts from
 the mean clock arrival at the registers of its side. The two parts of a split therefore
 add up to one period, and uncertainty and setup come out of the capturing side.
+On clk_tm the top's output registers are balanced to the partitions' clk_tm
+registers, and the period is 1,052.6 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1023,9 +1077,13 @@ add up to one period, and uncertainty and setup come out of the capturing side.
    * - traffic manager to descriptor pin register (clk_tm)
      - outside 480 ps, top wire 120 ps, arrival 600 ps at the partition pin
      - partition, 452.6 ps from its pin
-   * - tm_credit and tm_link_up (clk_tm)
+   * - partition to the top's output register (tm_credit, tm_link_up,
+       clk_tm)
      - partition, 452.6 ps to its pin
-     - top wire 100 ps, 500 ps outside
+     - top, 600 ps from the partition pin
+   * - top's output register to the traffic manager (clk_tm)
+     - top, 552.6 ps to the port
+     - outside 500 ps
 
 The scoreboard read address is taken by the macro straight from rin_tag, so an
 early scoreboard read clock is paid for on that path. With the 450 ps of the top,
@@ -1129,7 +1187,9 @@ synthesis a partition holds about 2,250 flip-flops on clk_tm, mostly the FIFO's
 2,048 entry flip-flops and the 129 of the pin register, which makes two chains
 of about 1,120. It holds about 5,250 on clk_core, which makes four chains of
 about 1,300. The top's clk_cfg domain holds well under 1,000 flip-flops and
-takes one chain.
+takes one chain. Its clk_tm domain holds the sixteen output registers of
+`Traffic-manager outputs`_ and also takes one chain, which was added after the
+first synthesis.
 
 Sizes from the first synthesis
 ------------------------------

@@ -180,6 +180,18 @@ module sausalito_emi (
     .sweep_done       (sweep_done)
   );
 
+  // traffic-manager outputs
+  wire [7:0] port_credit;
+  wire [7:0] port_link_up;
+
+  emi_top_link_outputs u_link_outputs (
+    .clock        (clk_tm),
+    .port_credit  (port_credit),
+    .port_link_up (port_link_up),
+    .tm_credit    (tm_credit),
+    .tm_link_up   (tm_link_up)
+  );
+
   // register port
   wire        port_request;
   wire        port_write;
@@ -216,7 +228,7 @@ module sausalito_emi (
     .acknowledge  (port_acknowledge),
     .read_data    (port_read_data),
     .mac_link_up  (mac_link_up),
-    .tm_link_up   (tm_link_up),
+    .tm_link_up   (port_link_up),
     .credit_count (credit_count),
     .csr_valid    (csr_valid),
     .csr_write    (csr_write),
@@ -242,8 +254,8 @@ module sausalito_emi (
     .scan_out      (scan_out[5:0]),
     .tm_desc_valid (tm_desc_valid[0]),
     .tm_desc_data  (tm_desc_data[127:0]),
-    .tm_credit     (tm_credit[0]),
-    .tm_link_up    (tm_link_up[0]),
+    .tm_credit     (port_credit[0]),
+    .tm_link_up    (port_link_up[0]),
     .rin_valid     (rin_valid[0]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -276,8 +288,8 @@ module sausalito_emi (
     .scan_out      (scan_out[11:6]),
     .tm_desc_valid (tm_desc_valid[1]),
     .tm_desc_data  (tm_desc_data[255:128]),
-    .tm_credit     (tm_credit[1]),
-    .tm_link_up    (tm_link_up[1]),
+    .tm_credit     (port_credit[1]),
+    .tm_link_up    (port_link_up[1]),
     .rin_valid     (rin_valid[1]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -310,8 +322,8 @@ module sausalito_emi (
     .scan_out      (scan_out[17:12]),
     .tm_desc_valid (tm_desc_valid[2]),
     .tm_desc_data  (tm_desc_data[383:256]),
-    .tm_credit     (tm_credit[2]),
-    .tm_link_up    (tm_link_up[2]),
+    .tm_credit     (port_credit[2]),
+    .tm_link_up    (port_link_up[2]),
     .rin_valid     (rin_valid[2]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -344,8 +356,8 @@ module sausalito_emi (
     .scan_out      (scan_out[23:18]),
     .tm_desc_valid (tm_desc_valid[3]),
     .tm_desc_data  (tm_desc_data[511:384]),
-    .tm_credit     (tm_credit[3]),
-    .tm_link_up    (tm_link_up[3]),
+    .tm_credit     (port_credit[3]),
+    .tm_link_up    (port_link_up[3]),
     .rin_valid     (rin_valid[3]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -378,8 +390,8 @@ module sausalito_emi (
     .scan_out      (scan_out[29:24]),
     .tm_desc_valid (tm_desc_valid[4]),
     .tm_desc_data  (tm_desc_data[639:512]),
-    .tm_credit     (tm_credit[4]),
-    .tm_link_up    (tm_link_up[4]),
+    .tm_credit     (port_credit[4]),
+    .tm_link_up    (port_link_up[4]),
     .rin_valid     (rin_valid[4]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -412,8 +424,8 @@ module sausalito_emi (
     .scan_out      (scan_out[35:30]),
     .tm_desc_valid (tm_desc_valid[5]),
     .tm_desc_data  (tm_desc_data[767:640]),
-    .tm_credit     (tm_credit[5]),
-    .tm_link_up    (tm_link_up[5]),
+    .tm_credit     (port_credit[5]),
+    .tm_link_up    (port_link_up[5]),
     .rin_valid     (rin_valid[5]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -446,8 +458,8 @@ module sausalito_emi (
     .scan_out      (scan_out[41:36]),
     .tm_desc_valid (tm_desc_valid[6]),
     .tm_desc_data  (tm_desc_data[895:768]),
-    .tm_credit     (tm_credit[6]),
-    .tm_link_up    (tm_link_up[6]),
+    .tm_credit     (port_credit[6]),
+    .tm_link_up    (port_link_up[6]),
     .rin_valid     (rin_valid[6]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),
@@ -480,8 +492,8 @@ module sausalito_emi (
     .scan_out      (scan_out[47:42]),
     .tm_desc_valid (tm_desc_valid[7]),
     .tm_desc_data  (tm_desc_data[1023:896]),
-    .tm_credit     (tm_credit[7]),
-    .tm_link_up    (tm_link_up[7]),
+    .tm_credit     (port_credit[7]),
+    .tm_link_up    (port_link_up[7]),
     .rin_valid     (rin_valid[7]),
     .rin_data      (rin_data),
     .rin_tag       (rin_tag),

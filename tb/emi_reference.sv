@@ -303,7 +303,7 @@ package emi_reference_pkg;
       desc_dropped[p].add(sure, maybe);
     endfunction
 
-    // sampled after tm_link_up fell, so the FIFO drops and counts it
+    // sampled after the partition's link fell, so the FIFO drops and counts it
     function void descriptor_refused(int p, descriptor_t d);
       for (int i = pending[p].size() - 1; i >= 0; i--)
         if (pending[p][i].descriptor == d) begin

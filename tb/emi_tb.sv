@@ -12,6 +12,8 @@ module emi_tb;
   localparam int REGION_FIRST = 1;
   localparam int REGION_ONLY = 2;
   localparam int DESC_ONLY = 3;
+  localparam int SENT_LIVE = 1;
+  localparam int SENT_VOID = 2;
 
   // clocks and resets
 
@@ -204,13 +206,16 @@ module emi_tb;
   bit tm_saw_down[PORTS];
   bit tm_void[PORTS];
   bit tm_keep_late[PORTS];
-  bit tm_sent_last[PORTS];
-  descriptor_t tm_last_descriptor[PORTS];
+  int tm_launched[PORTS][2];
+  descriptor_t tm_launched_descriptor[PORTS][2];
+  int tm_launched_after_reset[PORTS];
+  int tm_counted_at_fall[PORTS];
   int tm_down_edges[PORTS];
   int tm_released_edges;
   int tm_shortest_down;
   int tm_discarded;
   int tm_reset_edges;
+  bit tm_reset_acted;
   longint sent_at[int];
   longint accepted_at[int];
   longint delivered_at[int];
@@ -241,20 +246,25 @@ module emi_tb;
       tm_released_edges = 0;
     else
       tm_released_edges++;
+    // The partition drops both outputs at the first edge of a tm reset and the top's output registers follow at the
+    // second. At power-up the reset synchronizer catches the reset only at the first edge, one edge later still.
+    if (!rst_tm_n && tm_reset_edges >= 3)
+      tm_reset_acted = 1;
     for (int p = 0; p < PORTS; p++) begin
       bit link_now;
       bit send;
       link_now = tm_link_up[p];
       send = 0;
       if (!rst_tm_n) begin
-        if (tm_reset_edges >= 3 && (link_now || tm_credit[p]))
+        if (tm_reset_edges >= (tm_reset_acted ? 2 : 3) && (link_now || tm_credit[p]))
           fail($sformatf("port %0d: tm_link_up or tm_credit high while rst_tm_n is low", p));
         discard_late(p);
         tm_down_edges[p]++;
         tm_link[p] = 0;
         tm_credits[p] = 0;
         tm_saw_down[p] = 1;
-        tm_sent_last[p] = 0;
+        tm_launched[p][0] = 0;
+        tm_launched[p][1] = 0;
         if (tm_force[p] && tm_queue[p].size() > 0) begin
           sent_at[tm_queue[p][0].serial] = cycle;
           tm_desc_data[128*p +: 128] <= tm_queue[p][0].descriptor;
@@ -268,8 +278,8 @@ module emi_tb;
         tm_saw_down[p] = 1;
         tm_void[p] = 0;
         tm_down_edges[p]++;
-        if (tm_released_edges == 21)
-          fail($sformatf("port %0d: tm_link_up still low 20 clk_tm cycles after both resets were released", p));
+        if (tm_released_edges == 22)
+          fail($sformatf("port %0d: tm_link_up still low 21 clk_tm cycles after both resets were released", p));
       end else begin
         if (!tm_link[p] && tm_down_edges[p] > 0 && tm_down_edges[p] < tm_shortest_down)
           tm_shortest_down = tm_down_edges[p];
@@ -279,14 +289,22 @@ module emi_tb;
       if (!link_now)
         discard_late(p);
 
-      // the link can fall at the edge that launched a descriptor, even one rise after a reset, and that session's
-      // descriptors not yet in the scoreboard may miss
+      // The pin shows the partition's link one clk_tm cycle late, so the descriptors launched at the last two edges
+      // that saw it high were sampled with the partition's link low, and both are dropped and counted. Those
+      // launched earlier in a core reset are lost without a count, and the session's other descriptors not yet in
+      // the scoreboard may miss.
       if (!link_now && tm_link[p]) begin
-        if (tm_sent_last[p])
-          model.descriptor_refused(p, tm_last_descriptor[p]);
+        for (int k = 0; k < 2; k++)
+          if (tm_launched[p][k] == SENT_LIVE)
+            model.descriptor_refused(p, tm_launched_descriptor[p][k]);
+          else if (tm_launched[p][k] == SENT_VOID)
+            model.descriptor_dropped(p, 1, 0);
+        tm_counted_at_fall[p] = (tm_launched[p][0] != 0) + (tm_launched[p][1] != 0);
         model.link_lost(p, cycle);
       end
-      tm_sent_last[p] = 0;
+      tm_launched[p][1] = tm_launched[p][0];
+      tm_launched_descriptor[p][1] = tm_launched_descriptor[p][0];
+      tm_launched[p][0] = 0;
 
       if (link_now && !tm_link[p]) begin
         tm_credits_since_up[p] = 0;
@@ -333,13 +351,15 @@ module emi_tb;
               fail($sformatf("port %0d: traffic manager spent a credit from before tm_link_up rose", p));
             if (tm_first_gap[p] < 0)
               tm_first_gap[p] = tm_edges_since_up[p];
-            // a core reset has begun and the link is not seen down yet, so the FIFO drops it
-            if (tm_void[p])
-              model.descriptor_dropped(p, 0, 1);
-            else begin
+            // a core reset has begun and the link is not seen down yet, so the FIFO loses it, with a count only at
+            // the fall
+            if (tm_void[p]) begin
+              tm_launched[p][0] = SENT_VOID;
+              tm_launched_after_reset[p]++;
+            end else begin
               model.descriptor_sent(p, item.descriptor, cycle);
-              tm_sent_last[p] = 1;
-              tm_last_descriptor[p] = item.descriptor;
+              tm_launched[p][0] = SENT_LIVE;
+              tm_launched_descriptor[p][0] = item.descriptor;
             end
           end
         end
@@ -975,6 +995,10 @@ module emi_tb;
       tm_saw_down[p] = 0;
       tm_void[p] = 0;
       tm_keep_late[p] = 0;
+      tm_launched[p][0] = 0;
+      tm_launched[p][1] = 0;
+      tm_launched_after_reset[p] = 0;
+      tm_counted_at_fall[p] = 0;
       tm_down_edges[p] = 0;
       mac_rogue[p] = 0;
       tag_next[p] = 0;
@@ -986,6 +1010,7 @@ module emi_tb;
       end
     end
     tm_reset_edges = 0;
+    tm_reset_acted = 0;
     tm_released_edges = 0;
     tm_shortest_down = 1 << 30;
     tm_discarded = 0;

@@ -527,10 +527,61 @@
     drain();
     telemetry_read(pre_queue, 0, word);
     audit(8'hFF, 6);
+    drops_at_link_fall();
     register_across_core_reset();
     $display("%0d MAC credits sent while mac_link_up was low", mac_void_sent);
     if (mac_void_sent == 0)
       fail("the MAC model sent no credit while mac_link_up was low");
+  endtask
+
+  // a link fall with every traffic manager sending, review finding R35
+  // The pin shows the link a cycle after the partition, so the partition samples the last two descriptors with its
+  // own link already low and counts both. None of the others lands.
+  task automatic drops_at_link_fall();
+    int tags[PORTS][$];
+    bit [31:0] count_before[PORTS];
+    bit [31:0] count_after;
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_read_check(16'h0802 + 16'(256 * p), count_before[p]);
+      tm_launched_after_reset[p] = 0;
+      tm_counted_at_fall[p] = 0;
+    end
+
+    @(negedge clk_core);
+    rst_core_n = 0;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < 8; i++) begin
+        int t;
+        t = claim_tag(p);
+        void'(send_packet(p, 7'(t), random_descriptor(7'(t), -1), 0, DESC_ONLY, 0));
+        tags[p].push_back(t);
+      end
+    while (tm_link_up != 0)
+      @(posedge clk_tm);
+    @(posedge clk_tm);
+
+    // rule TM2: what was not presented before the fall is discarded
+    for (int p = 0; p < PORTS; p++)
+      tm_queue[p].delete();
+    wait_cycles(4);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_links();
+
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_read_check(16'h0802 + 16'(256 * p), count_after);
+      $display("port %0d: %0d descriptors launched in the core reset, %0d at the fall, DESC_DROPPED %0d to %0d", p,
+               tm_launched_after_reset[p], tm_counted_at_fall[p], count_before[p], count_after);
+      if (tm_counted_at_fall[p] != 2)
+        fail($sformatf("port %0d: %0d descriptors launched at the two edges before the link fell, two expected", p,
+                       tm_counted_at_fall[p]));
+      if (16'(count_after - count_before[p]) != 2)
+        fail($sformatf("port %0d: DESC_DROPPED rose by %0d across the link fall, two were sampled with the link low",
+                       p, 16'(count_after - count_before[p])));
+      foreach (tags[p][i])
+        void'(send_packet(p, 7'(tags[p][i]), 0, random_region(), REGION_ONLY, 0));
+    end
+    drain();
   endtask
 
   // register accesses meeting a core reset, review finding R21
@@ -990,6 +1041,21 @@
       while (tm_link_up != 8'hFF)
         @(posedge clk_tm);
       #(0.13 * step);
+      rst_core_n = 0;
+      repeat (2) @(posedge clk_core);
+      #(0.1);
+      rst_core_n = 1;
+      wait_links();
+    end
+    drain();
+
+    // The pin shows tm_link_up a clk_tm cycle after the partition, when the read side has already left READY, so
+    // the shortest core reset is also landed at each clk_core cycle of a restart.
+    for (int step = 0; step < 12; step++) begin
+      core_reset(3);
+      queue_packets();
+      repeat (step) @(negedge clk_core);
+      #(0.13 * (step % 4));
       rst_core_n = 0;
       repeat (2) @(posedge clk_core);
       #(0.1);
