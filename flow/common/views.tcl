@@ -68,8 +68,9 @@ close $file
 
 # The abstract blocks every layer in use over the whole die, pins included. The top's router
 # reaches the pins straight from the south edge, so on each pin layer a window round every pin,
-# a spacing wide beside it and a track deep beyond it, is opened again. Internal wires near the
-# edge stay blocked between the windows.
+# a track deep beyond it, is opened again. Beside the pin the window is as wide as the spacing
+# that a wide shape needs (72 nm on M5), since the rest of the blockage counts as wide metal.
+# Internal wires near the edge stay blocked between the windows.
 if {$corner eq "SS" && !([info exists write_views] && $write_views)} {
   write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
 }
@@ -85,7 +86,7 @@ if {$corner eq "SS" && [info exists write_views] && $write_views} {
       foreach box [$bpin getBoxes] {
         if {[$box yMin] != 0} continue
         set layer [$box getTechLayer]
-        set side [expr {[$layer getPitch] - [$layer getWidth]}]
+        set side [expr {max([$layer getPitch] - [$layer getWidth], [$layer getSpacing 1000000 1000000])}]
         dict lappend windows [$layer getName] \
           [list [expr {[$box xMin] - $side}] [expr {[$box xMax] + $side}] [expr {[$box yMax] + [$layer getPitch]}]]
       }

@@ -168,16 +168,47 @@ foreach {cell short} {BUFx4_ASAP7_75t_R 60 BUFx2_ASAP7_75t_R 12} {
 }
 puts [format "cts: clk_core registers from %.1f to %.1f ps, mean %.1f ps, with %d pads" $low $high $mean $pads]
 
-# clk_tm: the pin's wire down the middle channel, and an H-tree of its own
+# clk_tm: the pin's wire down the middle channel and an H-tree of its own to the partitions,
+# and beside it the output registers' tree behind a chain of pads, which puts them level with
+# the partitions' own clk_tm registers
 set port_net [[$block findBTerm clk_tm] getNet]
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  lappend register_roots $iterm
+  $iterm disconnect
+}
 set box [[lindex [[$block findBTerm clk_tm] getBPins] 0] getBBox]
 set port_x [expr {double([$box xCenter]) / $dbu}]
 set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 spine_tree clk_tm_spine $port_net [partition_columns $partition_tm] $clock_cell
 estimate_parasitics -placement
-puts [format "cts: clk_tm partition pins from %.1f to %.1f ps" \
+set partition_tm_arrival [mean_arrival $partition_tm]
+puts [format "cts: clk_tm partition pins at %.1f ps, from %.1f to %.1f ps" $partition_tm_arrival \
   [tcl::mathfunc::min {*}[lmap iterm $partition_tm {clock_arrival [[$iterm getInst] getName]/clk_tm SS}]] \
   [tcl::mathfunc::max {*}[lmap iterm $partition_tm {clock_arrival [[$iterm getInst] getName]/clk_tm SS}]]]
+
+if {![llength $register_roots]} {
+  error "clk_tm reaches no register of the top"
+}
+set tm_pad_point [free_point $port_x [expr {$die_top - $north_margin / 2}]]
+set register_net [add_clock_buffer BUFx12f_ASAP7_75t_R clk_tm_registers $tm_pad_point $port_net]
+foreach iterm $register_roots {
+  $iterm connect $register_net
+}
+estimate_parasitics -placement
+lassign [latency_spread clk_tm SS] tm_low tm_mean tm_high
+set tm_target [expr {$partition_tm_arrival + $partition_tm_insertion}]
+set pads 0
+foreach {cell short} {BUFx4_ASAP7_75t_R 60 BUFx2_ASAP7_75t_R 12} {
+  while {$tm_mean < $tm_target - $short && $pads < 20} {
+    set register_net [pad_net $cell clk_tm_registers_pad$pads $tm_pad_point $register_net]
+    estimate_parasitics -placement
+    lassign [latency_spread clk_tm SS] tm_low tm_mean tm_high
+    incr pads
+  }
+}
+puts [format "cts: clk_tm registers from %.1f to %.1f ps, mean %.1f ps, with %d pads, for %.1f ps" \
+  $tm_low $tm_high $tm_mean $pads $tm_target]
 
 # register-tree nets of clk_core near a point, each with its driver's arrival at SS
 proc register_taps {} {

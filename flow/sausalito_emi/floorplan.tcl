@@ -89,12 +89,36 @@ set macro_width [expr {double([[[dict get $macros 0] getMaster] getWidth]) / $db
 set macro_height [expr {double([[[dict get $macros 0] getMaster] getHeight]) / $dbu}]
 set pair_width [expr {2 * $macro_width + $macro_channel}]
 set y [expr {$spine_bottom + round(($spine_height - $macro_height) / 2 / $row_height) * $row_height}]
+
+# The macros' pins run east and west on M4 and the router enters them only along a track, so
+# the macros step down by rows until their first M4 pin lies on one.
+set pin_y ""
+foreach mterm [[[dict get $macros 0] getMaster] getMTerms] {
+  foreach pin [$mterm getMPins] {
+    foreach shape [$pin getGeometry] {
+      if {[$mterm getSigType] eq "SIGNAL" && [[$shape getTechLayer] getName] eq "M4" && $pin_y eq ""} {
+        set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      }
+    }
+  }
+}
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] track_origin track_count track_step
+set steps 0
+while {(round($y * $dbu) + $pin_y - $track_origin) % $track_step} {
+  set y [expr {$y - $row_height}]
+  if {[incr steps] > 16} {
+    error "no row puts the register files' M4 pins on a track"
+  }
+}
+
+set site 0.054
 foreach {end units} $telemetry_ends {
   set group_width [expr {2 * $pair_width + 2 * $macro_halo}]
   set x [expr {$end eq "west" ? $m : $width - $m - $group_width}]
+  set x [expr {$m + round(($x - $m) / $site) * $site}]
   foreach {facing_east facing_west} $units {
     fix_macro [[dict get $macros $facing_east] getName] $x $y MY
-    fix_macro [[dict get $macros $facing_west] getName] [expr {$x + $macro_width + $macro_channel}] $y R0
+    fix_macro [[dict get $macros $facing_west] getName] [expr {$m + round(($x + $macro_width + $macro_channel - $m) / $site) * $site}] $y R0
     set x [expr {$x + $pair_width + 2 * $macro_halo}]
   }
 }
@@ -108,6 +132,24 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {max([$core xMin], [$box xMin] - $halo)}] \
     [expr {max([$core yMin], [$box yMin] - $halo)}] [expr {min([$core xMax], [$box xMax] + $halo)}] \
     [expr {min([$core yMax], [$box yMax] + $halo)}]
+}
+
+# The register files' M4 pins are 24 nm long and end 24 nm short of their own supply pins, so a
+# via dropped onto one puts its M4 enclosure against those pins or the macro's obstruction. No
+# V3 or V4 cut may lie over a pin column, and the router enters each pin along its track.
+set keepout [expr {round($macro_pin_via_keepout * $dbu)}]
+dict for {unit inst} $macros {
+  set pin_column {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL"} continue
+    lappend pin_column [[$iterm getBBox] xMin] [[$iterm getBBox] xMax]
+  }
+  set pin_column [lsort -integer $pin_column]
+  set box [$inst getBBox]
+  foreach layer {V3 V4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] [expr {[lindex $pin_column 0] - $keepout}] \
+      [$box yMin] [expr {[lindex $pin_column end] + $keepout}] [$box yMax]
+  }
 }
 
 # Parser and deparser across the spine's ends. Beside the telemetry macros, whose M4

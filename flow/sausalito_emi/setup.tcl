@@ -18,6 +18,7 @@ set partition_rows {
   south MX {u_port4 u_port5 u_port6 u_port7}
 }
 set macro_halo 2.16
+set macro_pin_via_keepout 0.08
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_min_width 6.0
@@ -119,9 +120,15 @@ set partition_insertion 350
 set pad_step 15
 set tap_buffer_delay 80
 set tap_reach 25
-set read_clock_offset -60
+source flow/sausalito_emi/schedule.tcl
+set read_clock_offset [dict get $schedule */rclk]
+
+# The partition's own clk_tm registers stand 193 to 203 ps behind its pin at SS, on its routed
+# database. The top's clk_tm output registers are put level with them.
+set partition_tm_insertion 198
 
 # scan: the partitions' chains pass through, the top's own follow them, clk_core first
-set scan_domains [list clk_core [package_value TOP_CORE_CHAINS] clk_cfg [package_value TOP_CFG_CHAINS]]
+set scan_domains [list clk_core [package_value TOP_CORE_CHAINS] clk_cfg [package_value TOP_CFG_CHAINS] \
+  clk_tm [package_value TOP_TM_CHAINS]]
 set scan_first_bit $own_scan_first
 set sync_first_stage [list {*.stage1\[*} {*.stage1$*}]
