@@ -178,10 +178,15 @@ bench-%: FORCE
 mutants-%: FORCE
 	signoff run signoff/$*.toml --only mutants --out build/signoff/$*.mutants
 
+# line and branch coverage of the testbench's runs, with the exclusions in each level's config
+coverage-%: FORCE
+	signoff run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
+
 # what every landing runs: the bench, the partition through placement with its gate, check and
 # proof, and early sign-off on both levels
 ci: gate-emi_port check-emi_port equiv-emi_port early
-CI_STEPS := docs bench-emi_port bench-sausalito_emi mutants-emi_port mutants-sausalito_emi gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
+CI_STEPS := docs bench-emi_port bench-sausalito_emi coverage-emi_port coverage-sausalito_emi \
+  mutants-emi_port mutants-sausalito_emi gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
   early-emi_port early-sausalito_emi
 
 # every document parses, with warnings taken as errors
@@ -337,7 +342,7 @@ $(BUILD)/sausalito_emi/global_route.def: $(BUILD)/sausalito_emi/global_route.odb
 
 $(BUILD)/sausalito_emi/route.stamp: $(BUILD)/sausalito_emi/global_route.odb FORCE
 	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl \
-	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/repair.tcl,$(PNR) $(VTS))
+	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/repair.tcl tools/hooks/routed_repair.tcl,$(PNR) $(VTS))
 
 $(BUILD)/sausalito_emi/route.odb: $(BUILD)/sausalito_emi/route.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
@@ -361,3 +366,30 @@ clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
 
 FORCE:
+
+# extracted parasitics of a level's final database, also a view for hand-off
+$(BUILD)/%/final.spef: $(BUILD)/%/final.odb flow/common/spef.tcl
+	@mkdir -p $(@D)/logs
+	OUT=$(@D) $(call pnr,flow/common/spef.tcl,$(@D)/logs/spef.log) || { tail -30 $(@D)/logs/spef.log; exit 1; }
+
+$(foreach level,$(ROUTED_LEVELS),$(eval views-$(level): $(BUILD)/$(level)/final.spef))
+
+# Flat timing of the top with every partition on its own netlist and parasitics, one session
+# for each mode and corner. Every session runs, whatever an earlier one found.
+FLAT ?= build/flat
+FLAT_TOP_NETLIST ?= $(BUILD)/sausalito_emi/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/sausalito_emi/final.spef
+FLAT_PORT_NETLIST ?= $(BUILD)/emi_port/final.v
+FLAT_PORT_SPEF ?= $(BUILD)/emi_port/final.spef
+FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) checks/flat_timing.tcl
+	@mkdir -p $(FLAT)
+	@failed=0; for session in $(FLAT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; rm -f $(FLAT)/$${mode}_$$corner.txt; \
+	  MODE=$$mode CORNER=$$corner OUT=$(FLAT) MACRO_LIBS="$(SRAM_LIB)" \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) PORT_NETLIST=$(FLAT_PORT_NETLIST) PORT_SPEF=$(FLAT_PORT_SPEF) \
+	    $(PNR) checks/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	  cat $(FLAT)/$${mode}_$$corner.txt 2>/dev/null || { echo "flat timing $$mode $$corner: no report, see $(FLAT)/$${mode}_$$corner.log"; failed=1; }; \
+	done; exit $$failed

@@ -1069,8 +1069,8 @@ registers, and the period is 1,052.6 ps.
      - partition, 550 ps from its pin
    * - partition output register to top register (rout_*, tel_*,
        csr_rdata, csr_rvalid)
-     - partition, 600 ps to its pin
-     - top, 400 ps from the partition pin
+     - partition, 400 ps to its pin
+     - top, 600 ps from the partition pin
    * - arbiter to grant input register
      - top, 300 ps to the partition pin
      - partition, 700 ps from its pin

@@ -8,3 +8,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set cts_setup_margin 0
 set route_setup_margin 0
 set route_layer_adjustment 0.25
+
+# Estimates at the tree and at global route foretell extraction. On the platform's layer values
+# alone, global route put the east end of the register tree 130 ps late, where extraction of the
+# routed top found the whole tree within 80 ps, and hold repair padded for the difference.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules

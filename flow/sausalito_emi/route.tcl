@@ -12,5 +12,9 @@ set_propagated_clock [all_clocks]
 # detailed route on the repaired global route's guides
 read_guides $out/reports/global_route_repaired.guide
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Repair on the routed wires ends the misses that estimates left, and takes the router's command
+# from the tool hooks.
+source tools/hooks/routed_repair.tcl
 check_antennas -report_file $out/reports/route_antennas.rpt
 write_db $out/route.odb

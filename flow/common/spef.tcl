@@ -1,0 +1,7 @@
+read_db $::env(OUT)/final.odb
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics
+
+# written under another name first, so that a run that stops leaves no file for make to take as done
+write_spef $::env(OUT)/final.spef.part
+file rename -force $::env(OUT)/final.spef.part $::env(OUT)/final.spef
