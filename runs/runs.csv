@@ -33,3 +33,12 @@ make-2,sausalito_emi,cts,-0.3500,-10.4978,-0.0551,,,4411.9,1d9650d,hold repair s
 make-2,sausalito_emi,global_route,-0.3459,-22.0958,-0.0565,474 edges over adjusted capacity (0 over tracks),,4411.9,1d9650d,before repair
 make-2,sausalito_emi,global_route,-0.3441,-12.1110,0.0100,495 edges over adjusted capacity (0 over tracks),,4771.5,1d9650d,after repair; deparser outputs -19.3 ps; prs_valid to the parser clock gates -115.1 ps; hold buffers 21.2%; placed netlist equivalent to the RTL
 signoff-3,emi_port,signoff,0.0829,0.0,0.0059,0,0,4649.5,1336901,SIGNOFF PASS; 28 checks; gate-level 24 of 24; mutants and coverage pass
+make-3,sausalito_emi,cts,0.0125,0.0,0.0082,,,,2a9ab0d,clk_tm output registers behind pads at 484.3 ps for 485.3 ps; register files off the M4 tracks
+make-3,sausalito_emi,global_route,-0.1161,-3.6935,0.0059,,,,2a9ab0d,after repair; estimates put the east end of the register tree 130 ps late; hold share 4.5% before repair
+make-3,sausalito_emi,route,,,,,,,2a9ab0d,stopped at once: DRT-0073 on 1680 register-file pins off their tracks
+make-4,sausalito_emi,global_route,-0.0577,-0.2639,0.0120,704 edges over adjusted capacity (0 over tracks),,,97efd8f,register files on M4 tracks; hold share 7.6%; pin windows still narrow
+make-4,sausalito_emi,route,,,,,9912,,97efd8f,stopped after four rounds; M5 spacing and M6 shorts at the partitions' pin edges
+make-5,sausalito_emi,global_route,-0.0552,-1.4923,0.0061,,,,97efd8f,pin windows as wide as a wide shape's spacing; hold share 11.3%
+make-5,sausalito_emi,final,-0.0793,-5.3836,0.0097,,0,4873.1,97efd8f,routed clean; extracted spread 79 ps; hold buffers from global-route estimates on chains with 389 ps of hold slack
+make-6,sausalito_emi,global_route,-0.1001,-0.5469,0.0061,894 edges over adjusted capacity (0 over tracks),,,4665170,estimates foretell extraction; clock spread still 125 ps estimated
+make-6,sausalito_emi,final,-0.0080,-0.0080,0.0142,,0,5046.0,4665170,routed repair three rounds; spread 77 ps; hold share 8.5%; SLVT 3.4%; insertion 582 ps and register-file schedule miss the figures check

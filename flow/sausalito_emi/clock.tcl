@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The pads below are counted on estimates that foretell extraction. On the platform's layer
+# values the partition pins came out 12 ps later after the tree than once routed and extracted.
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
 set spine_bottom [expr {double([[[$block findInst [lindex $partition_rows 5 0]] getBBox] yMax]) / $dbu}]
 set spine_top [expr {double([[[$block findInst [lindex $partition_rows 2 0]] getBBox] yMin]) / $dbu}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]

@@ -17,46 +17,11 @@ global_route -guide_file $out/reports/global_route.guide -congestion_report_file
 estimate_parasitics -global_routing
 stage_report global_route
 
-# The register tree gains more on global-route wires than the H-tree to the partitions, so
-# pads come off the register chain while the registers stand later than the partitions' flops
-# by more than half a pad.
-proc partition_flops {} {
-  set total 0.0
-  set pins [get_pins -quiet u_port*/clk_core]
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival [get_full_name $pin] SS]}]
-  }
-  expr {$total / [llength $pins] + $::partition_insertion}
-}
-set block [ord::get_db_block]
-set pads [lsort -dictionary -decreasing [lmap inst [$block getInsts] {
-  expr {[string match clk_core_registers_pad* [$inst getName]] ? [$inst getName] : [continue]}
-}]]
+# The pads of the register chain stay as the tree left them. The global-route estimates put the
+# register tree up to 90 ps later than extraction of the routed top found it, and taking pads
+# off on them left the top's registers early.
 lassign [latency_spread clk_core SS] low mean high
-set removed 0
-global_route -start_incremental
-foreach name $pads {
-  if {$mean - [partition_flops] < $pad_step} break
-  set pad [$block findInst $name]
-  set input [[$pad findITerm A] getNet]
-  set output [[$pad findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  $pad setDoNotTouch false
-  odb::dbInst_destroy $pad
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-  estimate_parasitics -placement
-  lassign [latency_spread clk_core SS] low mean high
-  incr removed
-}
-global_route -end_incremental
-estimate_parasitics -global_routing
-lassign [latency_spread clk_core SS] low mean high
-puts [format "global_route: %d register pads off, registers %.1f to %.1f ps, partition flops about %.1f ps" \
-  $removed $low $high [partition_flops]]
+puts [format "global_route: registers %.1f to %.1f ps, mean %.1f ps, on global-route estimates" $low $high $mean]
 
 # Repair on global routes is timing alone. Slew and load were repaired at placement and
 # after the tree, and a second slew repair here, with its margin for routing, buffered 22,800
