@@ -1,4 +1,4 @@
-# simulator command lines for the top-level testbench (Verilator and Poppy)
+# simulator command lines for the testbenches (Verilator and Poppy)
 
 FLOW_HOME ?= /opt/orfs/flow
 SIM_BUILD ?= build/tb
@@ -47,6 +47,38 @@ sim-fourstate: $(SIM_BUILD)/files.f
 	  last=$$(grep -v -e '^poppy: ' -e ': warning: ' -e '^FIGURE ' $(SIM_BUILD)/poppy_$$test.log | tail -n 1); \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	  printf '%-12s %s\n' $$test "$$(grep -m 1 -e '^ERROR' -e 'BENCH PASS' $(SIM_BUILD)/poppy_$$test.log)"; \
+	done; exit $$status
+
+# the partition alone, with a traffic manager at its own pins
+LINK_TESTS ?= restart core_reset tm_reset both_resets
+LINK_BENCH := tb/emi_reference.sv tb/emi_port_link_tb.sv
+
+.PHONY: sim-link sim-link-fourstate
+
+$(SIM_BUILD)/link/Vemi_port_link_tb: $(SIM_RTL) $(LINK_BENCH)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+	  --top-module emi_port_link_tb --build-jobs $(SIM_THREADS) -CFLAGS -O1 --Mdir $(SIM_BUILD)/link \
+	  -o Vemi_port_link_tb $(SIM_RTL) $(SIM_KIT_MODELS) $(LINK_BENCH)
+
+sim-link: $(SIM_BUILD)/link/Vemi_port_link_tb
+	@status=0; for test in $(LINK_TESTS); do \
+	  $(SIM_BUILD)/link/Vemi_port_link_tb +test=$$test +seed=$(SIM_SEED) +verilator+quiet > $(SIM_BUILD)/link_$$test.log 2>&1; \
+	  last=$$(grep -v -e '^- ' $(SIM_BUILD)/link_$$test.log | tail -n 1); \
+	  if [ "$$last" = "BENCH PASS" ]; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	  printf '%-12s %-5s %s\n' $$test $$verdict "$$(grep -m 1 ERROR $(SIM_BUILD)/link_$$test.log)"; \
+	done; exit $$status
+
+$(SIM_BUILD)/link_files.f: $(SIM_RTL) $(LINK_BENCH)
+	mkdir -p $(SIM_BUILD)
+	printf '%s\n' $(SIM_RTL) $(SIM_KIT_MODELS) $(LINK_BENCH) > $@
+
+sim-link-fourstate: $(SIM_BUILD)/link_files.f
+	@status=0; for test in $(LINK_TESTS); do \
+	  poppy sim -f $(SIM_BUILD)/link_files.f --top emi_port_link_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
+	    +test=$$test +seed=$(SIM_SEED) > $(SIM_BUILD)/poppy_link_$$test.log 2>&1 || status=1; \
+	  last=$$(grep -v -e '^poppy: ' -e ': warning: ' $(SIM_BUILD)/poppy_link_$$test.log | tail -n 1); \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	  printf '%-12s %s\n' $$test "$$(grep -m 1 -e '^ERROR' -e 'BENCH PASS' $(SIM_BUILD)/poppy_link_$$test.log)"; \
 	done; exit $$status
 
 # four states from power-up: no control output may be unknown once reset has acted
