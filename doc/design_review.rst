@@ -326,7 +326,10 @@ project's table of runs.
      - A restart flag, set by the side's own reset in READY and kept until the
        phase reaches STOPPED, holds the side down and drives it through a
        teardown that the peer acknowledges.
-     - test=link_restart, the link model, and the FIFO's unit simulation
+     - test=restart of the partition link testbench, where the traffic
+       manager sees the partition's own tm_link_up and reaches the read side
+       in READY, test=link_restart, the link model, and the FIFO's unit
+       simulation
    * - R30
      - The link model with a traffic manager that keeps a descriptor while
        tm_link_up is low: the region of that packet misses, a reset clears
@@ -386,7 +389,10 @@ project's table of runs.
        registers take a clk_tm scan chain of their own (bit 52).
      - test=reset_core (DESC_DROPPED rises by exactly two at a link fall),
        test=reset_tm, test=reset_phase and test=link_restart (outputs low from
-       the second edge of a tm reset, drops counted at every fall), and run:
+       the second edge of a tm reset, drops counted at every fall), the
+       partition link testbench for the partition's own pins, which the
+       register hides from the top-level testbench (test=restart, and
+       test=core_reset with exactly one drop counted at a fall), and run:
        top sign-off timing in both modes
 
 Each run named here is part of the testbench's regression or of the flow's

@@ -809,7 +809,8 @@ interface:
    * - short core reset while the read side is in READY
      - the phase kept no trace of the reset, the link stayed up, and a
        descriptor written before the reset landed as valid
-     - restart flag in the link phase; test=link_restart
+     - restart flag in the link phase; test=restart of the partition link
+       testbench and test=link_restart
    * - traffic manager that keeps a descriptor across a link fall
      - the descriptor lands as valid after the reset cleared the missed bit
      - rule TM2; test=link_restart

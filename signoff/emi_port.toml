@@ -10,6 +10,18 @@ gds = "build/flow/emi_port/final.gds"
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
+# the partition alone, with a traffic manager at its own pins
+[[extra_bench]]
+top = "emi_port_link_tb"
+files = ["tb/emi_reference.sv", "tb/emi_port_link_tb.sv"]
+plusargs = [
+  "+test=restart +seed=1",
+  "+test=restart +seed=2",
+  "+test=core_reset +seed=3",
+  "+test=tm_reset +seed=4",
+  "+test=both_resets +seed=5"
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
