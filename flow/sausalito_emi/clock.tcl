@@ -15,13 +15,15 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -no_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# buffers put in by hand, kept out of later repairs
+# Buffers put in by hand, kept out of later repairs. Each output net takes the buffer's name
+# with _out, because a net named like an instance is read as that instance's pin in SPEF, and
+# sign-off then timed the clk_tm H-tree without its wires.
 set hand_buffers {}
 proc add_clock_buffer {cell name location input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

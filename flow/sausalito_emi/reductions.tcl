@@ -180,7 +180,7 @@ proc chain_reductions {pins columns gate_or2 gate_or3} {
         set previous ""
         set column 0
         foreach pair $order {
-          set out [odb::dbNet_create $block "${base}_${side}_$column"]
+          set out [odb::dbNet_create $block "${base}_${side}_${column}_out"]
           set in [list [dict get $inputs [lindex $pair 0]] [dict get $inputs [lindex $pair 1]]]
           if {$previous eq ""} {
             add_gate $gate_or2 "${base}_${side}_$column" $in $out
