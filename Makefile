@@ -341,8 +341,8 @@ $(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.sta
 $(BUILD)/sausalito_emi/global_route.def: $(BUILD)/sausalito_emi/global_route.odb ;
 
 $(BUILD)/sausalito_emi/route.stamp: $(BUILD)/sausalito_emi/global_route.odb FORCE
-	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl \
-	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/repair.tcl tools/hooks/routed_repair.tcl,$(PNR) $(VTS))
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl flow/sausalito_emi/tune.tcl \
+	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/schedule.tcl flow/sausalito_emi/repair.tcl tools/hooks/routed_repair.tcl,$(PNR) $(VTS))
 
 $(BUILD)/sausalito_emi/route.odb: $(BUILD)/sausalito_emi/route.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports

@@ -13,6 +13,9 @@ set_propagated_clock [all_clocks]
 read_guides $out/reports/global_route_repaired.guide
 detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# clock pads and register-file taps on the routed wires
+source flow/$level/tune.tcl
+
 # Repair on the routed wires ends the misses that estimates left, and takes the router's command
 # from the tool hooks.
 source tools/hooks/routed_repair.tcl
