@@ -284,12 +284,11 @@ abstract-%: $(BUILD)/%/views/views.stamp FORCE
 	python3 checks/abstract.py $(BUILD)/$*/views/$*.lef $(BUILD)/$*/final.def $(TECH_LEF)
 
 # GDS from the final DEF and the cells' layouts
-# The top's GDS leaves the partitions as empty cells, which sign-off fills from the partition's
-# own GDS; the hand-off copy is merged.
-GDS_EMPTY_emi_port := fake.*
-GDS_EMPTY_sausalito_emi := fake.*|emi_port
-$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS)" GDS_ALLOW_EMPTY="$(GDS_EMPTY_$*)" \
+# The top's GDS takes each partition from the partition's own GDS, so that it is drawn as the
+# partition was signed off. The register files have no layout.
+GDS_MACROS_sausalito_emi := $(BUILD)/emi_port/final.gds
+$(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py $$(GDS_MACROS_$$*)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS) $(GDS_MACROS_$*)" GDS_ALLOW_EMPTY="fake.*" \
 	  $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $< $@ > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -30 $(BUILD)/$*/logs/gds.log; exit 1; }
 
 # a picture of the routed level
@@ -301,7 +300,7 @@ picture-final-%: $(BUILD)/%/final.def
 # runs to the end whatever an earlier one did, and the count of failed steps decides.
 SIGNOFF_OUT ?= build/signoff
 signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
-	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
 SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
   signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing sim-xcheck handoff
@@ -316,10 +315,7 @@ handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp $(BUILD)/%/final.sp
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
 	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib \
 	  $(BUILD)/$*/final.v $(BUILD)/$*/final.spef constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
-	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" \
-	  CELL_GDS="$(CELL_GDS) $(if $(filter sausalito_emi,$*),$(BUILD)/emi_port/final.gds)" GDS_ALLOW_EMPTY="fake.*" \
-	  $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $(BUILD)/$*/final.def $(HANDOFF)/$*/$*.gds \
-	  > $(BUILD)/$*/logs/handoff_gds.log 2>&1 || { tail -30 $(BUILD)/$*/logs/handoff_gds.log; exit 1; }
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
 	cd $(HANDOFF)/$* && sha256sum * > SHA256SUMS
 
 .PHONY: handoff

@@ -115,10 +115,8 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# Gray pointers, the Gray drop count, sampled resets and qualified FIFO words cross between clk_tm and clk_core
-# inside every partition. A pointer steps at most once a clk_core period, so 600 ps, with up to 100 ps of
-# launch-clock spread, keeps the skew between its bits below one step.
+# At the top only each partition's link status crosses from clk_tm into clk_core, into the status
+# register's synchronizer. It is bounded like the partitions' own crossings, whose 600 ps keep
+# the skew between a pointer's bits below one step; nothing crosses the other way at this level.
 set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
-set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
 set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]
-set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]

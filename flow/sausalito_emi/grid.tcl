@@ -19,8 +19,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.08
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 11.0 -pitch 25.2 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 11.0 -pitch 25.2 -offset 3.0
+# M8 and M9 carry no signals, so their straps stand at a pitch of 12.6 um. At 25.2 um the
+# static drop at the partitions' supply pins was 2.65%, against 2%.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.7 -pitch 12.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.7 -pitch 12.6 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
