@@ -233,6 +233,13 @@ read_parasitics
 # first. The parasitics are read again after it, because a load set after them is timed wrongly.
 set ::clock_tree_built 1
 read_constraints $sdc
+
+# The top's constraints bound only what crosses clocks at the top. Inside each partition the
+# FIFO's pointers, phases and sampled resets also cross from clk_core to clk_tm, under the
+# partition's own bound, which holds here as in the partition's constraints.
+set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tm]
+
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
     set_propagated_clock $clock

@@ -217,7 +217,33 @@ foreach {cell short} {BUFx4_ASAP7_75t_R 60 BUFx2_ASAP7_75t_R 12} {
 puts [format "cts: clk_tm registers from %.1f to %.1f ps, mean %.1f ps, with %d pads, for %.1f ps" \
   $tm_low $tm_high $tm_mean $pads $tm_target]
 
-# register-tree nets of clk_core near a point, each with its driver's arrival at SS
+# whether a clock buffer stands behind a clock gate
+proc behind_gate {inst} {
+  for {set hop 0} {$hop < 64} {incr hop} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set inst $driver
+  }
+  error "clock path of [$inst getName] longer than 64 buffers"
+}
+
+# Nets of the clk_core register tree near a point, each with its driver's arrival at SS. Nets
+# behind a clock gate are no taps: a register file hung there was clocked only while the
+# parser input took a region, which sign-off's equivalence and gate-level runs caught.
 proc register_taps {} {
   set block [ord::get_db_block]
   set taps {}
@@ -226,7 +252,7 @@ proc register_taps {} {
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {![string match BUF* [[$inst getMaster] getName]] || [behind_gate $inst]} continue
       set arrival [clock_arrival [$inst getName]/[[$iterm getMTerm] getName] SS clk_core]
       if {$arrival eq ""} continue
       lappend taps [list $net $arrival [pin_point $iterm]]
