@@ -10,6 +10,7 @@ A second review of the changed plan found R12 to R16, and a review of the plan
 as changed after that found R17 to R28. Later work that changes the
 architecture is reviewed in the same way, and its findings are added to this
 table. R35 was found in the timing of the top's global route, not by a review.
+An independent review of the change in R35 found R36 to R43.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
 project's table of runs.
@@ -394,6 +395,98 @@ project's table of runs.
        register hides from the top-level testbench (test=restart, and
        test=core_reset with exactly one drop counted at a fall), and run:
        top sign-off timing in both modes
+
+   * - R36
+     - Behind the registers of R35 the traffic manager sees tm_link_up one
+       clk_tm cycle after the partition. A traffic manager that keeps TM1
+       can then no longer put a descriptor into the FIFO while the read side
+       still waits in READY, so the short core reset of R29 is never reached
+       through the top's pins. The restart flag stuck at 0 survived the
+       top-level testbench.
+     - serious
+     - The partition link testbench drives the partition's own pins, where a
+       traffic manager reaches the read side in READY (commit 513dbcb).
+     - test=restart, test=core_reset, test=tm_reset and test=both_resets of
+       the partition link testbench, partition mutants 30 of 30
+   * - R37
+     - The interface said that a descriptor sampled at edge e is accepted when
+       tm_link_up is high in cycle e, against its own table of the link's
+       fall. With F the edge at which the pin's tm_link_up falls, the
+       descriptors sampled at F-2 and F-1 see the link high in their cycle
+       and are lost without a count, because the partition's own link fell
+       at F-1.
+     - minor
+     - The interface gives the outcome from tm_link_up in cycles e and e+2
+       and the FIFO's fill, with the rise and the short rise after a restart.
+     - test=reset_core, one descriptor per port on consecutive edges across a
+       core reset's link fall at four phases, counted when sampled at F or
+       F+1 and not counted from F-3 to F-1. The core reset drops the FIFO's
+       entries, so a write at F-3 is not seen at the top's pins.
+   * - R38
+     - The top's sixteen clk_tm registers are balanced at SS only, with pads
+       counted against a fixed 198 ps for the partition's clk_tm latency
+       behind its pin. On the routed top they lead the partitions' clk_tm
+       registers by about 22 ps at SS and 38 ps at FF. Hold repair then
+       buffers 431 descriptor inputs (11% of the top's hold-buffer area), and
+       the flat timing of the tm_credit outputs misses hold at FF by 12.8 ps.
+     - minor
+     - Open. The clk_tm branch is to be tuned on the routed top at both
+       corners, against a stated window. The specification gives the rule
+       (level with the partitions' clk_tm registers) in place of the
+       global-route latencies.
+     - flat timing across the hierarchy at SS and FF, and the top's
+       hold-buffer share
+   * - R39
+     - The partition's settings and the top's both give a partition's scan
+       chains 500 ps (2,000 ps in shift) at their own edge, from the same
+       mean arrival, which leaves the top 0 ps for its wire from the
+       partition pin to the die pin. The split table had no scan row.
+     - minor
+     - Open. A split such as 300 ps for the partition and 200 ps for the top
+       changes the partition's settings, and the partition must then be laid
+       out again. The split table gives the scan rows as the settings stand
+       and states that they do not add up.
+     - flat timing across the hierarchy, scan paths against their split
+   * - R40
+     - The interface gave tm_credit and tm_link_up a reset value of 0 at the
+       top's pins. In the first cycle of a tm reset the pins still show the
+       partition's last values, which can be a credit with the link up, and
+       at power-up they settle only from the third clk_tm edge.
+     - minor
+     - The interface states both, and that a credit seen in the first cycle
+       of a tm reset belongs to the old session and is void under TM2.
+     - text, and the testbench judges both pins from the second edge of a tm
+       reset and from the third at power-up
+   * - R41
+     - TM1 said that the traffic manager sends only while tm_link_up is high,
+       without the edges at which it samples the link and drives a
+       descriptor, so the count at a fall did not follow from it. The
+       testbench's rise of exactly two holds for a traffic manager that sends
+       at the last edge at which it saw the link high, in the next cycle.
+     - minor
+     - TM1 names the edge of the decision and the delay d to the edge at which
+       the top samples the descriptor, and the interface gives d+1 counted
+       drops at a fall.
+     - test=reset_core (d = 1, DESC_DROPPED rises by exactly two)
+   * - R42
+     - STATUS bit [8+p] was described as one clk_tm cycle ahead of the pin.
+       It reads the partition's tm_link_up through a two-stage synchronizer,
+       so it changes at the second or third clk_core edge after the
+       partition's output, mostly after the pin, and the one-cycle rise
+       during a restart can show for one or two clk_core cycles or not at
+       all.
+     - minor
+     - The interface gives that bound.
+     - text
+   * - R43
+     - The top's sign-off settings listed none of its clock-domain crossings,
+       the STATUS synchronizer ``u_register_access.u_link_sync`` among them,
+       so the crossing check at the top did not know the design's own
+       synchronizers.
+     - minor
+     - The top's crossings are listed in its sign-off settings (commit
+       f5bace8).
+     - run: the crossing check of the top
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

@@ -487,14 +487,44 @@ tm_link_up, and the top registers both once more on clk_tm, so at the top's
 pins they follow the partition's by exactly one clk_tm cycle. tm_desc_valid and
 tm_desc_data are not registered at the top and reach the partition's pin
 register directly. This section gives the link as the top's pins show it. At
-the partition's own pins tm_credit and tm_link_up are one cycle earlier, and a
-descriptor is accepted at an edge at which tm_desc_valid and tm_link_up are
-both sampled high and the FIFO is not full.
+the partition's own pins tm_credit and tm_link_up are one cycle earlier, so
+every rule below holds there with each cycle of tm_link_up taken one cycle
+earlier.
 
-A descriptor sampled at clk_tm edge e is accepted when tm_link_up is high in
-cycle e, that is, when tm_link_up is still high at edge e+1, and the FIFO is
-not full. It is registered at the partition's pin and written into the FIFO one
-cycle later. The FIFO holds sixteen descriptors.
+A descriptor is registered at the partition's pin at the edge at which it is
+sampled and written into the FIFO one cycle later. The FIFO holds sixteen
+descriptors. The outcome of a descriptor sampled at clk_tm edge e follows from
+tm_link_up in cycles e and e+2, which the traffic manager samples at edges e+1
+and e+3, and from the FIFO's fill in cycle e.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 18 42
+
+   * - tm_link_up in cycle e
+     - tm_link_up in cycle e+2
+     - FIFO in cycle e
+     - Outcome
+   * - high
+     - high
+     - not full
+     - Written into the FIFO at edge e+1.
+   * - high
+     - high
+     - full
+     - Dropped and counted in DESC_DROPPED.
+   * - high
+     - low
+     -
+     - Lost without a count.
+   * - low
+     -
+     -
+     - Dropped and counted in DESC_DROPPED, unless the clk_tm side is in
+       reset.
+
+A descriptor sampled while the clk_tm side is in reset is lost without a
+count. Under rule TM1 the FIFO is never full when a descriptor arrives.
 
 The traffic manager counts one credit at each clk_tm edge at which tm_credit
 is high. tm_credit is first high in the cycle in which tm_link_up rises, and it
@@ -506,12 +536,9 @@ of the read. No more than sixteen credits are ever outstanding. With the FIFO
 empty, a descriptor sampled at a clk_tm edge is written into the scoreboard no
 more than eight clk_core cycles later.
 
-A descriptor sampled at edge e while tm_link_up is low in cycle e, or while the
-FIFO is full, is dropped and counted in DESC_DROPPED, unless the clk_tm side is
-itself in reset. When tm_link_up falls, all credits that the traffic manager
-holds are void. With F the clk_tm edge at which tm_link_up falls, so that it is
-high in cycle F-1 and low in cycle F, a descriptor sampled near the fall has
-this outcome.
+When tm_link_up falls, all credits that the traffic manager holds are void.
+With F the clk_tm edge at which tm_link_up falls, so that it is high in cycle
+F-1 and low in cycle F, a descriptor sampled near the fall has this outcome.
 
 .. list-table::
    :header-rows: 1
@@ -533,6 +560,25 @@ descriptor arrives while the link is down and is dropped and counted like any
 other. The traffic manager must treat the descriptors dropped at a fall, with
 or without a count, as lost, and their regions will miss. Credits are counted
 from zero again after the next rise.
+
+A traffic manager that decides at edge k and whose descriptor is sampled at
+edge k+d (rule TM1) last samples the link high at F. The descriptors that it
+sends at edges F-d to F are sampled at F to F+d and counted, and those sent at
+F-d-2 and F-d-1 are lost without a count. One that sends at each of those edges
+therefore raises DESC_DROPPED by exactly d+1 at a fall outside a tm reset,
+which is two for a traffic manager that drives a descriptor in the cycle after
+the edge at which it decided (d = 1). At a fall caused by a tm reset nothing
+is counted.
+
+With R the clk_tm edge at which tm_link_up rises for good, so that it is low in
+cycle R-1 and high from cycle R on, a descriptor sampled at R-1 or earlier is
+dropped and counted, unless the clk_tm side is in reset, and one sampled at R
+or later is written. The one sampled
+at R was presented while the pin still showed the link low, and TM1 does not
+allow it. After the short rise of `Reset handshake of the descriptor FIFO`_,
+in which tm_link_up is high in cycle R only, the descriptor sampled at R is
+lost without a count, and every one sampled from R+1 on, which includes those
+that TM1 allows, is dropped and counted.
 
 Descriptor layout
 ~~~~~~~~~~~~~~~~~
@@ -881,8 +927,8 @@ Top registers
      - STATUS
      - RO
      - 0x00000000
-     - [0] sweep done (as mac_link_up), [8+p] partition p's tm_link_up as
-       seen in clk_core, one clk_tm cycle ahead of the pin
+     - [0] sweep done (as mac_link_up), [8+p] partition p's own tm_link_up
+       through a synchronizer
    * - 0x0010 + p
      - MAC_CREDIT[p]
      - RO
@@ -917,6 +963,15 @@ Top registers
 Here p is 0 to 7, a is 0x00 to 0xFF and q is 0 to 1,023. Other addresses are
 unmapped. The telemetry words are cleared by the sweep that follows a core
 reset.
+
+STATUS bit [8+p] samples partition p's own tm_link_up, which changes one clk_tm
+cycle before the pin, through a two-stage synchronizer on clk_core. The bit
+changes at the second or third clk_core edge after the partition's output
+changes. It can therefore change up to two clk_core cycles after the pin, or
+a few tens of picoseconds before it. The one-cycle rise of tm_link_up after a
+core reset that caught the read side in READY (`Reset handshake of the
+descriptor FIFO`_) shows in the bit for one or two clk_core cycles, or not at
+all.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -1107,6 +1162,9 @@ In this table E is the edge at which a region reads its tag (A+1).
        link fell. Dropped and counted (`Descriptor link`_).
    * - descriptor sampled at either of the two edges before tm_link_up falls
      - Not written, and dropped without a count.
+   * - descriptor sampled at the edge at which tm_link_up rises for good
+       (which TM1 excludes)
+     - Written into the FIFO (`Descriptor link`_).
 
 Resets
 ------
@@ -1179,6 +1237,14 @@ progress when rst_core_n is asserted either is acknowledged before the reset
 takes effect or is performed again after it (`Register port`_). cfg_ack is
 zero from the first clk_cfg edge at which rst_cfg_n is seen low.
 
+tm_credit and tm_link_up pass a register at the top that has no reset, and
+they are at their reset values from the second clk_tm edge of a tm reset. In
+the cycle that starts at the first edge the pins still show the partition's
+last values, which can be a credit with the link up. That credit belongs to the
+session that the reset ends and is void under TM2. At power-up the pins are at
+their reset values from the third clk_tm edge with rst_tm_n low, because the
+partition's reset synchronizer can catch the reset only at its first edge.
+
 Rules on the traffic manager and the MAC
 ----------------------------------------
 
@@ -1192,10 +1258,14 @@ traffic manager and the MAC keep them.
    * - Rule
      - Statement
    * - TM1
-     - The traffic manager sends a descriptor only while tm_link_up is high.
-       At each clk_tm edge, the descriptors sampled since tm_link_up last
-       rose, counting the one at that edge, must not outnumber the credits
-       sampled since that rise at or before that edge.
+     - The traffic manager decides at a clk_tm edge k on the values of
+       tm_link_up and tm_credit that it samples at k, and the descriptor that
+       it then drives is sampled by the top at edge k+d, where the delay d
+       (0 or more) is fixed by the traffic manager's design. It sends only at
+       an edge at which it samples tm_link_up high. At each such edge k, the
+       descriptors that it has sent since it first sampled tm_link_up high
+       after a low sample, counting the one decided at k, must not outnumber
+       the credits that it has sampled high since then, at k included.
    * - TM2
      - When tm_link_up falls, the traffic manager drops all credits it holds
        and treats the descriptors in flight as lost. A descriptor that was not

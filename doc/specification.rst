@@ -667,10 +667,11 @@ pins at about 245 ps, so that partition flip-flops sit at 595 ps from the root.
 The top's own flip-flops are balanced to 595 ps. The spread across the
 hierarchy is at most 100 ps. clk_tm enters at the middle of the north edge and
 reaches the eight partition pins. A branch of its own reaches the top's sixteen
-clk_tm output registers, padded so that their mean arrival matches the mean
-arrival at the partitions' own clk_tm registers, which was about 511 ps at SS
-and 295 ps at FF from the port at the top's global route. clk_cfg enters on the
-south edge.
+clk_tm output registers. These registers must stand level with the partitions'
+clk_tm registers at both corners, at the clock's arrival at the partition pins
+plus the partition's own clk_tm latency behind its pin, so that the clk_tm
+budgets of both sides count from one latency. clk_cfg enters on the south
+edge.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -1085,6 +1086,22 @@ registers, and the period is 1,052.6 ps.
    * - top's output register to the traffic manager (clk_tm)
      - top, 552.6 ps to the port
      - outside 500 ps
+   * - tester to a partition's scan chain (scan_in, clk_core and clk_tm)
+     - outside 500 ps at the die pin (2,000 ps in shift), and the partition's
+       settings take the same arrival at its own pin, which leaves the top
+       0 ps
+     - partition, 500 ps (clk_core) or 552.6 ps (clk_tm) from its pin
+   * - a partition's scan chain to the tester (scan_out, clk_core and clk_tm)
+     - partition, 500 ps (clk_core) or 552.6 ps (clk_tm) to its pin
+     - outside 500 ps at the die pin (2,000 ps in shift), counted from the
+       same mean arrival as the partition's, which leaves the top 0 ps
+
+The two scan rows give the constraints as they stand, and they do not add up.
+The partition's settings and the top's both put the outside delay of a
+partition's chain at their own edge, from the same mean arrival, so nothing
+is left for the top's wire between the partition pin and the die pin. The top
+meets its settings only where the partition uses less than its share. The same
+holds in shift with 2,000 ps at both levels.
 
 The scoreboard read address is taken by the macro straight from rin_tag, so an
 early scoreboard read clock is paid for on that path. With the 450 ps of the top,

@@ -211,6 +211,10 @@ module emi_tb;
   int tm_launched_after_reset[PORTS];
   int tm_counted_at_fall[PORTS];
   int tm_down_edges[PORTS];
+  longint tm_only_at[PORTS];
+  longint tm_last_launch[PORTS];
+  longint tm_fall_edge[PORTS];
+  longint tm_edge;
   int tm_released_edges;
   int tm_shortest_down;
   int tm_discarded;
@@ -238,6 +242,7 @@ module emi_tb;
   endfunction
 
   always @(posedge clk_tm) begin
+    tm_edge++;
     if (!rst_tm_n)
       tm_reset_edges <= tm_reset_edges + 1;
     else
@@ -300,6 +305,7 @@ module emi_tb;
           else if (tm_launched[p][k] == SENT_VOID)
             model.descriptor_dropped(p, 1, 0);
         tm_counted_at_fall[p] = (tm_launched[p][0] != 0) + (tm_launched[p][1] != 0);
+        tm_fall_edge[p] = tm_edge;
         model.link_lost(p, cycle);
       end
       tm_launched[p][1] = tm_launched[p][0];
@@ -332,7 +338,7 @@ module emi_tb;
       end
       tm_link[p] = link_now;
 
-      if (tm_queue[p].size() > 0 && !tm_hold[p]) begin
+      if (tm_queue[p].size() > 0 && !tm_hold[p] && (tm_only_at[p] < 0 || tm_only_at[p] == tm_edge)) begin
         tm_item_t item;
         item = tm_queue[p][0];
         // a descriptor that follows its region waits until the region has left, so that the region's own
@@ -364,6 +370,7 @@ module emi_tb;
           end
         end
         if (send) begin
+          tm_last_launch[p] = tm_edge;
           sent_at[item.serial] = cycle;
           tm_sent_total[p]++;
           if (item.after_region >= 0 && late_pending.exists(item.after_region)) begin
@@ -1000,6 +1007,9 @@ module emi_tb;
       tm_launched_after_reset[p] = 0;
       tm_counted_at_fall[p] = 0;
       tm_down_edges[p] = 0;
+      tm_only_at[p] = -1;
+      tm_last_launch[p] = -1;
+      tm_fall_edge[p] = -1;
       mac_rogue[p] = 0;
       tag_next[p] = 0;
       accepted_port[p] = 0;
@@ -1009,6 +1019,7 @@ module emi_tb;
         tag_taken[p][t] = 0;
       end
     end
+    tm_edge = 0;
     tm_reset_edges = 0;
     tm_reset_acted = 0;
     tm_released_edges = 0;

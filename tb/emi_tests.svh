@@ -528,6 +528,8 @@
     telemetry_read(pre_queue, 0, word);
     audit(8'hFF, 6);
     drops_at_link_fall();
+    for (int phase = 0; phase < 4; phase++)
+      drops_by_edge(phase);
     register_across_core_reset();
     $display("%0d MAC credits sent while mac_link_up was low", mac_void_sent);
     if (mac_void_sent == 0)
@@ -581,6 +583,74 @@
       foreach (tags[p][i])
         void'(send_packet(p, 7'(tags[p][i]), 0, random_region(), REGION_ONLY, 0));
     end
+    drain();
+  endtask
+
+  // one descriptor per port at consecutive clk_tm edges across a link fall, review finding R37
+  // With F the edge at which the pin's tm_link_up falls, a descriptor sampled at F or F+1 is counted and one sampled
+  // from F-3 to F-1 is not. The core reset drops the FIFO's entries, so none reaches the scoreboard.
+  task automatic drops_by_edge(int phase);
+    int tags[PORTS];
+    bit [31:0] count_before[PORTS];
+    bit [31:0] count_after;
+    bit [4:0] offsets_seen;
+    longint first;
+    for (int p = 0; p < PORTS; p++) begin
+      cfg_read_check(16'h0802 + 16'(256 * p), count_before[p]);
+      tm_last_launch[p] = -1;
+      tm_fall_edge[p] = -1;
+    end
+
+    @(negedge clk_tm);
+    first = tm_edge + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      tags[p] = claim_tag(p);
+      tm_only_at[p] = first + p;
+      void'(send_packet(p, 7'(tags[p]), random_descriptor(7'(tags[p]), -1), 0, DESC_ONLY, 0));
+    end
+    #(2.2 + 0.25 * phase);
+    rst_core_n = 0;
+    while (tm_link_up != 0)
+      @(posedge clk_tm);
+    @(posedge clk_tm);
+    @(negedge clk_tm);
+
+    // rule TM2: what was not presented before the fall is discarded
+    for (int p = 0; p < PORTS; p++) begin
+      tm_queue[p].delete();
+      tm_only_at[p] = -1;
+    end
+    wait_cycles(4);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_links();
+
+    offsets_seen = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      longint offset;
+      int expected;
+      cfg_read_check(16'h0802 + 16'(256 * p), count_after);
+      void'(send_packet(p, 7'(tags[p]), 0, random_region(), REGION_ONLY, 0));
+      if (tm_last_launch[p] < 0) begin
+        if (16'(count_after - count_before[p]) != 0)
+          fail($sformatf("port %0d: DESC_DROPPED rose by %0d across the link fall with no descriptor sent", p,
+                         16'(count_after - count_before[p])));
+        continue;
+      end
+      // launched at edge k and sampled at k+1, and the fall is seen at F+1
+      offset = tm_last_launch[p] + 2 - tm_fall_edge[p];
+      expected = (offset >= 0) ? 1 : 0;
+      $display("port %0d: descriptor sampled at F%s%0d, DESC_DROPPED %0d to %0d", p, (offset < 0) ? "-" : "+",
+               (offset < 0) ? -offset : offset, count_before[p], count_after);
+      if (offset >= -3 && offset <= 1)
+        offsets_seen[offset + 3] = 1;
+      if (16'(count_after - count_before[p]) != expected)
+        fail($sformatf("port %0d: descriptor sampled at F%s%0d, DESC_DROPPED rose by %0d, %0d expected", p,
+                       (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, 16'(count_after - count_before[p]),
+                       expected));
+    end
+    if (offsets_seen != 5'b11111)
+      fail($sformatf("link fall at phase %0d: samples at F-3 to F+1 covered only as %05b", phase, offsets_seen));
     drain();
   endtask
 
