@@ -291,6 +291,16 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.def flow/common/stream.py $$(GDS_MACROS_$
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_$*)" CELL_GDS="$(CELL_GDS) $(GDS_MACROS_$*)" GDS_ALLOW_EMPTY="fake.*" \
 	  $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $< $@ > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -30 $(BUILD)/$*/logs/gds.log; exit 1; }
 
+# The top's GDS puts the mirrored partitions and register files back in place after the merge.
+$(BUILD)/sausalito_emi/final.gds: $(BUILD)/sausalito_emi/final.def flow/common/stream.py flow/sausalito_emi/blocks.py \
+  $(GDS_MACROS_sausalito_emi)
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS_sausalito_emi)" CELL_GDS="$(CELL_GDS) $(GDS_MACROS_sausalito_emi)" \
+	  GDS_ALLOW_EMPTY="fake.*" $(PYTHON_EXE) flow/common/stream.py $(KLAYOUT_TECH) $< $@ > $(@D)/logs/gds.log 2>&1 \
+	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/sausalito_emi/blocks.py $@ "$(MACRO_LEFS_sausalito_emi)" emi_port fakeregfile_128x64 >> $(@D)/logs/gds.log 2>&1 \
+	  || { tail -30 $(@D)/logs/gds.log; exit 1; }
+	@tail -1 $(@D)/logs/gds.log
+
 # a picture of the routed level
 picture-final-%: $(BUILD)/%/final.def
 	LEVEL=$* OUT=$(BUILD)/$* STAGE=final MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/common/picture.tcl
