@@ -324,8 +324,10 @@ HANDOFF := build/handoff
 handoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp $(BUILD)/%/final.spef FORCE
 	rm -rf $(HANDOFF)/$* && mkdir -p $(HANDOFF)/$*
 	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib \
-	  $(BUILD)/$*/final.v $(BUILD)/$*/final.spef constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
+	  constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
+	cp $(BUILD)/$*/final.v $(HANDOFF)/$*/$*.v
+	cp $(BUILD)/$*/final.spef $(HANDOFF)/$*/$*.spef
 	cd $(HANDOFF)/$* && sha256sum * > SHA256SUMS
 
 .PHONY: handoff

@@ -183,3 +183,28 @@ Not checked
   gives the partition 600 ps and the top 400 ps on rout_*, tel_* and csr_rdata, where the
   partition's constraints give the top 600 ps (output delay) and the partition 400 ps. The check
   takes the constraints.
+
+On the routed top
+-----------------
+
+``make flat-timing`` on the routed top of commit e94e1aa with its extraction and the partition's
+final netlist and extraction, after commit e94e1aa added the partitions' own clk_core to clk_tm
+bound (without it, the FIFO's sampled resets inside the partitions were timed as synchronous
+paths and missed by up to 583 ps). The judged lines that failed::
+
+   setup        FAIL WNS -0.4 ps, TNS -0.4 ps at SS, u_deparser_output.dps_data[326]$_DFF_P_/QN -> dps_data[326]
+                (hierarchical: emi_port 78.4 ps, sausalito_emi 0.6 ps)
+   insertion    FAIL clk_core top flops, mean 607.6 ps at SS, 595 ps within 10 ps
+   insertion    FAIL clk_core u_port0 flops, mean 613.6 ps at SS, 595 ps within 10 ps   (and the seven others)
+   flat timing func_SS: 37 passed, 10 failed
+   hold         FAIL WNS -3.7 ps at FF, u_link_outputs.tm_credit[6]$_DFF_P_/QN -> tm_credit[6]
+   flat timing func_FF: 23 passed, 1 failed
+   flat timing shift_SS: 7 passed, 0 failed
+   flat timing shift_FF: 5 passed, 1 failed   (the same tm_credit[6] hold)
+
+Every path group across the partition edge passed, at SS and in hold, within its split. The
+setup miss is on a deparser output, whose budget counts here from the mean of both levels'
+flops, about 5 ps later than the top's own flops from which the top's constraints count it. The
+hold miss is on the clk_tm outputs: the top's output registers lead the partitions' clk_tm
+registers at FF (review row R38). Both stand in the pending list. The figures check, which
+judges each level's insertion from the flow's summaries, fails the insertion in the same way.

@@ -120,3 +120,24 @@ check (testbench and settings of commit 1336901, layout of commit 8ec0e7c). Its 
    PASS  record       16 of 16 items passed, 0 s
    figures: bench_regions_per_kcycle=1000 synth_cells=20064 die_area_um2=8895.1 core_area_um2=8467.6 cell_area_um2=4649.5 wire_length_um=1.8373e+05 power_mw=22.129 period_ns=1 setup_slack_ns=0.082928 hold_slack_ns=0.005851 timed_endpoints=33386 exceptions=14 excepted_endpoints=656 max_delays_ns=1.6
    SIGNOFF PASS emi_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Fourth run
+----------
+
+The partition was run whole again on the same layout (its final DEF and GDS hash as in the third
+run) after the top's link registers (review row R35), the partition link bench (an extra bench
+of the sign-off settings) and the larger scan bus of the top changed its inputs. Testbench and
+settings of commit 513dbcb. It passed every check, with the same figures, in 25 minutes::
+
+   PASS  mutants      2 of 2 items passed, 1094 s
+   PASS  coverage     3 of 3 items passed, 696 s
+   PASS  gatesim      24 of 24 items passed, 1016 s
+   PASS  slack        42 of 42 items passed, 442 s
+   PASS  ir           2 of 2 items passed, 1499 s
+   SIGNOFF PASS emi_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+With the link bench the partition's mutants came to 30 of 30 and 19 of 20 in control logic (the
+top's bench alone gives 29 of 30 and 18 of 20, which is what binds at a release); the survivor
+is the scoreboard's link_up_q reset value stuck at 1, which changes nothing that any output shows
+from reset (it only clears missed bits that are already zero), and which the mutant prover did
+not settle in its time.

@@ -42,3 +42,11 @@ make-5,sausalito_emi,global_route,-0.0552,-1.4923,0.0061,,,,97efd8f,pin windows 
 make-5,sausalito_emi,final,-0.0793,-5.3836,0.0097,,0,4873.1,97efd8f,routed clean; extracted spread 79 ps; hold buffers from global-route estimates on chains with 389 ps of hold slack
 make-6,sausalito_emi,global_route,-0.1001,-0.5469,0.0061,894 edges over adjusted capacity (0 over tracks),,,4665170,estimates foretell extraction; clock spread still 125 ps estimated
 make-6,sausalito_emi,final,-0.0080,-0.0080,0.0142,,0,5046.0,4665170,routed repair three rounds; spread 77 ps; hold share 8.5%; SLVT 3.4%; insertion 582 ps and register-file schedule miss the figures check
+signoff-4,emi_port,signoff,0.0829,0.0,0.0059,,0,4649.5,513dbcb,SIGNOFF PASS; 28 checks; link bench in mutants (30 of 30 and 19 of 20)
+make-7,sausalito_emi,final,0.0103,0.0,0.0122,,0,4525.6,df55445,clock pads and register-file taps set again on routed wires; schedule passes; insertion 632 ps
+signoff-t1,sausalito_emi,signoff,,,,,,,df55445,SIGNOFF FAIL; 24 passed; slack 42 of 42; failed crossings ir (2.65%) drc lvs exceptions record
+make-8,sausalito_emi,final,0.0067,0.0,0.0124,,0,4418.7,f5bace8,M8 and M9 at 12.6 um; names of hand-made nets apart from instances; insertion 606 ps
+signoff-t2,sausalito_emi,signoff,,,,,,,f5bace8,stopped; equiv rtl gatesim failed: two register-file write clocks hung behind a parser clock gate
+make-9,sausalito_emi,final,0.0006,0.0,0.0131,,0,4621.2,e94e1aa,taps off gated nets; hold share 5.85%; write clocks of units 4 to 7 up to 21 ps late
+signoff-t3,sausalito_emi,signoff,,,,,,,e94e1aa,stopped after 28 min; equiv rtl gatesim slack pass; lvs gds/cells (mirrored blocks); IR 1.84% VDD 1.71% VSS
+signoff-t4,sausalito_emi,signoff,0.0155,0.0,0.0087,,0,4621.2,9edf941,SIGNOFF PASS; 29 checks; IR 1.84%; mutants 28 of 30 and 17 of 20; layout of e94e1aa

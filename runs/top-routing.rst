@@ -103,3 +103,35 @@ Open after run 4
   at placement estimates and is not tuned again after routing.
 - The pads of the register chain and hold repair are still judged on global-route estimates of
   the clock, which run 4 showed to be pessimistic by up to 90 ps at the tree's east end.
+
+Later runs
+----------
+
+Five more runs followed, each through make from the stage that had changed.
+
+- Run 5 counted the clock pads on estimates that foretell extraction and left them alone at
+  global route. Setup closed (+5.5 ps), but the top's registers came out at 632 ps and the
+  partitions' flops at about 610 ps, since the estimates still missed the routed tree.
+- Runs 6 to 8 added a stage between detailed route and routed repair that extracts the routed
+  top, takes pads off the spine and the register chain while their flops stand more than half a
+  pad late, and moves the register-file taps to within half a pad of their offsets, routing the
+  changed nets again. Run 8 (commit df55445) gave every schedule line of the figures check a
+  pass (read clocks -47 to -61 ps for -60, write clocks +1 to +13 ps for 0), setup +10.3 ps and
+  hold +12.2 ps; its first whole sign-off is in `Sign-off of the top`.
+- Run 9 (commit f5bace8) named the hand-made nets apart from their instances, after sign-off
+  had read the SPEF of the clock H-trees without their wires (1,001 STA-1652 warnings), and put
+  the M8 and M9 straps at 12.6 um.
+- Run 10 (commit e94e1aa) kept the register-file taps off nets behind clock gates. Setup
+  +0.6 ps, hold +13.1 ps at FF, hold buffers 5.85%, spread 85 ps among the top's flops on the
+  flow's extraction (84 ps across the hierarchy). The figures check fails the insertion (the top's flops at 607.6 ps, the
+  partitions' at 608.6 to 617.1 ps, for 595 ps within 10 ps) and the write clocks of register
+  files 4 to 7 (+18.4 to +21.0 ps for 0 within 15 ps): those taps had no pad to take off.
+
+=========================  ==========  ===========  ========  ======  =======  ======  =====
+Stage, run                 WNS (SS)    TNS (SS)     Hold FF   Spread  Cells    Hold    SLVT
+=========================  ==========  ===========  ========  ======  =======  ======  =====
+final, run 5               +5.5 ps     0            +12.2 ps  71 ps
+final, run 8               +10.3 ps    0            +12.2 ps  81 ps   35,599   6.44%   1.6%
+final, run 9               +6.7 ps     0            +12.4 ps  76 ps   35,979   7.46%   2.3%
+final, run 10              +0.6 ps     0            +13.1 ps  85 ps   34,863   5.85%   2.2%
+=========================  ==========  ===========  ========  ======  =======  ======  =====
