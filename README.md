@@ -98,6 +98,10 @@ Open (each with its figure in `signoff/pending` where a check of the project's o
 - The partition's last whole run predates the bench check of descriptor fates at a link fall
   (commit de95ea1). The partition's bench check passed with it in a run of that check alone;
   the partition's mutants, coverage and whole run were not repeated.
+- `make signoff` has not been run from a clean checkout as one command; its steps (both levels'
+  flows, whole sign-off runs, figures checks, scan shifts, flat timing, four-state run and
+  hand-off views) ran one by one in the same build.
+
 
 RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit 2a9ab0d, the last RTL change (the
 top's clk_tm output registers). An RTL change after it needs a reason from a report, a review or
