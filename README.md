@@ -71,7 +71,7 @@ coverage at 100% of the lines and branches at both levels); constraints for
 both levels in both modes; both levels through scan, clock trees, routing, GDS, views and whole
 sign-off; the skew schedule of the register files at both levels; flat timing across the
 hierarchy; hand-off views from the Makefile; CI (`make test`, 13 of 13 steps passing on a clean
-clone at commit e94e1aa).
+clone at commit f039a87, in 28 minutes).
 
 Open (each with its figure in `signoff/pending` where a check of the project's own measures it):
 
@@ -101,7 +101,6 @@ Open (each with its figure in `signoff/pending` where a check of the project's o
 - `make signoff` has not been run from a clean checkout as one command; its steps (both levels'
   flows, whole sign-off runs, figures checks, scan shifts, flat timing, four-state run and
   hand-off views) ran one by one in the same build.
-
 
 RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit 2a9ab0d, the last RTL change (the
 top's clk_tm output registers). An RTL change after it needs a reason from a report, a review or
