@@ -71,7 +71,7 @@ coverage at 100% of the lines and branches at both levels); constraints for
 both levels in both modes; both levels through scan, clock trees, routing, GDS, views and whole
 sign-off; the skew schedule of the register files at both levels; flat timing across the
 hierarchy; hand-off views from the Makefile; CI (`make test`, 13 of 13 steps passing on a clean
-clone at commit f039a87, in 28 minutes).
+clone at commit f039a87, in 27 minutes).
 
 Open (each with its figure in `signoff/pending` where a check of the project's own measures it):
 
