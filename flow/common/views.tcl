@@ -93,6 +93,57 @@ if {$corner eq "SS" && [info exists write_views] && $write_views} {
     }
   }
   set die [$block getDieArea]
+
+  # Internal wires and vias that reach into a window stay covered by an obstruction of their
+  # own, or the top's router could take the open spot beside them. A pin's own wire is left
+  # open where it meets the pin's width.
+  set reach [tcl::mathfunc::max {*}[lmap box [concat {*}[dict values $windows]] {lindex $box 2}]]
+  set own {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend own [[$bterm getNet] getName] [list [[$box getTechLayer] getName] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set covers {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape yMin] >= $reach} continue
+      if {[$shape isVia]} {
+        set layers [list [[[$shape getTechVia] getBottomLayer] getName] [[[$shape getTechVia] getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {![dict exists $windows $layer]} continue
+        set mine 0
+        if {[dict exists $own [$net getName]]} {
+          foreach pin [dict get $own [$net getName]] {
+            lassign $pin pin_layer low high
+            if {$pin_layer eq $layer && [$shape xMin] < $high + 1 && [$shape xMax] > $low - 1} {
+              set mine 1
+            }
+          }
+        }
+        if {$mine} continue
+        foreach box [dict get $windows $layer] {
+          lassign $box left right depth
+          if {[$shape xMax] > $left && [$shape xMin] < $right && [$shape yMin] < $depth} {
+            dict lappend covers $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            break
+          }
+        }
+      }
+    }
+  }
+
   set file [open $out/views/$level.lef]
   set text [read $file]
   close $file
@@ -110,6 +161,10 @@ if {$corner eq "SS" && [info exists write_views] && $write_views} {
     }
     if {$x < [$die xMax]} {
       lappend rects [list $x 0 [$die xMax] $depth]
+    }
+    if {[dict exists $covers $layer]} {
+      lappend rects {*}[lsort -unique [dict get $covers $layer]]
+      puts "views: [llength [lsort -unique [dict get $covers $layer]]] internal shapes on $layer covered inside the windows"
     }
     set lines [lmap rect $rects {
       format "     RECT  %s ;" [join [lmap value $rect {format %.3f [expr {double($value) / $dbu}]}] " "]
