@@ -30,8 +30,39 @@ A first version that left a pin's own net open only where its shapes lay within 
 covered the pin's own via landings too, and the check failed it on 419 pins whose obstruction
 covered the pin.
 
-Not run
--------
+Clean run of the branch
+-----------------------
 
-The Liberty views came out byte for byte as before. The top was not laid out again on the new
-abstract, so the top's flow, sign-off and flat timing on it have not run.
+The Liberty views came out byte for byte as before. A ``make signoff`` from a clean checkout of
+the branch (commit 46432e9) then gave::
+
+   PASS signoff-emi_port (1245 s)
+       SIGNOFF PASS emi_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS figures-emi_port (5 s)
+   PASS abstract-emi_port (160 s)
+   PASS scan-shift-emi_port (1 s)
+
+The top, laid out again on the new abstract, missed in the flow's own final report:
+
+==================================  =======================  =======================
+Figure                              Release 1.0              On the new abstract
+==================================  =======================  =======================
+setup at SS, hold at FF             +19.2 ps, +10.4 ps       +3.6 ps, +10.6 ps
+top flops, mean at SS               603.9 ps                 647.4 ps
+spread of the top's flops at SS     53.4 ps                  153.1 ps
+hold-buffer share                   6.64%                    10.65%
+==================================  =======================  =======================
+
+The routed tuning took one whole pad off the register chain in its first round and then fitted
+the last pad to BUFx12f, the fastest of its list, which still left the registers at 634.5 ps
+for 597.2 ps::
+
+   tune: clk_core_registers_pad2 off, 69.0 ps
+   tune: registers 12.6 ps from the target after whole pads
+   tune: clk_core_registers_pad1 from BUFx4_ASAP7_75t_R to BUFx12f_ASAP7_75t_R, 634.5 ps for 597.2 ps
+
+The first round's figure for the registers comes from the wires before its changes were routed
+again, and it missed by some 37 ps, so no second pad came off. The top's sign-off on this
+layout was stopped before it ended. The tuning needs a round that takes a whole pad off or puts
+one on when the last pad's fit misses by more than half a pad, before this abstract can be
+released.
