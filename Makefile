@@ -216,7 +216,8 @@ CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag
 
 LATE_COMMON := flow/common/corners.tcl flow/common/constraints.tcl flow/common/latency.tcl flow/common/report.tcl \
   flow/common/pins.tcl flow/common/scan.tcl tools/hooks/extraction.tcl
-CTS_SCRIPTS = $(LATE_COMMON) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/repair.tcl
+CTS_SCRIPTS = $(LATE_COMMON) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/repair.tcl \
+  $(wildcard flow/$(1)/gates.tcl)
 ROUTE_SCRIPTS = $(LATE_COMMON) flow/common/route.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/schedule.tcl
 FINAL_SCRIPTS = $(LATE_COMMON) flow/common/final.tcl flow/$(1)/setup.tcl
 VIEW_SCRIPTS = $(LATE_COMMON) flow/common/views.tcl flow/$(1)/setup.tcl
@@ -422,7 +423,7 @@ $(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.sta
 $(BUILD)/sausalito_emi/global_route.def: $(BUILD)/sausalito_emi/global_route.odb ;
 
 $(BUILD)/sausalito_emi/route.stamp: $(BUILD)/sausalito_emi/global_route.odb FORCE
-	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl flow/sausalito_emi/tune.tcl flow/sausalito_emi/fit.tcl \
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl flow/sausalito_emi/tune.tcl flow/sausalito_emi/fit.tcl flow/sausalito_emi/gates.tcl \
 	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/schedule.tcl flow/sausalito_emi/repair.tcl tools/hooks/routed_repair.tcl,$(PNR) $(VTS))
 
 $(BUILD)/sausalito_emi/route.odb: $(BUILD)/sausalito_emi/route.stamp

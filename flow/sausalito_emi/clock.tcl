@@ -41,6 +41,22 @@ proc add_clock_buffer {cell name location input} {
   return $output
 }
 
+# Gated branches against the tree's mean, on the tree's estimates, one step a branch at a time
+# (flow/sausalito_emi/gates.tcl).
+source flow/$level/gates.tcl
+for {set pass 1} {$pass <= 4} {incr pass} {
+  lassign [latency_spread clk_core SS] low mean high
+  set gate_pads {}
+  set steps [balance_branches $mean $gate_pad_cell $gate_pad_delay gate_pads]
+  foreach pad $gate_pads {
+    lappend hand_buffers [$pad getName]
+  }
+  if {![llength $steps]} break
+  estimate_parasitics -placement
+}
+lassign [latency_spread clk_core SS] low mean high
+puts [format "cts: register tree from %.1f to %.1f ps, mean %.1f ps, with its gated branches set" $low $high $mean]
+
 # a point moved sideways out of any macro and its halo, where a buffer can stand
 proc free_point {x y} {
   set block [ord::get_db_block]

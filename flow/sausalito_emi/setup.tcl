@@ -117,6 +117,10 @@ set setup_margin 0
 set clock_cell BUFx16f_ASAP7_75t_R
 set insertion_target 595
 set pad_step 15
+# A gated branch that stands early gets a pad ahead of its gate. Such pads took 34.7 to 37.1 ps
+# at SS in the routed tuning, with the gate's input and the wire to it.
+set gate_pad_cell BUFx4_ASAP7_75t_R
+set gate_pad_delay 35
 
 # A pad's cell is fitted from this list, whose delays differ by a few ps. Its input load counts
 # as much as its drive, so delay does not follow the order of the list.

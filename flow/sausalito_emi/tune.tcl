@@ -1,12 +1,17 @@
 # Clock latencies on the routed and extracted wires. The estimates before routing put the
-# trees 30 to 40 ps early, so the tuning sets them again in three rounds. The first adds or
-# takes off whole pads where a chain misses by more than half a pad, and routes the changed
-# nets. Its figures come from the wires as they stood, because a net whose pins changed keeps
-# stale parasitics until it is routed again. The second, on a fresh extraction, fits the cells
-# of the spine's leaf buffers and of the register tree's upper buffers, which changes no net.
-# The third fits the cells nearest the pins on the wires that the second left: the spine's root
-# pad, the register chain's last buffer, each clk_tm group's last pad and each register file's
-# tap pads and buffer. Each round routes its changed nets again.
+# trees 30 to 40 ps early and leave the branches behind the clock gates off the tree's mean,
+# so the tuning sets them again in three rounds. The first makes whole steps: a gated branch
+# skips a stage or gets a pad (flow/sausalito_emi/gates.tcl), and the register files' taps gain
+# or lose pads. Its figures come from the wires as they stood, and a net whose pins changed
+# keeps stale parasitics until it is routed again, so the round is repeated on a fresh
+# extraction after each route until it makes no step, three times at most. The second, on a
+# fresh extraction, fits the cells of the spine's leaf buffers, of the register tree's upper
+# buffers and of the first buffers behind each clock gate, which changes no net, and runs
+# twice, because fitted cells placed and routed again leave the registers up to 30 ps off its
+# figures. The third (flow/sausalito_emi/fit.tcl) fits the cells nearest the pins and the
+# register chain, takes a pad off the chain or puts one on where no fit reaches, and repeats
+# until the registers settle.
+source flow/$level/gates.tcl
 extract_for_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -128,158 +133,137 @@ proc route_changes {free} {
   set ::changed {}
 }
 
-# first round: whole pads
-set changed {}
-global_route -start_incremental
-
-# register chain: pads off while the registers stand later than the target by more than half
-# the last pad, one on while earlier by more than the fit can make up
-lassign [latency_spread clk_core SS] low mean high
-set miss [expr {$mean - $insertion_target}]
-set pads [chain_pads clk_core_registers_pad]
-while {[llength $pads] && $miss > [pad_delay [lindex $pads 0]] / 2} {
-  set pad [lindex $pads 0]
-  set delay [pad_delay $pad]
-  puts [format "tune: %s off, %.1f ps" [$pad getName] $delay]
-  remove_pad $pad
-  set miss [expr {$miss - $delay}]
-  set pads [lrange $pads 1 end]
-}
-set added {}
-set root [$block findInst clk_core_registers]
-set last [expr {[llength $pads] ? [lindex $pads 0] : $root}]
-if {$miss < -$fit_reach} {
-  set loads [lmap iterm [[[$last findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set pad [add_pad BUFx4_ASAP7_75t_R clk_core_registers_pad[llength $pads] [$last getLocation] [[$last findITerm Y] getNet]]
-  foreach iterm $loads {
-    reconnect $iterm [[$pad findITerm Y] getNet]
-  }
-  lappend added $pad
-  puts [format "tune: %s on, registers %.1f ps early" [$pad getName] [expr {-$miss}]]
-}
-puts [format "tune: registers %.1f ps from the target after whole pads" $miss]
-
-# register-file taps: each tap's pads stand ahead of its buffer, which drives the pin
-set register_files [lmap inst [$block getInsts] {
-  expr {[string match fakeregfile* [[$inst getMaster] getName]] ? $inst : [continue]}
-}]
+# first round: whole steps on the gated branches and the taps, repeated on fresh extraction
+# until none is left. The register chain's whole pads wait for the last round, since the
+# second round's fits move the registers' mean.
 set taps {}
-foreach inst $register_files {
-  foreach {pattern offset} $schedule {
-    foreach iterm [$inst getITerms] {
-      set name [$inst getName]/[[$iterm getMTerm] getName]
-      if {![string match $pattern $name]} continue
-      set goal [expr {$insertion_target + $offset}]
-      set latency [expr {[clock_arrival $name SS] + $insertion_target - $mean}]
-      set tap ""
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set tap [$other getInst]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  if {$pass > 1} {
+    extract_for_timing
+  }
+  if {$pass > 1} {
+    puts "tune: whole steps, pass $pass"
+  }
+  set changed {}
+  set added {}
+  global_route -start_incremental
+  lassign [latency_spread clk_core SS] low mean high
+  lappend changed {*}[balance_branches $mean $gate_pad_cell $gate_pad_delay added]
+
+  # The taps are set once; the third round fits them.
+  if {$pass == 1} {
+    # register-file taps: each tap's pads stand ahead of its buffer, which drives the pin
+    set register_files [lmap inst [$block getInsts] {
+      expr {[string match fakeregfile* [[$inst getMaster] getName]] ? $inst : [continue]}
+    }]
+    foreach inst $register_files {
+      foreach {pattern offset} $schedule {
+        foreach iterm [$inst getITerms] {
+          set name [$inst getName]/[[$iterm getMTerm] getName]
+          if {![string match $pattern $name]} continue
+          set goal [expr {$insertion_target + $offset}]
+          set latency [expr {[clock_arrival $name SS] + $insertion_target - $mean}]
+          set tap ""
+          foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+              set tap [$other getInst]
+            }
+          }
+          lappend taps [list $name $tap $goal]
+          set pads [chain_pads [$tap getName]_pad]
+          while {[llength $pads] && $latency - $goal > [pad_delay [lindex $pads 0]] / 2} {
+            set pad [lindex $pads 0]
+            set delay [pad_delay $pad]
+            remove_pad $pad
+            set latency [expr {$latency - $delay}]
+            set pads [lrange $pads 1 end]
+          }
+          set count [llength $pads]
+          while {$goal - $latency > $pad_step / 2 && $count < 12} {
+            set input [[$tap findITerm A] getNet]
+            set kept [$tap isDoNotTouch]
+            $tap setDoNotTouch false
+            [$tap findITerm A] disconnect
+            set pad [add_pad BUFx2_ASAP7_75t_R [$tap getName]_pad$count [$tap getLocation] $input]
+            [$tap findITerm A] connect [[$pad findITerm Y] getNet]
+            $tap setDoNotTouch $kept
+            lappend added $pad
+            set latency [expr {$latency + $pad_step}]
+            incr count
+          }
+          puts [format "tune: %s about %.1f ps for %.1f ps, %d pads" $name $latency $goal $count]
         }
       }
-      lappend taps [list $name $tap $goal]
-      set pads [chain_pads [$tap getName]_pad]
-      while {[llength $pads] && $latency - $goal > [pad_delay [lindex $pads 0]] / 2} {
-        set pad [lindex $pads 0]
-        set delay [pad_delay $pad]
-        remove_pad $pad
-        set latency [expr {$latency - $delay}]
-        set pads [lrange $pads 1 end]
-      }
-      set count [llength $pads]
-      while {$goal - $latency > $pad_step / 2 && $count < 12} {
-        set input [[$tap findITerm A] getNet]
-        set kept [$tap isDoNotTouch]
-        $tap setDoNotTouch false
-        [$tap findITerm A] disconnect
-        set pad [add_pad BUFx2_ASAP7_75t_R [$tap getName]_pad$count [$tap getLocation] $input]
-        [$tap findITerm A] connect [[$pad findITerm Y] getNet]
-        $tap setDoNotTouch $kept
-        lappend added $pad
-        set latency [expr {$latency + $pad_step}]
-        incr count
-      }
-      puts [format "tune: %s about %.1f ps for %.1f ps, %d pads" $name $latency $goal $count]
     }
   }
-}
-route_changes $added
-foreach inst $added {
-  $inst setDoNotTouch true
-}
-
-# second round: the spine's leaves and the register tree, on fresh extraction
-extract_for_timing
-set changed {}
-set moved {}
-global_route -start_incremental
-
-# spine: each leaf level with the latest column
-set leaves [lmap inst [$block getInsts] {expr {[regexp {^clk_core_spine_\d+_\d+$} [$inst getName]] ? $inst : [continue]}}]
-set columns {}
-foreach leaf $leaves {
-  set pins [lmap name [load_pins [[$leaf findITerm Y] getNet]] {expr {[string match */clk_core $name] ? $name : [continue]}}]
-  dict set columns [$leaf getName] $pins
-}
-set latest [tcl::mathfunc::max {*}[lmap {leaf pins} $columns {group_mean $pins SS}]]
-dict for {leaf pins} $columns {
-  refit $leaf [list group_mean $pins SS] $latest $leaf_cells
+  if {![llength $changed] && ![llength $added]} {
+    global_route -end_incremental
+    puts "tune: no whole step left in pass $pass"
+    break
+  }
+  route_changes $added
+  foreach inst $added {
+    $inst setDoNotTouch true
+  }
 }
 
-# register tree: the buffers that each clock a large share of the registers, from the root
-# down, are fitted so that their registers stand at the tree's mean. The tree builder balanced
-# them on estimates, and the routed wires leave the east end of the spine some 30 ps late.
+# second round: the spine's leaves and the register tree, on fresh extraction, twice
 set sinks [lmap pin [clock_sinks clk_core] {get_full_name $pin}]
 set sink_set [dict create]
 foreach name $sinks {
   dict set sink_set $name 1
 }
-proc subtree_sinks {inst sink_set} {
-  set found {}
-  set queue [list $inst]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  extract_for_timing
+  set changed {}
+  set moved {}
+  global_route -start_incremental
+
+  # spine: each leaf level with the latest column
+  set leaves [lmap inst [$block getInsts] {expr {[regexp {^clk_core_spine_\d+_\d+$} [$inst getName]] ? $inst : [continue]}}]
+  set columns {}
+  foreach leaf $leaves {
+    set pins [lmap name [load_pins [[$leaf findITerm Y] getNet]] {expr {[string match */clk_core $name] ? $name : [continue]}}]
+    dict set columns [$leaf getName] $pins
+  }
+  set latest [tcl::mathfunc::max {*}[lmap {leaf pins} $columns {group_mean $pins SS}]]
+  dict for {leaf pins} $columns {
+    refit $leaf [list group_mean $pins SS] $latest $leaf_cells
+  }
+
+  # register tree: the buffers that each clock a 32nd of the registers or more, from the root
+  # down, and the first buffers behind each clock gate, are fitted so that their registers
+  # stand at the tree's mean. The tree builder balanced them on estimates, and the routed wires
+  # leave the east end of the spine some 30 ps late.
+  set tree_mean [group_mean [sample_of $sinks 400] SS]
+  set queue [list [$block findInst clkbuf_0_clk_core]]
   while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
+    set queue [lassign $queue node]
+    set gated [string match ICG* [[$node getMaster] getName]]
+    foreach iterm [$node getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
       foreach load [[$iterm getNet] getITerms] {
+        set child [$load getInst]
         if {![$load isInputSignal]} continue
-        set name [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName]
-        if {[dict exists $sink_set $name]} {
-          lappend found $name
-        } elseif {[regexp {^(BUF|INV|CKINV|ICG|HB)} [[[$load getInst] getMaster] getName]]} {
-          lappend queue [$load getInst]
+        if {[string match ICG* [[$child getMaster] getName]]} {
+          lappend queue $child
+          continue
         }
+        if {![string match clkbuf_* [$child getName]]} continue
+        set below [subtree_sinks $child $sink_set]
+        if {![llength $below] || (!$gated && [llength $below] < [llength $sinks] / 32)} continue
+        refit [$child getName] [list group_mean [sample_of $below 40] SS] $tree_mean $leaf_cells
+        lappend queue $child
       }
     }
   }
-  return $found
-}
-proc sample_of {names size} {
-  set step [expr {max(1, [llength $names] / $size)}]
-  set sample {}
-  for {set index 0} {$index < [llength $names]} {incr index $step} {
-    lappend sample [lindex $names $index]
+  if {![llength $moved]} {
+    global_route -end_incremental
+    puts "tune: no cell of the tree changed in pass $pass"
+    break
   }
-  return $sample
+  route_changes $moved
 }
-set tree_mean [group_mean [sample_of $sinks 400] SS]
-set queue [list [$block findInst clkbuf_0_clk_core]]
-while {[llength $queue]} {
-  set queue [lassign $queue node]
-  foreach iterm [$node getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      set child [$load getInst]
-      if {![$load isInputSignal] || ![string match clkbuf_* [$child getName]]} continue
-      set below [subtree_sinks $child $sink_set]
-      if {[llength $below] < [llength $sinks] / 16} continue
-      refit [$child getName] [list group_mean [sample_of $below 40] SS] $tree_mean $leaf_cells
-      lappend queue $child
-    }
-  }
-}
-
-route_changes $moved
 
 # third round: the cells nearest the pins, on the tree's routed wires. The second round's
 # buffers, once placed and routed again, leave the registers up to 30 ps off its figures.
