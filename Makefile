@@ -318,6 +318,20 @@ floorplan-picture-%: FORCE
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS_$*)" REGISTER_FILES=fakeregfile_128x64 \
 	  $(PYTHON_EXE) flow/common/floorplan_picture.py $(BUILD)/$*/final.def doc/images/$*_floorplan.png
 
+# The top's feed points of the static IR drop stand on its M9 straps, so they are written from
+# the final DEF into the sign-off configuration (make bumps, then commit the file), and
+# bumps-check fails where the committed points are not those of the layout as it stands.
+BUMPS := signoff/sausalito_emi.power.toml
+.PHONY: bumps bumps-check
+bumps: $(BUILD)/sausalito_emi/final.def
+	python3 flow/sausalito_emi/bumps.py $< $(BUMPS)
+bumps-check: $(BUILD)/sausalito_emi/final.def
+	@mkdir -p $(BUILD)/sausalito_emi/reports
+	python3 flow/sausalito_emi/bumps.py $< $(BUILD)/sausalito_emi/reports/bumps.toml
+	@cmp -s $(BUILD)/sausalito_emi/reports/bumps.toml $(BUMPS) \
+	  || { echo "bumps-check: $(BUMPS) differs from the points of $<; run make bumps"; exit 1; }
+	@echo "bumps-check: $(BUMPS) holds the points of $<"
+
 # Sign-off of every level, from the sources to GDS: the partition first, since the top is built
 # on its views and judged on its run, then the top, then the project's own checks. Each step
 # runs to the end whatever an earlier one did, and the count of failed steps decides.
@@ -326,7 +340,7 @@ signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
 	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
 SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
-  signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing schedule hold-share \
+  bumps-check signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing schedule hold-share \
   clock-latency sim-xcheck handoff handoff-check pictures
 .PHONY: signoff
 signoff:

@@ -1,4 +1,4 @@
-include = ["signoff/sausalito_emi.limits.toml", "signoff/sausalito_emi.timing.toml"]
+include = ["signoff/sausalito_emi.limits.toml", "signoff/sausalito_emi.timing.toml", "signoff/sausalito_emi.power.toml"]
 design = "design.json"
 
 [files]

@@ -19,10 +19,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.08
-# M8 and M9 carry no signals, so their straps stand at a pitch of 12.6 um. At 25.2 um the
-# static drop at the partitions' supply pins was 2.65%, against 2%.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.7 -pitch 12.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.7 -pitch 12.6 -offset 3.0
+# M8 and M9 carry no signals. The top is fed from the chip's bumps at feed points on M9, 44
+# a rail on a 50 um grid (Sausalito-EMI specification, section Static IR drop), and the
+# current of each spreads through M9 and M8 to the M7 straps. Fed so (with the rails' points
+# then offset by half a pitch), straps of 1.6 um at a pitch of 12.6 um dropped 6.3% on VDD and
+# 4.0% on VSS, against 2% (run record Static IR drop of the top at the specification's feed
+# points). The straps are as wide as the layers allow (2 um) at half that pitch, with the 1 um
+# that wide straps need between them.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.15 -pitch 6.3 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.15 -pitch 6.3 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
