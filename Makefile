@@ -427,7 +427,7 @@ handoff-check: checks/handoff_check.sh checks/handoff_timing.tcl FORCE
 global-route-sausalito_emi: $(BUILD)/sausalito_emi/global_route.odb
 
 $(BUILD)/sausalito_emi/global_route.stamp: $(BUILD)/sausalito_emi/cts.odb FORCE
-	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/global_route.tcl \
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/global_route.tcl flow/sausalito_emi/ports.tcl \
 	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/repair.tcl,$(PNR) $(VTS))
 
 $(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.stamp
@@ -437,7 +437,7 @@ $(BUILD)/sausalito_emi/global_route.odb: $(BUILD)/sausalito_emi/global_route.sta
 $(BUILD)/sausalito_emi/global_route.def: $(BUILD)/sausalito_emi/global_route.odb ;
 
 $(BUILD)/sausalito_emi/route.stamp: $(BUILD)/sausalito_emi/global_route.odb FORCE
-	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl flow/sausalito_emi/tune.tcl flow/sausalito_emi/fit.tcl flow/sausalito_emi/gates.tcl \
+	$(call stamp,$< $(call sdc,sausalito_emi) $(LATE_COMMON) flow/sausalito_emi/route.tcl flow/sausalito_emi/tune.tcl flow/sausalito_emi/fit.tcl flow/sausalito_emi/gates.tcl flow/sausalito_emi/ports.tcl \
 	  flow/sausalito_emi/setup.tcl flow/sausalito_emi/schedule.tcl flow/sausalito_emi/repair.tcl tools/hooks/routed_repair.tcl,$(PNR) $(VTS))
 
 $(BUILD)/sausalito_emi/route.odb: $(BUILD)/sausalito_emi/route.stamp

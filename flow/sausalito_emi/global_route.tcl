@@ -28,10 +28,18 @@ puts [format "global_route: registers %.1f to %.1f ps, mean %.1f ps, on global-r
 # spine nets and lost 200 ps. Hold waits for the routed wires: on global-route estimates the
 # register tree stood 220 ps later than once extracted, and hold repair padded 330 register-file
 # write-data paths that the routed clocks did not need (11.5% of the area in hold buffers).
+# The outputs are repaired as flat timing sees them (flow/sausalito_emi/ports.tcl): on one
+# layout the routed repair alone took the deparser outputs from -16.0 to -4.7 ps in flat timing
+# and ended short. The constraints are read again after the repair.
+source flow/$level/ports.tcl
+tighten_output_budgets $output_repair_margin {clk_core clk_tm}
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/global_route_congestion_repair.rpt
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 stage_report global_route_repaired
 write_guides $out/reports/global_route_repaired.guide

@@ -9,6 +9,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 
 set cts_setup_margin 0
 set route_setup_margin 0
+# The routed repair times the top's outputs without the clock reconvergence credit that flat
+# timing does not give them, and with this much more (flow/sausalito_emi/ports.tcl). Flat timing
+# read such outputs up to 1.8 ps worse than the top's own timing without the credit.
+set output_repair_margin 5
 set route_layer_adjustment 0.25
 
 # Estimates at the tree and at global route foretell extraction. On the platform's layer values

@@ -22,8 +22,15 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-# Repair on the routed wires ends the misses that estimates left, and takes the router's command
-# from the tool hooks.
+# Repair on the routed wires ends the misses that estimates left, with the outputs' budgets
+# grown by a margin (flow/sausalito_emi/ports.tcl), and takes the router's command from the tool
+# hooks. The constraints are read again after it.
+source flow/$level/ports.tcl
+tighten_output_budgets $output_repair_margin {clk_core clk_tm}
 source tools/hooks/routed_repair.tcl
+extract_for_timing
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 check_antennas -report_file $out/reports/route_antennas.rpt
 write_db $out/route.odb
