@@ -2,62 +2,84 @@ Static IR drop of the top at the specification's feed points
 ============================================================
 
 Up to release 1.0 the top's sign-off fed each rail over the whole length of every M9 strap,
-which sign-off does when no feed point is given. The Sausalito-EMI specification, section
-Static IR drop, feeds the top at points on M9 on a 50 um grid, about 44 a rail, standing for
-the chip's bumps, and gives the top 2.0% of the 3% per rail. Sign-off was run with
-``--only ir`` on three layouts, each from a configuration that listed feed points as
-``power.sources`` (the power figure comes from the same run's workload).
+which sign-off does when no feed point is given, and read 1.86% on VDD against the top's 2.0%.
+The Sausalito-EMI specification, section Static IR drop, feeds the top at points on M9 on a
+50 um grid, about 44 a rail, standing for the chip's bumps.
+
+Feed points
+-----------
+
+``flow/sausalito_emi/bumps.py`` writes the points from the final DEF into
+``signoff/sausalito_emi.power.toml``, which the top's configuration includes: eleven columns by
+four rows a rail at 50 um, centred on the die (x = 34.2 to 534.2 um, y = 28.8 to 178.8 um),
+both rails on the same sites, each point moved onto the nearest strap of its rail. ``make
+bumps`` writes the file; ``make bumps-check``, a step of ``make signoff``, fails where the
+committed points are not those of the layout. The partition is still fed over its M6 supply
+pins, as the specification says.
 
 Runs
 ----
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 26 26
+   :widths: 30 30 20 20
 
-   * - Layout
-     - Feed points
+   * - Run
+     - Layout
      - VDD
      - VSS
-   * - release 1.0 top, M8 and M9 straps 1.6 um at 12.6 um
-     - 44 a rail; VSS's grid offset from VDD's by 25 um in x and y
-     - 6.30% (44.1 mV) at register file u_telemetry.g_unit[7] (563.1, 101.2)
-     - 3.99% (28.0 mV) at u_port4 (71.0, 39.7)
-   * - runs s4-A1 and s4-A3 (run record Top clock tuning on the partition's new abstract),
-       M8 and M9 straps 2.0 um at 6.3 um
-     - 44 a rail on a 50 um grid centred on the die, both rails on the same sites
-     - 1.98% (13.9 mV) at register file u_telemetry.g_unit[0] (5.26, 101.2), on both
-     - 1.81% (12.7 mV) at the same register file, on both
+   * - ``signoff run --only ir``, partitions at 0 mW (see below)
+     - release 1.0 top, M8 and M9 straps 1.6 um at 12.6 um; VSS's points then offset from
+       VDD's by 25 um in x and y
+     - 6.30% (44.1 mV) at register file u_telemetry.g_unit[7]
+     - 3.99% (28.0 mV) at u_port4
+   * - ``signoff run --only ir``, partitions at 0 mW
+     - runs s4-A1, s4-A3 and s4-A6, M8 and M9 straps 2.0 um at 6.3 um, points as above
+     - 1.98% (13.9 mV) at register file u_telemetry.g_unit[0]
+     - 1.81% (12.7 mV) at the same register file
+   * - ``signoff run --only ir``, partitions at 0 mW
+     - release 1.0 top, points as above (centred, both rails on the same sites)
+     - 4.58% (32.1 mV) at register file u_telemetry.g_unit[0]
+     - 2.85% (19.9 mV) at register file u_telemetry.g_unit[7]
+   * - release run of release 1.1 (whole sign-off of commit 4bb18c7)
+     - the top of run s4-A6, rebuilt
+     - 2.69% (18.8 mV) at u_port4
+     - 2.35% (16.5 mV) at u_port4
 
-An earlier try on the release 1.0 top, which fed each bump as five points along one strap
-over 16 um (not the specification's model), read 3.18% on VDD and 3.81% on VSS.
+The runs with ``--only ir`` took no power for the partitions: sign-off counts a hardened block
+with the power of its own run, and these runs, pointed at copies of the layouts, had none, so
+the partitions drew 0 mW (``"u_port4" "0.0"`` in the sessions' scripts, against
+``"u_port4" "0.022373202764596443"`` in the release run's). Their figures are low by the
+partitions' 179 mW. The grid was widened on them, and the release run found the top over its
+share. A third probe, whose configuration named the partition's report under ``[[macro]]``
+(``report``), counted them at 0 mW as well. On the same feed points and without the
+partitions, the wider straps took the worst drop from 4.58% to 1.98% on VDD and from 2.85% to
+1.81% on VSS; the release 1.0 grid with the partitions' power at these points was not run.
 
 Diagnosis
 ---------
 
-With the release 1.0 grid the current of each point spreads through M9 straps of 1.6 um
-(0.4 ohm a square in sign-off) at a pitch of 12.6 um a rail, and through M8 alike, before it
-reaches the M7 straps that feed the partitions and the register files. The worst drops lie
-where the nearest point is furthest: with VSS's grid offset by half a pitch, VDD's last column
-stood 47 um from the die's east edge, beside the east register files.
+In the release run each partition's 32 mA enters through about 144 vias between the top's M7
+straps and the partition's M6 pins, none over 1.8 mA, and the largest currents of the grid
+(up to 12 mA) run in the M9 straps beside the feed points. The eight partitions are the worst
+sinks, 2.10% to 2.31% in the north row and 2.63% to 2.69% in the south row.
 
-Fix
----
+Changes
+-------
 
-* M8 and M9 carry no signals. Their straps are now 2.0 um wide, the layers' widest, at a
-  pitch of 6.3 um (VDD and VSS 3.15 um apart, 1.15 um between them, where wide straps need
-  1 um): 2.5 times the metal a rail.
-* ``flow/sausalito_emi/bumps.py`` writes the feed points from the final DEF into
-  ``signoff/sausalito_emi.power.toml``, which the top's configuration includes: eleven columns
-  by four rows a rail at 50 um, centred on the die, both rails on the same sites, each point
-  moved onto the nearest strap of its rail. ``make bumps`` writes the file; ``make
-  bumps-check`` (a step of ``make signoff``) fails where the committed points are not those of
-  the layout.
-* The partition is still fed at its M6 supply pins, as the specification says; its drop
-  (1.0% limit) adds to the top's.
+* M8 and M9 carry no signals. Their straps are now 2.0 um wide, the layers' widest, at a pitch
+  of 6.3 um (VDD and VSS 3.15 um apart, 1.15 um between them, where wide straps need 1 um):
+  2.5 times the metal a rail.
+* The feed points above.
 
-The margin on VDD is small (1.98% against 2.0%). The worst point is the west register
-file u_telemetry.g_unit[0], 29 um beyond the first column of points.
+Status
+------
+
+Open: the top drops 2.69% on VDD and 2.35% on VSS at the specification's feed points, against
+its 2.0%; ``signoff/pending`` lists it. The drop adds up from M9 and M8 beside the points to the
+M7 straps (0.544 um at 10.8 um), which also carry the signals that cross the partitions, and the
+partitions' M6 pins. Not tried: wider or denser M7 straps, which take tracks from the signals
+that cross the partitions, and a feed model per bump pad instead of per point.
 
 bumps-check on a bad input
 --------------------------

@@ -5,9 +5,8 @@ a 50 um grid over the core, about 44 a rail. Each rail's grid here is eleven col
 rows at a pitch of 50 um, centred on the die, and both rails take the same sites, as bumps
 of a supply pair stand side by side. Each point moves sideways onto the nearest M9 strap of
 its rail (3.15 um apart from the other rail's), since sign-off wants the points on the net's
-wires. With the rails' grids offset by half a pitch instead, VDD's last column stood 47 um
-from the die's east edge, and on the earlier grid the worst drop of 6.3% lay there (run
-record Static IR drop of the top at the specification's feed points).
+wires. The grid is centred so that neither edge of the die lies further from the points than
+the other (run record Static IR drop of the top at the specification's feed points).
 
 Usage: bumps.py FINAL.def OUT.toml
 """

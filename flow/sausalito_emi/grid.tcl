@@ -21,11 +21,10 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 1.08
 # M8 and M9 carry no signals. The top is fed from the chip's bumps at feed points on M9, 44
 # a rail on a 50 um grid (Sausalito-EMI specification, section Static IR drop), and the
-# current of each spreads through M9 and M8 to the M7 straps. Fed so (with the rails' points
-# then offset by half a pitch), straps of 1.6 um at a pitch of 12.6 um dropped 6.3% on VDD and
-# 4.0% on VSS, against 2% (run record Static IR drop of the top at the specification's feed
-# points). The straps are as wide as the layers allow (2 um) at half that pitch, with the 1 um
-# that wide straps need between them.
+# current of each spreads through M9 and M8 to the M7 straps. The straps are as wide as the
+# layers allow (2 um) at half the earlier pitch of 12.6 um, with the 1 um that wide straps
+# need between them. Fed so, the top still drops 2.69% on VDD against its 2% (run record
+# Static IR drop of the top at the specification's feed points).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.15 -pitch 6.3 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.15 -pitch 6.3 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
