@@ -10,12 +10,12 @@ function, floorplan and budgets are given in the Sausalito-EMI specification,
 and its ports and registers in the Sausalito-EMI interface.
 
 The figures in these notes come from the final layouts of both levels: the
-routed top of run make-11 (commit 43d140c), and the partition laid out again on
-the scan budget split of commit 1c06888. The release run of release 1.0, one
-``make signoff`` from a clean checkout of commit 8c32a7b, rebuilt both layouts
-exactly (the same final DEFs) and gave SIGNOFF PASS at both levels. The figures
-that only sign-off gives (static IR drop, power and sign-off's own clock
-arrivals) come from that run. Each table names the run or session that made it.
+routed top of run s4-A6 (commit 840a44a), and the partition laid out again on
+the scan budget split of commit 1c06888. The release run of release 1.1, one
+``make signoff`` from a clean checkout of commit 4bb18c7, rebuilt both layouts
+exactly (run record Release run of release 1.1). The figures that only
+sign-off gives (static IR drop, power and sign-off's own clock arrivals) come
+from that run. Each table names the run or session that made it.
 
 Floorplan and pins
 ------------------
@@ -26,9 +26,8 @@ Floorplan and pins
    The top with its partitions, register files, spine regions and clock nets.
    The nets driven by the clock pins and by the flow's own clock buffers are
    drawn bold, with those buffers as squares, and the tree builder's nets thin.
-   Drawn by ``make pictures`` from the final DEF of the routed top, which the
-   release run of commit 8c32a7b rebuilt exactly, with the picture script of
-   commit 5b647a3.
+   Drawn by ``make pictures`` from the final DEF of the routed top in the
+   release run of commit 4bb18c7.
 
 The north row of partitions is placed at R0 and the south row at MX, so that
 the pins of every partition face the spine. The register files stand four at
@@ -126,8 +125,8 @@ corner, along the edge named.
 
    The partition at R0 with its two register files, its pins along the south
    edge, and the clk_core and clk_tm trees. Drawn by ``make pictures`` from
-   the final DEF of the routed partition, which the release run of commit
-   8c32a7b rebuilt exactly, with the picture script of commit 5b647a3.
+   the final DEF of the routed partition in the release run of commit
+   4bb18c7.
 
 All signal pins of the partition lie on its south edge at R0, which faces the
 spine in both rows. They alternate between M3 (18 nm wide) and M5 (24 nm wide),
@@ -205,7 +204,7 @@ crossing itself. In scan shift all clock pins carry the 100 MHz shift clock.
 
 The latency of each clock behind its pin was measured by ``make clock-latency``,
 one timer session for each level and corner, on the final databases and
-extracted parasitics of the top of run make-11 and the partition of commit
+extracted parasitics of the top of run s4-A6 and the partition of commit
 1c06888. A latency is the rising-edge arrival midway between early and late.
 Clock gates are not counted as sinks.
 Each clock pin is driven by a BUFx4_ASAP7_75t_R in these sessions and in
@@ -225,38 +224,38 @@ sign-off, so the figures hold for a clock edge of that cell's slew.
      - clk_core
      - top's flip-flops
      - 3,176
-     - 571.7 603.9 625.1
-     - 320.0 346.8 370.7
+     - 581.4 596.7 651.2
+     - 319.7 338.8 399.5
    * - top
      - clk_core
      - partition pins
      - 8
-     - 251.7 255.5 258.1
-     - 139.3 145.3 148.7
+     - 244.7 250.5 253.9
+     - 142.2 148.1 151.6
    * - top
      - clk_core
      - register-file clock pins
      - 16
-     - 540.3 574.4 607.4
-     - 298.7 322.5 357.5
+     - 535.1 566.1 601.0
+     - 295.3 323.2 367.9
    * - top
      - clk_tm
      - output registers of tm_credit and tm_link_up
      - 16
-     - 448.2 453.8 459.5
-     - 253.1 255.7 259.2
+     - 458.6 465.2 475.0
+     - 260.1 262.0 266.6
    * - top
      - clk_tm
      - partition pins
      - 8
-     - 255.8 257.6 260.6
-     - 147.5 149.4 151.9
+     - 262.9 265.7 268.0
+     - 150.8 153.5 155.7
    * - top
      - clk_cfg
      - flip-flops
      - 88
-     - 118.0 123.8 125.4
-     - 61.6 63.9 65.4
+     - 119.8 120.7 121.6
+     - 59.9 61.7 64.4
    * - partition
      - clk_core
      - flip-flops
@@ -277,11 +276,11 @@ sign-off, so the figures hold for a clock edge of that cell's slew.
      - 99.0 102.6 109.2
 
 A partition's flip-flops stand at its pin's arrival plus its own latency. In
-flat timing of both levels (run flat-5) the mean over each partition's clk_core
-flip-flops lies between 598.3 ps and 604.4 ps at SS and between 319.8 ps and
-329.3 ps at FF. The spine's H-tree reaches the eight partition pins within
-6.4 ps of each other at SS, inside the 20 ps that the specification allows
-them, at 251.7 ps to 258.1 ps for their share of 252.3 ps (595 ps less the
+flat timing of both levels (``make flat-timing`` on run s4-A6) the mean over
+each partition's clk_core flip-flops lies between 587.9 ps and 598.2 ps at SS
+and between 321.5 ps and 331.5 ps at FF. The spine's H-tree reaches the eight
+partition pins within 9.2 ps of each other at SS, inside the 20 ps that the
+specification allows them, at 244.7 ps to 253.9 ps for their share of 252.3 ps (595 ps less the
 partition's own 342.7 ps). The register files' read clocks are early by design
 (the skew schedule), and they are not counted into the means.
 
@@ -301,16 +300,16 @@ each corner:
      - FF
    * - clk_core
      - parser, deparser, MAC
-     - 603.9 ps
-     - 346.8 ps
+     - 596.7 ps
+     - 338.8 ps
    * - clk_tm
      - traffic manager
-     - 453.8 ps
-     - 255.7 ps
+     - 465.2 ps
+     - 262.0 ps
    * - clk_cfg
      - register master
-     - 123.8 ps
-     - 63.9 ps
+     - 120.7 ps
+     - 61.7 ps
 
 A difference at a corner is taken from the budgets. Chip registers that stand
 later than this arrival shorten the input budgets by the difference, and they
@@ -320,14 +319,15 @@ then need that much hold. The top's Liberty views give each clock pin its
 earliest and latest sink as min_clock_tree_path and max_clock_tree_path, which
 a tree builder can take as the pin's insertion delay. The block meets the
 specification's 595 ps for clk_core within 10 ps at SS, with the top's
-flip-flops at 603.9 ps and the partitions' at 598.3 ps to 604.4 ps, but the
+flip-flops at 596.7 ps and the partitions' at 587.9 ps to 598.2 ps, but the
 chip's tree must take the measured figures above, not 595 ps.
 
 Inside the block the clk_core spread over the flip-flops of both levels is
-53.4 ps at SS and 56.1 ps at FF (run flat-5), within the specification's
-100 ps. At SS the partitions' flip-flops fall between the top's earliest and
-latest. On clk_tm the spread over both levels is 24.5 ps at SS and 15.9 ps at
-FF. The spread of the chip's registers on an interface comes on top of it.
+69.7 ps at SS and 83.1 ps at FF (flat timing on run s4-A6), within the
+specification's 100 ps. At SS the partitions' flip-flops fall between the top's
+earliest and latest; the top's latest are the telemetry registers at the east
+end of the spine. On clk_tm the spread over both levels is 32.7 ps at SS and
+19.9 ps at FF. The spread of the chip's registers on an interface comes on top of it.
 
 Port budgets
 ------------
@@ -338,10 +338,10 @@ take that arrival from the register nearest the mean (`Constraints`_). In the
 top's whole sign-off in the release run, on its own extraction, sign-off
 counted clk_core from 599.8 ps at SS and 348.0 ps at FF, and clk_tm from
 467.8 ps at SS and 270.1 ps at FF. On clk_tm the registers are the top's output registers of tm_credit and
-tm_link_up. They hang on the leaf nets of the clk_tm H-tree, and in run flat-5
-they trail the means of the partitions' clk_tm registers by 6 to 12 ps at SS
-(453.3 ps against 441.6 ps to 447.0 ps) and by 4 to 9 ps at FF (255.2 ps
-against 246.3 ps to 251.4 ps).
+tm_link_up. They hang on the leaf nets of the clk_tm H-tree, and in flat
+timing on run s4-A6 they trail the means of the partitions' clk_tm registers by
+10 to 16 ps at SS (464.7 ps against 448.8 ps to 454.6 ps) and by 6 to 12 ps at
+FF (261.5 ps against 249.7 ps to 255.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +501,9 @@ Power
 -----
 
 Each level takes its supply on straps of its top layer, VDD and VSS in turn.
-The partitions' M6 straps are joined to the top's M7 straps inside the top,
-and the chip's grid must meet every M9 strap of the top along its length.
+The partitions' M6 straps are joined to the top's M7 straps inside the top.
+The top is judged fed at the specification's bump points on M9 (below); the
+chip's bumps or grid must meet the top's M9 straps at least at those points.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -518,17 +519,17 @@ and the chip's grid must meet every M9 strap of the top along its length.
    * - top
      - VDD
      - M9
-     - 45
-     - 1.6 um
-     - 12.6 um
-     - full height (1.07 to 206.56 um), the first at x = 9.58 um
+     - 89
+     - 2.0 um
+     - 6.3 um
+     - full height (1.07 to 206.56 um), the first centred at x = 7.23 um
    * - top
      - VSS
      - M9
-     - 45
-     - 1.6 um
-     - 12.6 um
-     - full height, the first at x = 3.28 um
+     - 90
+     - 2.0 um
+     - 6.3 um
+     - full height, the first centred at x = 4.08 um
    * - partition
      - VDD
      - M6
@@ -547,11 +548,15 @@ and the chip's grid must meet every M9 strap of the top along its length.
 The static IR drop of 3% per rail is shared between the levels, because the
 top's grid feeds the partitions' pins and their drops add. It is judged at the
 typical corner (0.70 V), with each register file counted at 1.5 mW and the
-cells at the activity of the testbench's workload run. Sign-off feeds each
-rail over the level's supply pins, the whole length of the top's M9 straps and
-of the partition's M6 straps, and not at the feed points of the Sausalito-EMI
-specification, section Static IR drop (`Open items`_). The drop in the chip's
-own grid and bumps above M9 is not included.
+cells at the activity of the testbench's workload run. Sign-off feeds the
+top at the feed points of the Sausalito-EMI specification, section Static IR
+drop: 44 points a rail on M9, eleven columns by four rows at a pitch of 50 um
+centred on the die (x = 34.2 to 534.2 um, y = 28.8 to 178.8 um), both rails at
+the same sites, each point on the nearest M9 strap of its rail. The points
+stand in ``signoff/sausalito_emi.power.toml``, written from the final DEF by
+``make bumps``. The partition is fed over its M6 supply pins, the whole length
+of each strap, as the specification says. The drop in the chip's own grid and
+bumps above M9 is not included.
 
 The figures come from the whole sign-off runs of both levels in the release
 run.
@@ -573,17 +578,19 @@ run.
    * - top
      - 2.0%
      - 14 mV
-     - 1.86% (13.0 mV)
-     - 1.73% (12.1 mV)
+     - **2.69% (18.8 mV)**, at u_port4
+     - **2.35% (16.5 mV)**, at u_port4
    * - both
      - 3%
      - 21 mV
-     - 2.20% (15.4 mV)
-     - 2.07% (14.5 mV)
+     - **3.03% (21.2 mV)**
+     - 2.70% (18.9 mV)
 
-In the release run the top drew 251.9 mW at TT in the workload, of which
-235.1 mW in the partitions and register files, and the partition drew 22.4 mW
-at TT in the same workload in its own run.
+The top misses its share at the specification's feed points on both rails
+(`Open items`_). Fed over every M9 strap along its length, as in release 1.0,
+the same top grid of straps 1.6 um wide had read 1.86% on VDD. In the release
+run the top drew 252.9 mW at TT in the workload, with each partition counted
+at the 22.4 mW that the partition drew in the same workload in its own run.
 
 Scan
 ----
@@ -592,7 +599,7 @@ The top has 53 scan chains on scan_in[52:0] and scan_out[52:0], as the ports
 of its routed netlist show. Each chain lies within one clock domain and one
 level. A partition's chains run from the die pins straight to the partition's
 pins, with no register at the top. The chain lengths below were read from the
-flow's stitching reports of the top of run make-11 and the partition of commit
+flow's stitching reports of the top of run s4-A6 and the partition of commit
 1c06888.
 
 .. list-table::
@@ -695,15 +702,17 @@ again.
 Open items
 ----------
 
-In the release run the project's own checks pass at both levels except the
-partition's abstract check: the figures checks, the scan shifts, the four flat
-timing sessions across both levels, the skew schedule, the hold-buffer shares,
-the clock latencies, the four-state run and the hand-off check. The clk_core
-insertion, the write clocks of the top's register files, flat timing setup and
-hold (review row R38), the scan budgets across the levels (review row R39) and
-the surviving mutants are closed. The two mutants that survive change no output
-of their level (run record Tests for the surviving mutants). These items are
-open:
+In the release run the partition's sign-off gave SIGNOFF PASS, and the top's
+passed every check but its static IR drop. The project's own checks passed at
+both levels: the figures checks, the abstract check, the feed-point check, the
+scan shifts, the four flat timing sessions across both levels, the skew
+schedule, the hold-buffer shares, the clock latencies, the four-state run and
+the hand-off check (15 of the 16 steps of ``make signoff`` passed). The clk_core insertion, the write clocks of
+the top's register files, flat timing setup and hold (review row R38), the
+scan budgets across the levels (review row R39), the partition abstract's pin
+windows and the surviving mutants are closed. The two mutants that survive
+change no output of their level (run record Tests for the surviving mutants).
+These items remain:
 
 .. list-table::
    :header-rows: 1
@@ -712,23 +721,26 @@ open:
    * - Item
      - Figure
      - Effect at the chip
-   * - internal wires inside the partition abstract's pin windows
-     - five M5 shapes of two slew buffers' nets lie on the track beside a pin
-       at the south edge, inside the window that the abstract opens round the
-       pin (abstract check of the release run)
-     - a router at the chip level that takes the open spot beside such a pin
-       can short to them. The top's sign-off passed DRC and LVS on the merged
-       GDS, so the top's own wires do not. A fix that covers every internal
-       shape inside a window stands on branch abstract-windows and has not been
-       through the top.
-   * - feed of the static IR drop
-     - sign-off feeds each rail over every M9 strap of the top along its whole
-       length, because the top's sign-off configuration names no supply
-       sources. The Sausalito-EMI specification, section Static IR drop,
-       feeds the top at about 44 points per rail on a 50 um grid.
-     - the drop of `Power`_ holds for a chip grid that meets every M9 strap
-       along its length. Fed at the specification's points, the top's drop
-       has not been measured.
+   * - the top's static IR drop at the specification's feed points
+     - 2.69% on VDD and 2.35% on VSS against the top's 2.0% (`Power`_), at
+       the south row of partitions, with the M8 and M9 straps at their widest
+       (run record Static IR drop of the top at the specification's feed
+       points); listed in the pending list
+     - with a bump map like the specification's, the supply at the
+       partitions' cells can sag by up to 3.03% of VDD with the partition's
+       own drop, against 3%; a denser bump map, or wider M7 straps in a new
+       layout, is needed to meet the share
+   * - clock credit in the top's output budgets
+     - the committed constraints count each output's budget from the register
+       nearest the mean clock arrival, which at the top shares most of the
+       register tree with the launching flops; the top's own timing and its
+       sign-off then take up to 80 ps of clock reconvergence credit on the
+       deparser and scan outputs. The flow repairs those outputs without the
+       credit, and flat timing, which gives none, passes (run record Output
+       budgets of the top in flat timing).
+     - none through the hand-off, whose constraints give the budgets as
+       numbers counted from the late arrival; a chip flow that sources the
+       committed constraints with their procedures gets the credit
    * - typical-only model of the register file
      - every figure of `Estimated figures`_ rests on a typical view with a 10%
        derate

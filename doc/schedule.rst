@@ -81,9 +81,9 @@ Schedule of the final layouts
 -----------------------------
 
 The figures below come from ``make schedule`` on the final databases of the partition, laid out
-again on the scan budget split of commit 1c06888, and of the routed top of run make-11 (commit
-43d140c). The release run of release 1.0 rebuilt both databases exactly and gave the same
-tables. Every path in them passes through a register file, whose view is typical only, so they
+again on the scan budget split of commit 1c06888, and of the routed top of run s4-A6 (commit
+840a44a, run record Output budgets of the top in flat timing). The release run of release 1.1
+rebuilt both databases exactly (run record Release run of release 1.1). Every path in them passes through a register file, whose view is typical only, so they
 are estimates. Times are in ps. In the partition the balanced latency is 342.7 ps at SS and
 178.7 ps at FF, over 5,726 flip-flops.
 
@@ -96,28 +96,28 @@ u_sram_low rclk   -100.0  241.8   -101.0  128.0   -50.7   +117.7  +3.2      +114
 u_sram_low wclk   0.0     344.2   +1.5    179.8   +1.1    +567.6  +561.2    +6.4    +12.0
 ================  ======  ======  ======  ======  ======  ======  ========  ======  =======
 
-At the top the balanced latency is 603.9 ps at SS and 346.8 ps at FF, over 3,176 flip-flops.
+At the top the balanced latency is 596.7 ps at SS and 338.8 ps at FF, over 3,176 flip-flops.
 Unit N is the register file ``u_telemetry.g_unit[N].u_unit.u_sram.u_macro``.
 
 ===========  ======  ======  ======  ======  ======  ======  ========  ======  =======
 Top sink     Target  SS      Offset  FF      Offset  Setup   Balanced  Gained  Hold FF
 ===========  ======  ======  ======  ======  ======  ======  ========  ======  =======
-unit 0 rclk  -60.0   547.3   -56.6   307.2   -39.6   +65.3   +2.0      +63.3   +140.5
-unit 0 wclk  0.0     602.9   -1.0    329.1   -17.7   +65.3   +63.8     +1.5    +16.9
-unit 1 rclk  -60.0   544.6   -59.3   301.2   -45.6   +53.9   -13.2     +67.2   +131.8
-unit 1 wclk  0.0     606.5   +2.6    329.6   -17.2   +53.9   +48.6     +5.3    +28.7
-unit 2 rclk  -60.0   544.5   -59.4   302.7   -44.1   +41.0   -25.8     +66.8   +133.4
-unit 2 wclk  0.0     603.2   -0.7    328.2   -18.6   +41.0   +39.5     +1.5    +29.8
-unit 3 rclk  -60.0   541.3   -62.6   298.7   -48.2   +40.2   -30.8     +71.1   +125.8
-unit 3 wclk  0.0     603.2   -0.7    332.3   -14.5   +47.4   +44.4     +3.0    +20.4
-unit 4 rclk  -60.0   546.2   -57.8   301.5   -45.3   +41.1   -24.9     +66.0   +90.2
-unit 4 wclk  0.0     606.5   +2.5    355.4   +8.5    +41.1   +36.1     +5.1    +20.9
-unit 5 rclk  -60.0   545.8   -58.1   302.9   -43.9   +38.4   -27.7     +66.1   +90.3
-unit 5 wclk  0.0     601.5   -2.4    352.7   +5.9    +38.4   +37.3     +1.1    +22.0
-unit 6 rclk  -60.0   542.3   -61.6   301.4   -45.4   +37.5   -31.7     +69.2   +84.9
-unit 6 wclk  0.0     606.7   +2.8    356.9   +10.0   +37.5   +32.6     +4.9    +23.3
-unit 7 rclk  -60.0   540.3   -63.6   302.9   -43.9   +41.0   -30.0     +71.0   +82.2
-unit 7 wclk  0.0     607.4   +3.5    357.5   +10.6   +41.0   +35.5     +5.5    +22.4
+unit 0 rclk  -60.0   536.9   -59.8   295.4   -43.3   +31.7   -35.9     +67.5   +124.8
+unit 0 wclk  0.0     596.6   -0.1    325.4   -13.4   +21.9   +17.8     +4.1    +21.7
+unit 1 rclk  -60.0   536.5   -60.2   295.3   -43.5   +43.3   -24.5     +67.8   +124.4
+unit 1 wclk  0.0     596.7   -0.0    324.8   -14.0   +49.4   +46.0     +3.3    +24.5
+unit 2 rclk  -60.0   540.8   -55.9   299.0   -39.8   +52.0   -11.5     +63.5   +121.2
+unit 2 wclk  0.0     583.3   -13.5   319.1   -19.7   +43.9   +52.4     -8.5    +22.5
+unit 3 rclk  -60.0   539.1   -57.6   297.5   -41.3   +25.8   -39.4     +65.2   +116.5
+unit 3 wclk  0.0     583.3   -13.4   319.3   -19.5   +25.8   +34.2     -8.4    +22.4
+unit 4 rclk  -60.0   536.6   -60.1   307.0   -31.8   +22.0   -47.4     +69.4   +83.6
+unit 4 wclk  0.0     595.2   -1.5    364.4   +25.6   +22.0   +23.1     -1.1    +22.7
+unit 5 rclk  -60.0   535.1   -61.6   307.3   -31.5   +41.8   -28.5     +70.3   +83.1
+unit 5 wclk  0.0     598.8   +2.1    365.8   +27.0   +21.2   +19.2     +2.0    +29.3
+unit 6 rclk  -60.0   537.7   -59.0   308.2   -30.5   +22.9   -44.3     +67.2   +83.8
+unit 6 wclk  0.0     600.9   +4.2    367.8   +29.0   +21.3   +17.4     +3.9    +31.3
+unit 7 rclk  -60.0   538.7   -58.0   307.6   -31.1   +21.2   -44.8     +66.1   +85.1
+unit 7 wclk  0.0     601.0   +4.2    367.9   +29.1   +21.2   +17.3     +3.9    +27.8
 ===========  ======  ======  ======  ======  ======  ======  ========  ======  =======
 
 The worst slack on either side of each sink, with the derate on the unshared clock paths:
@@ -134,29 +134,30 @@ u_sram_low wclk   +567.6    26.8    +81.8    26.8    +12.0    13.5
 ===========  ========  ======  =======  ======  =======  ======
 Top sink     Setup SS  Credit  Hold SS  Credit  Hold FF  Credit
 ===========  ========  ======  =======  ======  =======  ======
-unit 0 rclk  +65.3     47.8    +125.7   47.8    +140.5   27.4
-unit 0 wclk  +65.3     47.8    +71.0    57.1    +16.9    32.1
-unit 1 rclk  +53.9     47.8    +114.4   47.8    +131.8   27.4
-unit 1 wclk  +53.9     47.8    +75.5    57.1    +28.7    32.1
-unit 2 rclk  +41.0     47.8    +132.4   47.8    +133.4   17.2
-unit 2 wclk  +41.0     47.8    +92.0    47.8    +29.8    27.4
-unit 3 rclk  +40.2     46.9    +116.9   46.9    +125.8   27.1
-unit 3 wclk  +47.4     46.9    +96.9    38.4    +20.4    35.4
-unit 4 rclk  +41.1     12.2    +97.3    12.2    +90.2    6.3
-unit 4 wclk  +41.1     12.2    +97.3    12.2    +20.9    39.7
-unit 5 rclk  +38.4     12.2    +85.1    12.2    +90.3    6.3
-unit 5 wclk  +38.4     12.2    +85.1    12.2    +22.0    32.8
-unit 6 rclk  +37.5     12.2    +81.3    12.2    +84.9    6.3
-unit 6 wclk  +37.5     12.2    +81.3    12.2    +23.3    39.7
-unit 7 rclk  +41.0     12.2    +76.3    12.2    +82.2    6.3
-unit 7 wclk  +41.0     12.2    +76.3    12.2    +22.4    39.7
+unit 0 rclk  +31.7     57.0    +139.7   43.9    +124.8   17.7
+unit 0 wclk  +21.9     43.9    +83.4    43.9    +21.7    24.1
+unit 1 rclk  +43.3     33.6    +125.5   55.0    +124.4   17.7
+unit 1 wclk  +49.4     55.0    +89.6    43.9    +24.5    36.0
+unit 2 rclk  +52.0     43.9    +132.1   43.9    +121.2   17.7
+unit 2 wclk  +43.9     43.9    +92.5    43.9    +22.5    38.0
+unit 3 rclk  +25.8     43.9    +139.5   43.9    +116.5   17.7
+unit 3 wclk  +25.8     43.9    +95.9    67.0    +22.4    38.0
+unit 4 rclk  +22.0     14.9    +71.5    14.9    +83.6    8.6
+unit 4 wclk  +22.0     14.9    +92.5    14.9    +22.7    31.6
+unit 5 rclk  +41.8     14.9    +61.7    14.9    +83.1    8.6
+unit 5 wclk  +21.2     54.9    +95.3    14.9    +29.3    31.6
+unit 6 rclk  +22.9     14.9    +78.2    14.9    +83.8    8.6
+unit 6 wclk  +21.3     54.9    +100.0   14.9    +31.3    31.6
+unit 7 rclk  +21.2     14.9    +103.9   14.9    +85.1    8.6
+unit 7 wclk  +21.2     14.9    +103.9   14.9    +27.8    31.6
 ===========  ========  ======  =======  ======  =======  ======
 
 Both levels meet their schedule, and ``make schedule`` passed on these layouts. The read clocks
-stand 101.0 and 102.6 ps ahead of balanced latency in the partition and 56.6 to 63.6 ps ahead at
-the top, each within 3.6 ps of its target at SS. Every write clock lies within 3.5 ps of
-balanced latency at SS. At FF the top's write clocks stand from 18.6 ps ahead to 10.6 ps behind
-it. At balanced latency the read clocks of units 1 to 7 would miss setup by 13.2 to 31.7 ps,
+stand 101.0 and 102.6 ps ahead of balanced latency in the partition and 55.9 to 61.6 ps ahead at
+the top, each within 4.1 ps of its target at SS. The top's write clocks lie within 4.2 ps of
+balanced latency at SS except those of units 2 and 3, which stand 13.5 and 13.4 ps ahead, within
+the 15 ps allowed. At FF the top's write clocks stand from 19.7 ps ahead to 29.1 ps behind it.
+At balanced latency the read clocks of all eight units would miss setup by 11.5 to 47.4 ps,
 while those of the partition would keep 26.2 and 3.2 ps.
 
 Hold-buffer shares
@@ -183,11 +184,11 @@ The figures come from the same databases as the schedule, and the check passed a
 Level          Hold buffers  Area       Cell area    Share  Limit      Other delay cells
 =============  ============  =========  ===========  =====  =========  =================
 emi_port       2,677         178.6 um²  4,674.8 um²  3.82%  under 8%   212, 0.30%
-sausalito_emi  4,326         297.3 um²  4,478.6 um²  6.64%  under 10%  544, 0.71%
+sausalito_emi  5,400         360.7 um²  4,785.0 um²  7.54%  under 10%  668, 0.82%
 =============  ============  =========  ===========  =====  =========  =================
 
 In the partition the hold buffers are 1,906 HB1xp67, 354 HB3xp67, 197 HB4xp67, 195 HB2xp67 and
-25 buffers. At the top they are 2,528 HB1xp67, 658 HB3xp67, 534 HB2xp67, 225 HB4xp67 and 381
+25 buffers. At the top they are 3,404 HB1xp67, 733 HB2xp67, 693 HB3xp67, 171 HB4xp67 and 399
 buffers.
 
 Clock latency
@@ -212,14 +213,14 @@ Level          Clock     Sinks                Count   SS                     FF
 emi_port       clk_core  flip-flops           5,726   337.8, 342.7, 350.8    173.6, 178.7, 186.5
 emi_port       clk_core  register-file pins   4       240.1, 292.1, 344.2    121.4, 154.7, 189.6
 emi_port       clk_tm    flip-flops           2,270   189.2, 196.2, 201.0    99.0, 102.6, 109.2
-sausalito_emi  clk_core  flip-flops           3,176   571.7, 603.9, 625.1    320.0, 346.8, 370.7
-sausalito_emi  clk_core  register-file pins   16      540.3, 574.4, 607.4    298.7, 322.5, 357.5
-sausalito_emi  clk_core  partition pins       8       251.7, 255.5, 258.1    139.3, 145.3, 148.7
-sausalito_emi  clk_core  through partitions   8       476.6 to 637.6         252.2 to 350.9
-sausalito_emi  clk_tm    flip-flops           16      448.2, 453.8, 459.5    253.1, 255.7, 259.2
-sausalito_emi  clk_tm    partition pins       8       255.8, 257.6, 260.6    147.5, 149.4, 151.9
-sausalito_emi  clk_tm    through partitions   8       411.8 to 478.5         229.6 to 270.8
-sausalito_emi  clk_cfg   flip-flops           88      118.0, 123.8, 125.4    61.6, 63.9, 65.4
+sausalito_emi  clk_core  flip-flops           3,176   581.4, 596.7, 651.2    319.7, 338.8, 399.5
+sausalito_emi  clk_core  register-file pins   16      535.1, 566.1, 601.0    295.3, 323.2, 367.9
+sausalito_emi  clk_core  partition pins       8       244.7, 250.5, 253.9    142.2, 148.1, 151.6
+sausalito_emi  clk_core  through partitions   8       466.0 to 631.8         253.1 to 353.4
+sausalito_emi  clk_tm    flip-flops           16      458.6, 465.2, 475.0    260.1, 262.0, 266.6
+sausalito_emi  clk_tm    partition pins       8       262.9, 265.7, 268.0    150.8, 153.5, 155.7
+sausalito_emi  clk_tm    through partitions   8       418.9 to 486.3         232.7 to 275.1
+sausalito_emi  clk_cfg   flip-flops           88      119.8, 120.7, 121.6    59.9, 61.7, 64.4
 =============  ========  ===================  ======  =====================  =====================
 
 On clk_core the earliest sink through a partition is a scoreboard read clock. Both ends carry

@@ -65,3 +65,14 @@ release-1,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,8c32a7b,clean make signof
 release-1,sausalito_emi,signoff,0.0145,0.0,0.0123,,0,4478.6,8c32a7b,clean make signoff; SIGNOFF PASS 28 checks; IR 1.86%; flat timing +2.2 ps setup and +6.6 ps hold; schedule within 3.6 ps
 ci-4,both,test,,,,,,,cdf03da,make test on a clean clone of the tag v1.0; 13 of 13 in 33 minutes
 release-2,sausalito_emi,final,0.0036,0.0,0.0106,,,,46432e9,clean make signoff of branch abstract-windows; partition sign-off and abstract check pass; top flops 647.4 ps and hold share 10.65% on the new abstract; stopped before the top's sign-off
+s4-2,sausalito_emi,final,0.0103,0.0,0.0102,,,,a943c87,top on the covered abstract; gated branches skip a stage or get a pad; registers 597.0 to 689.9 ps (spread 92.9 ps at SS and 103.9 ps at FF); the chain 20 ps late at its fastest cell
+s4-3,sausalito_emi,route,,,,,,,a943c87,every late branch skips its stage; nine leaves moved onto one net; tree mean 676.6 to 718.7 ps in one pass; stopped
+s4-B1,sausalito_emi,route,,,,,,,a943c87,only the latest branch of a stage skips; tree mean 661.5 to 702.0 ps in three passes; registers 519.8 to 633.7 ps after the fits; stopped
+s4-B2,sausalito_emi,route,,,,,,,a943c87,tree built with at most 60 um between cells; skew 32.8 ps on estimates; registers 573.2 to 647.9 ps in the last pass; stopped
+s4-A1,sausalito_emi,final,0.0035,0.0,0.0126,,,,a943c87,gated skips and pads; chain fits and pads; M8 and M9 straps 2.0 um at 6.3 um; registers 590.7 to 637.9 ps (mean 610.4 ps); partitions' flops 608.8 ps at the spine pad's fastest cell; IR at the feed points 1.98% VDD 1.81% VSS in a run that counted the partitions at 0 mW
+s4-A3,sausalito_emi,final,0.0028,0.0,0.0136,,,4721.5,028c63e,spine root and leaves fitted and its pad taken off; registers 578.4 to 625.7 ps (mean 597.5 ps); pins 245.1 to 257.7 ps; hold buffers 7.67%; flat setup -16.0 ps at SS on the top's outputs; IR 1.98% with the partitions at 0 mW
+s4-A5,sausalito_emi,final,0.0010,0.0,0.0135,,,4720.0,91af672,outputs repaired without the clock credit on the routed top; flat setup -4.7 ps on dps_data[80]; the repair ended short
+s4-A6,sausalito_emi,final,0.0096,0.0,0.0127,,,4785.0,840a44a,outputs also repaired without the credit at global route; flat setup +20.4 ps; registers 581.4 to 651.2 ps (mean 596.7 ps); hold buffers 7.54%; IR 1.98% VDD 1.81% VSS with the partitions at 0 mW
+ci-5,both,test,,,,,,,4bb18c7,make test on a clean clone; 13 of 13 in 39 minutes
+release-3,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,4bb18c7,clean make signoff of release 1.1; SIGNOFF PASS 27 checks; abstract check passes; final.def as in release 1.0
+release-3,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,4bb18c7,clean make signoff of release 1.1; SIGNOFF FAIL on ir alone (2.69% VDD and 2.35% VSS at the feed points against 2.0%); flat timing +20.4 ps setup and +6.6 ps hold; final.def as in run s4-A6

@@ -16,82 +16,93 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top, which the release run of commit 8c32a7b rebuilt exactly; the picture script
-was mended after that run (commit 5b647a3). The partition's picture is
+of the routed top in the release run of commit 4bb18c7. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit 8c32a7b with an empty build folder (20:44 to 22:20 UTC on 2026-12-21, recorded in
-`runs/release-1.0.rst`). Sign-off's figures are from its whole run of each level, the flow's from
-the final stage, the others from the project's checks named in brackets. Figures that rest on the
+commit 4bb18c7 with an empty build folder (02:09 to 04:24 UTC on 2026-12-22, run record Release
+run of release 1.1 in `runs/`). Later commits change documents, records, the pending list and
+comments only. Sign-off's figures are from its whole run of each level, the flow's from the final
+stage, the others from the project's checks named in brackets. Figures that rest on the
 register file's typical-only model are estimates.
 
 | Target | Specification | Partition (`emi_port`) | Top (`sausalito_emi`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +14.5 ps (shift +78.2 ps) |
-| Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +12.3 ps at FF, +42.1 ps at SS |
-| Flat timing across the hierarchy | every path across the partition edge within its split | | setup +2.2 ps at SS, hold +6.6 ps at FF, every pin group within its split (flat timing) |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 27 checks | **SIGNOFF FAIL**: 27 checks passed, static IR drop failed |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +6.7 ps (shift +88.4 ps) |
+| Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +12.3 ps at FF, +35.9 ps at SS |
+| Flat timing across the hierarchy | every path across the partition edge within its split | | setup +20.4 ps at SS, hold +6.6 ps at FF, every pin group within its split (flat timing) |
 | Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000 (bench) | 1000 (bench) |
 | Outline | partition 2:1 at 56%; die area goals 8,900 and 118,100 um2 | 133.38 x 66.69 um, 8,895.1 um2, 55.9% at the floorplan | 568.40 x 207.63 um, 118,017.7 um2, channels 8.75 um |
-| Cells | planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 36,099 placed, 171,242 over both levels |
-| clk_core insertion | 350 ps in a partition, 595 ps from the top's root | 342.7 ps mean (figures check) | top flops 603.9 ps; partition pins 251.7 to 258.1 ps for their share of 252.3 ps (figures check); partition flops 598.3 to 604.4 ps (flat timing) |
-| clk_core spread | 80 ps; 100 ps across | 13.0 ps | 53.4 ps across the hierarchy at SS, 56.1 ps at FF (flat timing) |
-| Skew schedule | offsets within 120 ps, each within 15 ps of its target | read clocks -102.6 and -101.0 ps for -100 | read clocks -56.6 to -63.6 ps for -60, write clocks -2.4 to +3.5 ps for 0 (schedule) |
-| Hold buffers | under 8% / 10% of cell area | 3.82% (hold share) | 6.64% (hold share) |
-| SLVT cells | at most 32% | 0.13% | 1.95% |
-| Static IR drop | 1.0% / 2.0% of the 3% per rail | 0.34% | 1.86% |
-| Power at TT | | 22.4 mW | 251.9 mW |
+| Cells | planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 37,179 placed, 171,242 over both levels |
+| clk_core insertion | 350 ps in a partition, 595 ps from the top's root | 342.7 ps mean (figures check) | top flops 596.7 ps; partition pins 244.7 to 253.9 ps for their share of 252.3 ps (figures check); partition flops 587.9 to 598.2 ps (flat timing) |
+| clk_core spread | 80 ps; 100 ps across | 13.0 ps | 69.7 ps across the hierarchy at SS, 83.1 ps at FF (flat timing) |
+| Skew schedule | offsets within 120 ps, each within 15 ps of its target | read clocks -102.6 and -101.0 ps for -100 | read clocks -55.9 to -61.6 ps for -60, write clocks -13.5 to +4.2 ps for 0 (schedule) |
+| Hold buffers | under 8% / 10% of cell area | 3.82% (hold share) | 7.54% (hold share) |
+| SLVT cells | at most 32% | 0.13% | 1.62% |
+| Static IR drop | 1.0% / 2.0% of the 3% per rail, the top fed at 44 points a rail on a 50 um grid | 0.34% (over its M6 pins) | **2.69%** on VDD and **2.35%** on VSS at the feed points: **fails** |
+| Power at TT | | 22.4 mW | 252.9 mW |
 | Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 | Gate-level runs | every run from random starts | 24 of 24 | 24 of 24 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
 | Scan shift | every chain, pattern checked at the far end | 6 chains, 1,536 bits, 0 wrong (scan shift) | the top's 5 chains, 1,280 bits, 0 wrong (scan shift) |
-| Partition abstract | no layout metal outside the obstructions on a pin layer | **fails**: 5 internal M5 shapes in pin windows (abstract check) | |
+| Partition abstract | no layout metal outside the obstructions on a pin layer | passes (abstract check) | |
 | Hand-off | every view of both levels, constraints standing alone | every view, 6 stand-alone SDCs, hand-off check passed | every view, 6 stand-alone SDCs, hand-off check passed |
 
 ## Status
 
-The block is **not signed off**: sign-off gave SIGNOFF PASS at both levels in the release run
-and every check of the project's own passed except the partition's abstract check, which stands
-in `signoff/pending`. Release 1.0 (tag `v1.0`, release note `doc/release-1.0.rst`) is that state.
+The block is **not signed off**. In the release run the partition's sign-off gave SIGNOFF PASS;
+the top's sign-off passed 27 of its 28 checks and failed its static IR drop, which it now
+judges at the specification's feed points (2.69% on VDD and 2.35% on VSS against the top's
+2.0%); that item stands in `signoff/pending`. Every check of the project's own passed. Release
+1.1 (tag `v1.1`, release note Sausalito-EMI release 1.1 in `doc/`) is that state.
 
 Closed:
 
 - the specification, interface and review table (R1 to R43, every row with its fix);
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
   model and the partition's link bench, passing in both simulators, at gate level and against
-  the mutants of both levels; the two surviving mutants change no output of their level
-  (`runs/mutant-tests.rst`);
+  the mutants of both levels; the two surviving mutants change no output of their level (run
+  record Tests for the surviving mutants);
 - the constraints of both levels in both modes, with the scan budgets split between the levels;
 - both levels through scan, clock trees, routing, GDS, views and whole sign-off, with the
   insertion delay, the skew schedule and the clk_tm balance of both corners met on routed wires
-  (`runs/top-clock-insertion.rst`);
-- flat timing across the hierarchy in both modes at SS and FF;
+  (run records Insertion delay, scheduled sinks and clk_tm balance of the top, and Top clock
+  tuning on the partition's new abstract);
+- the partition's abstract, with every internal wire inside a pin window covered (run record
+  Internal wires inside the partition abstract's pin windows);
+- flat timing across the hierarchy in both modes at SS and FF, with the top's outputs repaired
+  without the clock credit that their reference register gives them in the top's own timing (run
+  record Output budgets of the top in flat timing);
 - the skew schedule, hold-buffer shares and clock latencies, stand-alone hand-off constraints
   and their check, the floorplan pictures and the integration notes;
-- CI (`make test`, 13 of 13 steps on clean clones of commit 8c32a7b and of the tag `v1.0`).
+- CI (`make test`, 13 of 13 steps on a clean clone of commit 4bb18c7).
 
 Open:
 
-- The partition's abstract check fails. Two slew buffers' nets of the partition run on M5 to the
-  south edge on the track beside a pin, inside the pin's window of the abstract, so the abstract
-  leaves five of their shapes uncovered and a router at the level above could wire beside them.
-  The top's own sign-off (DRC and LVS on the merged GDS) passed, so its wires do not touch them.
-  A fix that covers every internal shape inside a window stands on branch `abstract-windows`.
-  A clean `make signoff` of that branch passed the partition's sign-off and abstract check, but
-  the top laid out again on the new abstract ended with its registers at 647.4 ps and 10.65% of
-  hold buffers in the flow's own report, because the routed tuning took off too few whole pads;
-  that run was stopped before the top's sign-off (the branch's run record).
-- Sign-off feeds the static IR drop over every M9 strap of each rail. The specification's bump
-  points are not given to it, so the drop at the bumps is not measured.
+- The top's static IR drop misses the specification at its feed points (44 a rail on M9 at a
+  50 um grid): 2.69% on VDD and 2.35% on VSS at the south row of partitions against the top's
+  2.0%, and 3.03% on VDD with the partition's own 0.34% against 3%. Widening the M8 and M9
+  straps to the layers' limit (2.0 um at 6.3 um) was not enough; wider M7 straps take tracks
+  from the signals that cross the partitions and were not tried (run record Static IR drop of
+  the top at the specification's feed points). Release 1.0 fed sign-off over every M9 strap and
+  read 1.86%.
+- The committed constraints count output budgets from the register nearest the mean clock
+  arrival. At the top that register shares most of the register tree with the launching flops,
+  so the top's own timing and its sign-off take up to 80 ps of clock reconvergence credit on the
+  deparser and scan outputs. The flow repairs those outputs without it, and flat timing, which
+  gives none, passes; sign-off's own setup figure still includes it.
 - The register file has a typical view only. Its timing carries a 10% derate, and its power and
   the IR drop rest on the 1.5 mW that the limits give it.
 - The hand-off constraints count their port budgets from the reference registers that OpenSTA
   picks on the hand-off files, which differ from those that sign-off picks on its own extraction
-  (`doc/integration.rst`, Constraints).
+  (integration notes, section Constraints).
+- The top's clk_core spread grew from 53.4 ps (release 1.0) to 69.7 ps at SS and 83.1 ps at FF
+  across the hierarchy, within the 100 ps allowed; its latest flops are the telemetry registers
+  at the east end of the spine.
 
 RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit 2a9ab0d, the last RTL change (the
 top's clk_tm output registers). An RTL change after it needs a reason from a report, a review or
@@ -112,11 +123,13 @@ partition; the equivalence of the placed partition with its RTL; and the early s
 levels. It ends with the count of passed and failed steps.
 
 `make signoff` builds every level from the checkout to GDS and runs, in turn and to the end: the
-partition's whole sign-off, its figures check, abstract check and scan shift; the top's whole
+partition's whole sign-off, its figures check, abstract check and scan shift; the check that the
+top's committed feed points are those of its layout (`make bumps-check`); the top's whole
 sign-off, figures check and scan shift; flat timing across the hierarchy; the skew schedule, the
 hold-buffer shares and the clock latencies; the four-state run; the hand-off and its check; and
 the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. On this
-machine (8 threads) it takes about 1 h 36 min.
+machine (8 threads) it took 1 h 36 min alone (release 1.0) and 2 h 15 min beside other runs
+(release 1.1).
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
@@ -131,13 +144,14 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 `make check-LEVEL`, `make equiv-LEVEL`, `make early-LEVEL`, `make coverage-LEVEL`,
 `make figures-LEVEL` (insertion, spread, hold-buffer and SLVT shares, outline),
 `make abstract-LEVEL`, `make scan-shift-LEVEL`, `make flat-timing`, `make schedule`,
-`make hold-share`, `make clock-latency`, `make pictures`, `make signoff-LEVEL`.
+`make hold-share`, `make clock-latency`, `make pictures`, `make bumps` (writes the top's feed
+points from its final DEF), `make bumps-check`, `make signoff-LEVEL`.
 
 ## Tools
 
 The project needs the installed sign-off command `signoff`, whose configuration is in `signoff/`;
 only its SIGNOFF PASS counts as signed off. Synthesis, placement and routing, simulation and the
-equivalence check run on the tools that `tools/README.rst` lists with the versions of the release
+equivalence check run on the tools that the tool notes in `tools/` list with the versions of the release
 run and the step that each runs; every command line of theirs stands in `tools/`. OpenSTA writes
 and checks the hand-off constraints, KLayout streams GDS and draws the floorplan pictures,
 OpenROAD reads DEF for the floorplan check, Verilator runs the testbench for the sign-off command,
@@ -154,7 +168,7 @@ and rumur (Debian package `rumur`) checks the protocol models.
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
 | `flow/` | flow scripts, shared stages, the hand-off writers and one folder per level |
 | `checks/` | the floorplan and scan check, the figures check, the scan bench, flat timing, the abstract check, the skew schedule, hold-share and latency sessions and the hand-off check |
-| `signoff/` | sign-off settings, the specification's locked limits and the pending list |
+| `signoff/` | sign-off settings, the specification's locked limits, the top's IR feed points and the pending list |
 | `doc/` | specification, interface, review table, integration notes, skew schedule, release note |
 | `runs/` | run table and records |
 | `tools/` | tool command lines, the synthesis script, hooks and the tool versions |
