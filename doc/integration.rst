@@ -335,10 +335,12 @@ Port budgets
 The times count from the mean clock arrival at the block's registers of the
 port's clock, given in `Clocks`_, and not from the clock pin. The constraints
 take that arrival from the register nearest the mean (`Constraints`_). In the
-top's whole sign-off in the release run, on its own extraction, sign-off
-counted clk_core from 599.8 ps at SS and 348.0 ps at FF, and clk_tm from
-467.8 ps at SS and 270.1 ps at FF. On clk_tm the registers are the top's output registers of tm_credit and
-tm_link_up. They hang on the leaf nets of the clk_tm H-tree, and in flat
+top's whole sign-off in the release run the constraints counted from the
+registers that its effective constraints name; a timer session on the release run's
+final database with sign-off's own parasitics puts their clocks at 591.8 ps at
+SS and 339.0 ps at FF for clk_core, and at 475.7 ps at SS and 270.9 ps at FF
+for clk_tm. On clk_tm the registers are the top's output registers of
+tm_credit and tm_link_up. They hang on the leaf nets of the clk_tm H-tree, and in flat
 timing on run s4-A6 they trail the means of the partitions' clk_tm registers by
 10 to 16 ps at SS (464.7 ps against 448.8 ps to 454.6 ps) and by 6 to 12 ps at
 FF (261.5 ps against 249.7 ps to 255.3 ps).
