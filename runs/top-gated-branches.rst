@@ -69,8 +69,8 @@ Runs
 ----
 
 Each from the top's tree stage or its routing stage, 8 threads, on the branch's layout (the
-first) and then with the grid of run record Static IR drop of the top at the specification's
-feed points (the others).
+first two) and then with the grid of run record Static IR drop of the top at the
+specification's feed points, from the floorplan on (the others).
 
 .. list-table::
    :header-rows: 1
