@@ -55,6 +55,11 @@ share. A third probe, whose configuration named the partition's report under ``[
 (``report``), counted them at 0 mW as well. On the same feed points and without the
 partitions, the wider straps took the worst drop from 4.58% to 1.98% on VDD and from 2.85% to
 1.81% on VSS; the release 1.0 grid with the partitions' power at these points was not run.
+After the release run, ``signoff run signoff/sausalito_emi.toml --only ir`` in the working
+checkout, with the pending row in place, again counted the partitions at 0 mW, read 1.98% and
+1.81%, and failed the row itself (``nothing fails under the pending row sausalito_emi:ir:
+remove the row``). Only the whole run counts the partitions' power, so the row stands for the
+whole run, and ``--only ir`` figures of the top are not to be used.
 
 Diagnosis
 ---------
