@@ -79,7 +79,7 @@ Closed:
   record Output budgets of the top in flat timing);
 - the skew schedule, hold-buffer shares and clock latencies, stand-alone hand-off constraints
   and their check, the floorplan pictures and the integration notes;
-- CI (`make test`, 13 of 13 steps on a clean clone of commit 4bb18c7).
+- CI (`make test`, 13 of 13 steps on clean clones of commit 4bb18c7 and of commit 1249dbe).
 
 Open:
 
