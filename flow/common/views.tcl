@@ -79,6 +79,51 @@ if {$corner eq "SS" && [info exists write_views] && $write_views} {
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+
+  # The IR solver draws a hardened block's current at the centre of each of its supply pin
+  # shapes, so a pin written as one strap across the partition took all of its current at the
+  # middle. Each strap is written instead as pieces at the straps' own pitch, each overlapping
+  # the next by more than the width of the top's M7 straps. Every crossing then lies whole in
+  # one piece, and the top's grid gets the same vias as on the whole strap.
+  set piece 5.4
+  set overlap 0.8
+  set supplies [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    $bterm getName
+  }]
+  set file [open $out/views/$level.lef]
+  set lines {}
+  set inside ""
+  set pieces 0
+  foreach line [split [read $file] \n] {
+    if {[regexp {^  PIN (\S+)$} $line -> name] && $name in $supplies} {
+      set inside $name
+    } elseif {$inside ne "" && $line eq "  END $inside"} {
+      set inside ""
+    }
+    if {$inside eq "" || ![regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;$} $line -> indent x0 y0 x1 y1]} {
+      lappend lines $line
+      continue
+    }
+    set along [expr {$x1 - $x0 >= $y1 - $y0}]
+    set low [expr {$along ? $x0 : $y0}]
+    set high [expr {$along ? $x1 : $y1}]
+    for {set start $low} {$start < $high} {set start [expr {$start + $piece}]} {
+      set end [expr {min($start + $piece + $overlap, $high)}]
+      if {$along} {
+        lappend lines [format "%sRECT  %.3f %s %.3f %s ;" $indent $start $y0 $end $y1]
+      } else {
+        lappend lines [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $start $x1 $end]
+      }
+      incr pieces
+      if {$end >= $high} break
+    }
+  }
+  close $file
+  set file [open $out/views/$level.lef w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "views: supply pins [join $supplies {, }] written as $pieces pieces"
   set windows {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL"} continue
