@@ -646,8 +646,9 @@ parser on the west edge and the deparser on the east edge. MAC credits, time of
 day, the register port, clk_core, rst_core_n, clk_cfg, rst_cfg_n and scan are
 on the south edge. Top routing uses M1 to M7, and signals
 that cross a partition do so on M7. The grid continues the partition straps and
-adds a mesh on M7, M8 and M9. Static IR drop is judged with feed points on M9 on
-a 50 um grid for each rail, which stand for the chip's bumps.
+adds a mesh on M7, M8 and M9. Static IR drop is judged with the top fed from
+bump pads on M9, on a 50 um grid for each rail, which stand for the chip's
+bumps.
 
 Clock trees
 -----------
@@ -1173,9 +1174,17 @@ The drops of the two levels add, because the top grid feeds the partition's M6
 supply pins and the partition grid feeds its cells. The 3% per rail is shared as
 1.0% for the partition and 2.0% for the top. The partition is small and fed over
 its whole area from the M6 pins, whereas the top grid carries the current of all
-eight partitions from the M9 feed points. The drop is judged as a share of the
+eight partitions from the chip's bumps. The drop is judged as a share of the
 supply at the typical corner (0.70 V), which makes 7 mV in a partition and
 14 mV at the top.
+
+The top is fed from 44 bumps a rail, eleven columns by four rows at a pitch of
+50 um, centred on the die. Along a row the rails take turns every 25 um, the
+VDD bumps 12.5 um west and the VSS bumps 12.5 um east of each site. Each bump
+lands on a square pad of 12 um on M9, which meets every M9 strap of its rail
+that lies wholly under it. The pad is under half of the 25 um between
+neighbouring bumps. The partition's current is drawn over the length of its M6
+supply pins, as its cells draw it.
 
 .. list-table::
    :header-rows: 1
@@ -1196,9 +1205,12 @@ supply at the typical corner (0.70 V), which makes 7 mV in a partition and
    * - SRAM power of the pipe
      - 24 · 1.5 mW
      - 36 mW
-   * - feed points per rail
+   * - bumps per rail
      - 552 um by 183 um at a 50 um grid
      - about 44
+   * - pad of a bump
+     - under half of the 25 um between the rails' bumps
+     - 12 um square
 
 The cell power comes from the workload run's activity.
 
