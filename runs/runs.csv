@@ -77,3 +77,5 @@ ci-5,both,test,,,,,,,4bb18c7,make test on a clean clone; 13 of 13 in 39 minutes
 release-3,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,4bb18c7,clean make signoff of release 1.1; SIGNOFF PASS 27 checks; abstract check passes; final.def as in release 1.0
 release-3,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,4bb18c7,clean make signoff of release 1.1; SIGNOFF FAIL on ir alone (2.69% VDD and 2.35% VSS at the feed points against 2.0%); flat timing +20.4 ps setup and +6.6 ps hold; final.def as in run s4-A6
 ci-6,both,test,,,,,,,1249dbe,make test on a clean clone of the release documents' commit; 13 of 13 in 31 minutes
+s5-1,sausalito_emi,final,0.0018,0.0,0.0131,,,4564.3,a772b91,M7 straps at 5.4 um with the partition's pins in pieces (not committed); GR overflow 1292 before repair; top flops mean 608.6 ps against 595; partition pins 252.8 to 264.5 ps; dropped
+s5-2,sausalito_emi,final,-0.0221,-0.0324,0.0162,,,4067.1,a772b91,M7 straps at 3.6 um with the partition's pins in pieces (not committed); setup -150.1 ps after repair at global route; top flops mean 607.3 ps; dropped
