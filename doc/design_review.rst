@@ -10,7 +10,10 @@ A second review of the changed plan found R12 to R16, and a review of the plan
 as changed after that found R17 to R28. Later work that changes the
 architecture is reviewed in the same way, and its findings are added to this
 table. R35 was found in the timing of the top's global route, not by a review.
-An independent review of the change in R35 found R36 to R43.
+An independent review of the change in R35 found R36 to R43. An independent
+review of the change to the top's supply model, bump pads and the partition's
+supply pins in pieces (Sausalito-EMI specification, section Static IR drop),
+found R44 to R51.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
 project's table of runs.
@@ -492,6 +495,74 @@ project's table of runs.
      - The top's crossings are listed in its sign-off settings (commit
        f5bace8).
      - run: the crossing check of the top
+
+   * - R44
+     - A 12 um pad drawn on M9 over straps that alternate between VDD and VSS
+       every 3.15 um always covers one or two straps of the other rail, so a
+       pad drawn there would short the rails.
+     - major
+     - The pad stands for the chip's pad on its layer above M9, is not drawn in
+       the block, and joins only its own rail's straps under it.
+     - text; sign-off's IR runs take the pad as points on its own rail's straps
+       alone (``make bumps-check``)
+   * - R45
+     - The bump sites hold for one placement of the pipe. 568.40 um and
+       207.63 um are not multiples of 50 um, so a pipe placed at its own pitch
+       sees the chip's bumps at another phase, and a pipe mirrored east to west
+       puts its VDD sites under the chip's VSS bumps.
+     - major
+     - The integration notes give the sites in the block's own coordinates and
+       require the chip's bumps there for each placement, without an east to
+       west mirror.
+     - text (integration notes, section Power)
+   * - R46
+     - A pad meets one or two straps of its rail, by where the 6.3 um strap
+       pitch falls against the 50 um grid, so bumps of one rail differ in
+       contact by 2 to 1. "Wholly under" cannot hold for a strap that runs the
+       die's height.
+     - minor
+     - The wording is a strap whose full width lies under the pad, and the
+       specification states one or two straps. The pitch stays at 6.3 um, and
+       the sign-off figure is taken with the contacts as they fall.
+     - text; the top's IR check in sign-off
+   * - R47
+     - The pieces of a partition supply pin overlap by 0.8 um, so in the
+       solver's model the pin conducts twice over in the overlaps (15% of its
+       length).
+     - minor
+     - Kept, because the overlap keeps the top's vias whole. The total current
+       is the partition's power, whatever the pieces. Pieces that only abut,
+       2.7 um long, read the same drop on the same layout to 0.01%.
+     - run record Static IR drop of the top with its bump pads
+   * - R48
+     - The bump count was derived from an outline of 552 um by 183 um, not the
+       die of 568.40 um by 207.63 um.
+     - minor
+     - Derived from the die, with each pad at least 15 um inside it.
+     - text
+   * - R49
+     - The drop is judged at 0.70 V. At the slow corner's 0.63 V the 3% would
+       be 18.9 mV, not 21 mV.
+     - minor
+     - The specification gives the reason, which is that sign-off judges the
+       drop at the typical corner at the workload's power. The limit is the
+       specification's.
+     - text
+   * - R50
+     - The plan does not give the cell power behind the current, so the current
+       of a bump cannot be recomputed from it.
+     - minor
+     - None in the plan, because the power is measured on the workload run of
+       each layout. The integration notes give it with the run that measured it.
+     - the power check of each level's sign-off
+   * - R51
+     - The plan did not say where the two levels' figures are taken, so it did
+       not show that they add.
+     - minor
+     - The top's figure runs from the bumps to the partitions' M6 pins and its
+       own cells, and the partition's from its M6 pins, held ideal, to its
+       cells. The plan also states that nothing is left for the package.
+     - text
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

@@ -11,9 +11,9 @@ and its ports and registers in the Sausalito-EMI interface.
 
 The figures in these notes come from the final layouts of both levels: the
 routed top of run s4-A6 (commit 840a44a), and the partition laid out again on
-the scan budget split of commit 1c06888. The release run of release 1.1, one
-``make signoff`` from a clean checkout of commit 4bb18c7, rebuilt both layouts
-exactly (run record Release run of release 1.1). The figures that only
+the scan budget split of commit 1c06888. The release run of release 1.2, one
+``make signoff`` from a clean checkout of commit 679a33d, rebuilt both layouts
+exactly (run record Release run of release 1.2). The figures that only
 sign-off gives (static IR drop, power and sign-off's own clock arrivals) come
 from that run. Each table names the run or session that made it.
 
@@ -27,7 +27,7 @@ Floorplan and pins
    The nets driven by the clock pins and by the flow's own clock buffers are
    drawn bold, with those buffers as squares, and the tree builder's nets thin.
    Drawn by ``make pictures`` from the final DEF of the routed top in the
-   release run of commit 4bb18c7.
+   release run of commit 679a33d.
 
 The north row of partitions is placed at R0 and the south row at MX, so that
 the pins of every partition face the spine. The register files stand four at
@@ -126,7 +126,7 @@ corner, along the edge named.
    The partition at R0 with its two register files, its pins along the south
    edge, and the clk_core and clk_tm trees. Drawn by ``make pictures`` from
    the final DEF of the routed partition in the release run of commit
-   4bb18c7.
+   679a33d.
 
 All signal pins of the partition lie on its south edge at R0, which faces the
 spine in both rows. They alternate between M3 (18 nm wide) and M5 (24 nm wide),
@@ -504,8 +504,11 @@ Power
 
 Each level takes its supply on straps of its top layer, VDD and VSS in turn.
 The partitions' M6 straps are joined to the top's M7 straps inside the top.
-The top is judged fed at the specification's bump points on M9 (below); the
-chip's bumps or grid must meet the top's M9 straps at least at those points.
+The top is judged fed from the specification's bump pads (below). For every
+placement of the block, the chip's supply bumps must stand at those sites in
+the block's own coordinates, each on a pad of at least 12 um square that joins
+every M9 strap of its own rail under it. The block must not be mirrored east to
+west, which would put its VDD sites under the chip's VSS bumps.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -538,7 +541,8 @@ chip's bumps or grid must meet the top's M9 straps at least at those points.
      - 12
      - 0.288 um
      - 5.4 um
-     - 1.08 to 132.30 um along x, the first at y = 1.83 um (R0)
+     - 1.08 to 132.30 um along x, the first at y = 1.83 um (R0); the
+       abstract gives each strap as pieces 6.2 um long every 5.4 um
    * - partition
      - VSS
      - M6
@@ -551,14 +555,17 @@ The static IR drop of 3% per rail is shared between the levels, because the
 top's grid feeds the partitions' pins and their drops add. It is judged at the
 typical corner (0.70 V), with each register file counted at 1.5 mW and the
 cells at the activity of the testbench's workload run. Sign-off feeds the
-top at the feed points of the Sausalito-EMI specification, section Static IR
-drop: 44 points a rail on M9, eleven columns by four rows at a pitch of 50 um
-centred on the die (x = 34.2 to 534.2 um, y = 28.8 to 178.8 um), both rails at
-the same sites, each point on the nearest M9 strap of its rail. The points
-stand in ``signoff/sausalito_emi.power.toml``, written from the final DEF by
-``make bumps``. The partition is fed over its M6 supply pins, the whole length
-of each strap, as the specification says. The drop in the chip's own grid and
-bumps above M9 is not included.
+top from the bump pads of the Sausalito-EMI specification, section Static IR
+drop: 44 pads a rail, eleven columns by four rows at a pitch of 50 um, the VDD
+pads at x = 21.7 to 521.7 um and the VSS pads at x = 46.7 to 546.7 um, both at
+y = 28.8 to 178.8 um, each 12 um square. A pad is taken as points 2 um apart
+along each M9 strap of its rail whose full width lies under it (384 points on
+VDD, 480 on VSS). The points stand in ``signoff/sausalito_emi.power.toml``,
+written from the final DEF by ``make bumps``. The partition is fed over its M6
+supply pins, the whole length of each strap, as the specification says, and
+the top draws the partition's current along those pins, by the pieces of the
+abstract. The drop in the package and in the chip's own layers above M9 is not
+included.
 
 The figures come from the whole sign-off runs of both levels in the release
 run.
@@ -580,19 +587,21 @@ run.
    * - top
      - 2.0%
      - 14 mV
-     - **2.69% (18.8 mV)**, at u_port4
-     - **2.35% (16.5 mV)**, at u_port4
+     - 1.59% (11.1 mV), at register file u_telemetry.g_unit[7]
+     - 1.65% (11.6 mV), at register file u_telemetry.g_unit[0]
    * - both
      - 3%
      - 21 mV
-     - **3.03% (21.2 mV)**
-     - 2.70% (18.9 mV)
+     - 1.93% (13.5 mV)
+     - 1.99% (14.0 mV)
 
-The top misses its share at the specification's feed points on both rails
-(`Open items`_). Fed over every M9 strap along its length, as in release 1.0,
-the same top grid of straps 1.6 um wide had read 1.86% on VDD. In the release
-run the top drew 252.9 mW at TT in the workload, with each partition counted
-at the 22.4 mW that the partition drew in the same workload in its own run.
+The worst drops of the top are at the register files at the two ends of the
+spine, 27 um beyond the last column of bumps. Judged with one 2 um point a bump
+on the nearest strap instead of a pad, the same layout read 2.11% on VDD and
+1.88% on VSS (run record Static IR drop of the top with its bump pads), so the
+chip's pads must be as large as stated above. In the release run the top drew
+252.9 mW at TT in the workload, with each partition counted at the 22.4 mW that
+the partition drew in the same workload in its own run.
 
 Scan
 ----
@@ -704,17 +713,16 @@ again.
 Open items
 ----------
 
-In the release run the partition's sign-off gave SIGNOFF PASS, and the top's
-passed every check but its static IR drop. The project's own checks passed at
-both levels: the figures checks, the abstract check, the feed-point check, the
-scan shifts, the four flat timing sessions across both levels, the skew
-schedule, the hold-buffer shares, the clock latencies, the four-state run and
-the hand-off check (15 of the 16 steps of ``make signoff`` passed). The clk_core insertion, the write clocks of
-the top's register files, flat timing setup and hold (review row R38), the
-scan budgets across the levels (review row R39), the partition abstract's pin
-windows and the surviving mutants are closed. The two mutants that survive
-change no output of their level (run record Tests for the surviving mutants).
-These items remain:
+In the release run both levels' sign-off gave SIGNOFF PASS. The project's own
+checks passed at both levels: the figures checks, the abstract check, the
+feed-point check, the scan shifts, the four flat timing sessions across both levels,
+the skew schedule, the hold-buffer shares, the clock latencies, the four-state
+run and the hand-off check (16 of the 16 steps of ``make signoff`` passed). The
+static IR drop, the clk_core insertion, the write clocks of the top's register
+files, flat timing setup and hold (review row R38), the scan budgets across the
+levels (review row R39), the partition abstract's pin windows and the surviving
+mutants are closed. The two mutants that survive change no output of their
+level (run record Tests for the surviving mutants). These items remain:
 
 .. list-table::
    :header-rows: 1
@@ -723,15 +731,6 @@ These items remain:
    * - Item
      - Figure
      - Effect at the chip
-   * - the top's static IR drop at the specification's feed points
-     - 2.69% on VDD and 2.35% on VSS against the top's 2.0% (`Power`_), at
-       the south row of partitions, with the M8 and M9 straps at their widest
-       (run record Static IR drop of the top at the specification's feed
-       points); listed in the pending list
-     - with a bump map like the specification's, the supply at the
-       partitions' cells can sag by up to 3.03% of VDD with the partition's
-       own drop, against 3%; a denser bump map, or wider M7 straps in a new
-       layout, is needed to meet the share
    * - clock credit in the top's output budgets
      - the committed constraints count each output's budget from the register
        nearest the mean clock arrival, which at the top shares most of the

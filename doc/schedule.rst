@@ -82,8 +82,8 @@ Schedule of the final layouts
 
 The figures below come from ``make schedule`` on the final databases of the partition, laid out
 again on the scan budget split of commit 1c06888, and of the routed top of run s4-A6 (commit
-840a44a, run record Output budgets of the top in flat timing). The release run of release 1.1
-rebuilt both databases exactly (run record Release run of release 1.1). Every path in them passes through a register file, whose view is typical only, so they
+840a44a, run record Output budgets of the top in flat timing). The release run of release 1.2
+rebuilt both databases exactly (run record Release run of release 1.2). Every path in them passes through a register file, whose view is typical only, so they
 are estimates. Times are in ps. In the partition the balanced latency is 342.7 ps at SS and
 178.7 ps at FF, over 5,726 flip-flops.
 

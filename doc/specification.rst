@@ -1175,16 +1175,21 @@ supply pins and the partition grid feeds its cells. The 3% per rail is shared as
 1.0% for the partition and 2.0% for the top. The partition is small and fed over
 its whole area from the M6 pins, whereas the top grid carries the current of all
 eight partitions from the chip's bumps. The drop is judged as a share of the
-supply at the typical corner (0.70 V), which makes 7 mV in a partition and
-14 mV at the top.
+supply at the typical corner (0.70 V), where sign-off judges it, which makes
+7 mV in a partition and 14 mV at the top. The top's figure is the drop from the
+bumps to its cells and to the partitions' M6 pins, and the partition's is the
+drop from its M6 pins, held ideal, to its cells, so the two add. Nothing is
+left for the drop in the package and the chip's layers above M9.
 
 The top is fed from 44 bumps a rail, eleven columns by four rows at a pitch of
-50 um, centred on the die. Along a row the rails take turns every 25 um, the
-VDD bumps 12.5 um west and the VSS bumps 12.5 um east of each site. Each bump
-lands on a square pad of 12 um on M9, which meets every M9 strap of its rail
-that lies wholly under it. The pad is under half of the 25 um between
-neighbouring bumps. The partition's current is drawn over the length of its M6
-supply pins, as its cells draw it.
+50 um, centred on the die (x = 34.20 to 534.20 um, y = 28.82 to 178.82 um).
+Along a row the rails take turns every 25 um, the VDD bumps 12.5 um west and
+the VSS bumps 12.5 um east of each site. Each bump stands for a square pad of
+12 um on the chip's layer above M9, which joins every M9 strap of its own rail
+whose full width lies under it, one or two straps at the 6.3 um pitch. The pad
+is not drawn in the block, and it joins no strap of the other rail. The pad is
+under half of the 25 um between neighbouring bumps. The partition's current is
+drawn over the length of its M6 supply pins, as its cells draw it.
 
 .. list-table::
    :header-rows: 1
@@ -1206,8 +1211,9 @@ supply pins, as its cells draw it.
      - 24 · 1.5 mW
      - 36 mW
    * - bumps per rail
-     - 552 um by 183 um at a 50 um grid
-     - about 44
+     - 568.40 um by 207.63 um at a 50 um grid, each pad at least 15 um inside
+       the die
+     - 11 by 4, 44
    * - pad of a bump
      - under half of the 25 um between the rails' bumps
      - 12 um square

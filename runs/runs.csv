@@ -79,3 +79,7 @@ release-3,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,4bb18c7,clean make s
 ci-6,both,test,,,,,,,1249dbe,make test on a clean clone of the release documents' commit; 13 of 13 in 31 minutes
 s5-1,sausalito_emi,final,0.0018,0.0,0.0131,,,4564.3,a772b91,M7 straps at 5.4 um with the partition's pins in pieces (not committed); GR overflow 1292 before repair; top flops mean 608.6 ps against 595; partition pins 252.8 to 264.5 ps; dropped
 s5-2,sausalito_emi,final,-0.0221,-0.0324,0.0162,,,4067.1,a772b91,M7 straps at 3.6 um with the partition's pins in pieces (not committed); setup -150.1 ps after repair at global route; top flops mean 607.3 ps; dropped
+s5-3,sausalito_emi,final,0.0096,0.0,0.0127,,,4785.0,679a33d,the partition's supply pins in pieces and the grid as in release 1.1; final.def the same as that of release 1.1 (SHA-256 433e9ff0)
+release-4,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,679a33d,clean make signoff of release 1.2; SIGNOFF PASS 27 checks; IR 0.34%; final.def as in release 1.1
+release-4,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,679a33d,clean make signoff of release 1.2; SIGNOFF PASS 28 checks; IR 1.59% VDD and 1.65% VSS from the bump pads; final.def as in release 1.1; 16 of 16 steps
+ci-7,both,test,,,,,,,679a33d,make test on a clean clone; 13 of 13 in 37 minutes

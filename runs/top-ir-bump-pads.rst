@@ -132,6 +132,24 @@ bumps-check`` still holds the committed file to the layout.
 Status
 ------
 
-The release run of the commit that carries these changes is recorded in run record Release
-run of release 1.2. Not checked here: the chip's own bump plan, pad layer and grid above M9,
-which must meet each of the top's M9 straps under each pad (integration notes, section Power).
+The release run of commit 679a33d, which carries these changes, rebuilt the top exactly as in
+release 1.1 and read 1.59% on VDD and 1.65% on VSS at the register files at the two ends of the
+spine, against the top's 2.0%, and SIGNOFF PASS (run record Release run of release 1.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - VDD
+     - VSS
+   * - release 1.1, one point a bump, pins whole
+     - 2.69% at u_port4
+     - 2.35% at u_port4
+   * - release 1.2, 12 um pads, pins in pieces
+     - 1.59% at u_telemetry.g_unit[7]
+     - 1.65% at u_telemetry.g_unit[0]
+
+Not checked here: the chip's own bump plan, pad layer and grid above M9, which must meet each
+of the top's M9 straps under each pad (integration notes, section Power). The design stays
+within its share only with bump pads as stated. With one point a bump it reads 2.11% on VDD.

@@ -1,12 +1,12 @@
 """Feed points of the top's static IR drop, standing for the chip's bumps.
 
-The Sausalito-EMI specification, section Static IR drop, feeds each rail from bumps on a 50 um
-grid over the core, about 44 a rail, each a 12 um pad on M9. Each rail's grid here is eleven
-columns by four rows at a pitch of 50 um, centred on the die, with the VDD bumps 12.5 um west
-and the VSS bumps 12.5 um east of the grid's sites, so that along a row the rails take turns
-every 25 um. A pad meets every M9 strap of its rail that lies wholly under it, and sign-off
-takes the pad as points 2 um apart along the middle of each such strap, since it wants the
-points on the net's wires (run record Static IR drop of the top with its bump pads).
+The Sausalito-EMI specification, section Static IR drop, feeds each rail from 44 bumps on a
+50 um grid, each a 12 um pad above M9. Each rail's grid is eleven columns by four rows at a
+pitch of 50 um, centred on the die, with the VDD bumps 12.5 um west and the VSS bumps 12.5 um
+east of the grid's sites, so that along a row the rails take turns every 25 um. A pad joins
+every M9 strap of its own rail whose full width lies under it, and sign-off takes the pad as
+points 2 um apart along the middle of each such strap, since it wants the points on the net's
+wires (run record Static IR drop of the top with its bump pads).
 
 Usage: bumps.py FINAL.def OUT.toml
 """

@@ -16,21 +16,21 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top in the release run of commit 4bb18c7. The partition's picture is
+of the routed top in the release run of commit 679a33d. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit 4bb18c7 with an empty build folder (02:09 to 04:24 UTC on 2026-12-22, run record Release
-run of release 1.1 in `runs/`). Later commits change documents, records, the pending list and
-comments only. Sign-off's figures are from its whole run of each level, the flow's from the final
-stage, the others from the project's checks named in brackets. Figures that rest on the
-register file's typical-only model are estimates.
+commit 679a33d with an empty build folder (06:56 to 08:50 UTC on 2026-12-22, run record Release
+run of release 1.2 in `runs/`). Later commits change documents, records and comments only.
+Sign-off's figures are from its whole run of each level, the flow's from the final stage, the
+others from the project's checks named in brackets. Figures that rest on the register file's
+typical-only model are estimates.
 
 | Target | Specification | Partition (`emi_port`) | Top (`sausalito_emi`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 27 checks | **SIGNOFF FAIL**: 27 checks passed, static IR drop failed |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +6.7 ps (shift +88.4 ps) |
 | Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +12.3 ps at FF, +35.9 ps at SS |
 | Flat timing across the hierarchy | every path across the partition edge within its split | | setup +20.4 ps at SS, hold +6.6 ps at FF, every pin group within its split (flat timing) |
@@ -42,7 +42,7 @@ register file's typical-only model are estimates.
 | Skew schedule | offsets within 120 ps, each within 15 ps of its target | read clocks -102.6 and -101.0 ps for -100 | read clocks -55.9 to -61.6 ps for -60, write clocks -13.5 to +4.2 ps for 0 (schedule) |
 | Hold buffers | under 8% / 10% of cell area | 3.82% (hold share) | 7.54% (hold share) |
 | SLVT cells | at most 32% | 0.13% | 1.62% |
-| Static IR drop | 1.0% / 2.0% of the 3% per rail, the top fed at 44 points a rail on a 50 um grid | 0.34% (over its M6 pins) | **2.69%** on VDD and **2.35%** on VSS at the feed points: **fails** |
+| Static IR drop | 1.0% / 2.0% of the 3% per rail, the top fed from 44 bumps a rail on a 50 um grid, each a 12 um pad | 0.34% (over its M6 pins) | 1.59% on VDD, 1.65% on VSS; 1.93% and 1.99% with the partition's |
 | Power at TT | | 22.4 mW | 252.9 mW |
 | Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
@@ -54,15 +54,18 @@ register file's typical-only model are estimates.
 
 ## Status
 
-The block is **not signed off**. In the release run the partition's sign-off gave SIGNOFF PASS;
-the top's sign-off passed 27 of its 28 checks and failed its static IR drop, which it now
-judges at the specification's feed points (2.69% on VDD and 2.35% on VSS against the top's
-2.0%); that item stands in `signoff/pending`. Every check of the project's own passed. Release
-1.1 (tag `v1.1`, release note Sausalito-EMI release 1.1 in `doc/`) is that state.
+The block is **signed off**. In the release run the sign-off of both levels gave SIGNOFF PASS
+(27 checks in the partition, 28 at the top, the die area goals among them), every check of the
+project's own passed (16 of the 16 steps of `make signoff`), and `signoff/pending` is empty.
+Release 1.2 (tag `v1.2`, release note Sausalito-EMI release 1.2 in `doc/`) is that state. The
+top's static IR drop holds only with the chip's bumps on pads as the specification states them
+(integration notes, section Power): with one 2 um point a bump it reads 2.11% on VDD against
+2.0%.
 
 Closed:
 
-- the specification, interface and review table (R1 to R43, every row with its fix);
+- the specification, interface and review table (R1 to R51, every row with its fix or its
+  record);
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
   model and the partition's link bench, passing in both simulators, at gate level and against
   the mutants of both levels; the two surviving mutants change no output of their level (run
@@ -79,17 +82,13 @@ Closed:
   record Output budgets of the top in flat timing);
 - the skew schedule, hold-buffer shares and clock latencies, stand-alone hand-off constraints
   and their check, the floorplan pictures and the integration notes;
-- CI (`make test`, 13 of 13 steps on clean clones of commit 4bb18c7 and of commit 1249dbe).
+- the top's static IR drop from the chip's bump pads (run record Static IR drop of the top with its
+  bump pads), with the partition's supply pins written in pieces so that the top's solver spreads
+  each partition's current along its straps;
+- CI (`make test`, 13 of 13 steps on a clean clone of commit 679a33d).
 
 Open:
 
-- The top's static IR drop misses the specification at its feed points (44 a rail on M9 at a
-  50 um grid): 2.69% on VDD and 2.35% on VSS at the south row of partitions against the top's
-  2.0%, and 3.03% on VDD with the partition's own 0.34% against 3%. Widening the M8 and M9
-  straps to the layers' limit (2.0 um at 6.3 um) was not enough; wider M7 straps take tracks
-  from the signals that cross the partitions and were not tried (run record Static IR drop of
-  the top at the specification's feed points). Release 1.0 fed sign-off over every M9 strap and
-  read 1.86%.
 - The committed constraints count output budgets from the register nearest the mean clock
   arrival. At the top that register shares most of the register tree with the launching flops,
   so the top's own timing and its sign-off take up to 80 ps of clock reconvergence credit on the
@@ -128,8 +127,8 @@ top's committed feed points are those of its layout (`make bumps-check`); the to
 sign-off, figures check and scan shift; flat timing across the hierarchy; the skew schedule, the
 hold-buffer shares and the clock latencies; the four-state run; the hand-off and its check; and
 the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. On this
-machine (8 threads) it took 1 h 36 min alone (release 1.0) and 2 h 15 min beside other runs
-(release 1.1).
+machine (8 threads) it took 1 h 36 min alone (release 1.0), 2 h 15 min beside other runs
+(release 1.1) and 1 h 54 min beside CI (release 1.2).
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
