@@ -416,9 +416,11 @@ handoff: handoff-emi_port handoff-sausalito_emi
 
 # Each level's hand-off against itself: every file listed and whole, and every standalone SDC
 # read on the hand-off's files alone without a warning, and timed as the committed SDC is with
-# the sign-off procedures. The sessions for each mode and corner run side by side.
+# the sign-off procedures, on the hand-off's parasitics and again on those that sign-off
+# extracted (from the level's sign-off run in SIGNOFF_OUT). The four sessions for each mode and
+# corner run side by side.
 handoff-check: checks/handoff_check.sh checks/handoff_timing.tcl FORCE
-	HANDOFF=$(HANDOFF) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
+	HANDOFF=$(HANDOFF) SIGNOFF_OUT=$(SIGNOFF_OUT) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
 	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/handoff_check.sh $(LEVELS)
 
 # The top's global route is a stage of its own, where its spine is judged, and the detailed

@@ -5,7 +5,10 @@ set role $::env(ROLE)
 set handoff $::env(HANDOFF)
 set out $::env(OUT)
 set folder $handoff/$level
-set session $level.$mode.$corner.$role
+# The parasitics are the hand-off's own (flow) or those that sign-off extracted at this corner
+# (signoff), whose file the caller names in SIGNOFF_SPEF.
+set extraction [expr {[info exists ::env(EXTRACTION)] ? $::env(EXTRACTION) : "flow"}]
+set session $level.$mode.$corner.$role.$extraction
 file mkdir $out
 
 # the judged lines go to the log and to a report of their own
@@ -70,7 +73,13 @@ foreach block $::env(BLOCKS) {
   lappend block_libraries $handoff/$block/${block}_$corner.lib
 }
 set netlist $folder/$level.v
-set spef $folder/$level.spef
+if {$extraction eq "flow"} {
+  set spef $folder/$level.spef
+} elseif {$extraction eq "signoff" && [info exists ::env(SIGNOFF_SPEF)]} {
+  set spef $::env(SIGNOFF_SPEF)
+} else {
+  give_up "no parasitics for the extraction '$extraction'"
+}
 set missing {}
 foreach file [concat $kit_libraries $block_libraries $netlist $spef $sdc] {
   if {![file readable $file]} {
@@ -81,7 +90,7 @@ judge files [expr {![llength $missing]}] "[llength $missing] missing[expr {[llen
 if {[llength $missing]} {
   finish
 }
-say "hand-off timing: $level, mode $mode, corner $corner, constraints $sdc"
+say "hand-off timing: $level, mode $mode, corner $corner, constraints $sdc, parasitics $spef"
 
 # The kit's cell libraries put timing groups on some output pins, which the timer reports
 # once for each (message 1212). That is held back for the kit's files alone.
@@ -123,6 +132,53 @@ if {$role eq "handoff"} {
   close $channel
   judge names [expr {$inner == 0}] "$inner constraint lines name pins, cells or nets$example"
 }
+
+# The register clock pin that each clock's port delays count from, and its arrival. The
+# committed constraints find it with the sign-off procedures on these parasitics; the hand-off's
+# constraints state it in the notes ahead of their port delays, as found on the flow's own.
+proc arrival_at {clock pin} {
+  lassign [capture [list report_arrival -digits 3 $pin]] code message text
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$code || $at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    give_up "no rising arrival of $clock at [get_full_name $pin]: $message$text"
+  }
+  return [list $early $late]
+}
+set channel [open $sdc]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set references 0
+if {$role eq "committed"} {
+  set clocks {}
+  foreach line $lines {
+    if {[regexp {^set_(input|output)_delay \{\*\}\[at_mean_arrival (\S+)\]} $line -> - clock] && $clock ni $clocks} {
+      lappend clocks $clock
+    }
+  }
+  foreach clock $clocks {
+    lassign [capture [list at_mean_arrival $clock]] code words text
+    if {$code || [llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+      give_up "at_mean_arrival gave '$words' for $clock, which counts from no register"
+    }
+    set pin [lindex $words 3]
+    lassign [arrival_at $clock $pin] early late
+    say [format "reference %s %s %.3f %.3f" $clock [get_full_name $pin] $early $late]
+    incr references
+  }
+} else {
+  set note {^# (\S+) counts from (.+), reached at (-?[0-9.]+) ps early and (-?[0-9.]+) ps late \(mean of the registers}
+  foreach line $lines {
+    if {[string match "# * counts from *" $line]} {
+      if {![regexp $note $line -> clock name early late]} {
+        give_up "note on a reference pin not understood: $line"
+      }
+      say [format "reference %s %s %.3f %.3f" $clock $name $early $late]
+      incr references
+    }
+  }
+}
+judge references [expr {$references > 0}] "$references clocks whose port delays count from a register"
 
 # The two functional clocks have no common period (1000 and 1052.6 ps), which the timer notes
 # on every report (message 1010). Their crossings are bounded by set_max_delay, so the note
