@@ -748,12 +748,13 @@ level (run record Tests for the surviving mutants). These items remain:
      - the margins at the register files must be checked again with a slow
        and a fast view of the chip's macro
    * - reference registers of the hand-off constraints
-     - the hand-off picks each budget's reference register on the flow's
-       extraction, and sign-off picks its own on its own extraction
-       (`Constraints`_). The two picks have not been compared on the final
-       layouts.
-     - a budget in the hand-off can count from another clock arrival than
-       sign-off's, by the difference of the two registers' arrivals
+     - the hand-off counts each budget from a register found on the flow's
+       extraction; on sign-off's parasitics the procedures find registers
+       that arrive up to 2.8 ps apart in the partition and 8.0 ps at the top
+       (`Constraints`_), and the hand-off's constraints are met there
+     - a budget in the hand-off differs from the committed one on sign-off's
+       parasitics by that much; the top's clk_tm input delays are up to
+       8.0 ps smaller
 
 The testbench steps added for the surviving mutants ran at gate level and in
 the whole sign-off of both levels in the release run.
@@ -795,8 +796,13 @@ name a level only by its ports, clocks and library cells. The top's loads,
 driving cells and budgets therefore reach the partitions only through the
 top's own ports. The numbers hold for the layout that was handed off, and the
 hand-off must be made again whenever a level is routed again. Because sign-off
-extracts its own parasitics, it can count from another register than the
-hand-off does.
+extracts its own parasitics, its procedures can count from another register
+than the hand-off does. On the layouts of release 1.2 the hand-off's arrivals
+lie within 2.8 ps of those that the procedures find on sign-off's parasitics
+in the partition, and within 8.0 ps at the top, where the clk_tm ones are 5.0
+to 8.0 ps earlier; the hand-off's constraints are met on sign-off's parasitics
+in both modes at all three corners (run record Reference registers of the
+hand-off constraints on sign-off's extraction).
 
 ``make handoff-check`` reads each standalone file in a fresh timer session on
 the hand-off's files alone. It fails on a missing file, a warning, a name that
@@ -805,4 +811,10 @@ session reads the committed constraints with those procedures on the same
 files. The two must give the same worst setup and hold slack, over all paths
 and over the paths from inputs and to outputs, within 1 ps. They must also give
 the same constraints as the timer writes them back, apart from the port delay
-values. The committed constraints themselves are not in the hand-off.
+values, and the register that each clock's port delays count from must arrive
+within 1 ps of the one that the hand-off's note names. Two more sessions read
+the same constraints on the parasitics that the level's whole sign-off
+extracted at that corner. There the hand-off's constraints must be met, with no
+negative worst slack over all paths, from inputs or to outputs, and the
+difference of their reference arrivals from those that the procedures find is
+reported. The committed constraints themselves are not in the hand-off.

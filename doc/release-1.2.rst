@@ -4,10 +4,9 @@ Sausalito-EMI release 1.2
 Release 1.2 hands over Sausalito-EMI, the egress metadata and queue-telemetry inserter of one
 switch egress pipe, in ASAP7 at 1.0 GHz at SS: the top ``sausalito_emi`` with eight placements of
 the hardened port partition ``emi_port``. It is tagged ``v1.2``. Its figures come from one
-``make signoff`` from a clean checkout of commit 679a33d (run record Release run of release 1.2).
-The tagged commit adds to that commit the documents, the run records and a reworded comment in
-``flow/sausalito_emi/bumps.py``, whose output is byte for byte the same; none of them changes a
-layout or a figure.
+``make signoff`` from a clean checkout of commit ea0e39d (run record Release run of release 1.2).
+The tagged commit adds to that commit the documents and run records only. Two earlier clean runs
+of release 1.2, of commits 679a33d and 11ce589, gave the same layouts and figures.
 
 The block is signed off. The sign-off of both levels gave SIGNOFF PASS (27 checks in the
 partition, 28 at the top, the die area goals among them), every check of the project's own
@@ -27,6 +26,11 @@ Changes since release 1.1
   written by ``make bumps`` and checked by ``make bumps-check``). The drop went from 2.69% on
   VDD and 2.35% on VSS at single feed points to 1.59% and 1.65% (run record Static IR drop of
   the top with its bump pads).
+* ``make handoff-check`` also times each level's stand-alone constraints on the parasitics that
+  the level's whole sign-off extracted, where they must be met, and compares the register that
+  each clock's port delays count from with the one that the sign-off procedures find there. On
+  the final layouts the arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top
+  (run record Reference registers of the hand-off constraints on sign-off's extraction).
 * Wider and denser M7 straps were tried and dropped: they moved the top's clock insertion out
   of its target and cost setup slack (runs s5-1 and s5-2 in the run table).
 
@@ -50,10 +54,11 @@ release with::
 
    make signoff
 
-At 8 threads on the release machine it took 1 h 54 min, with ``make test`` beside it for its
-first 37 minutes. The flow repeats exactly at a fixed thread count: the release run's final
-DEFs equal those of release 1.1. ``make test`` is the CI subset (13 steps, which passed on a
-clean clone of commit 679a33d).
+At 8 threads on the 15-core release machine it took 1 h 0 min, with ``make test`` beside it for
+its first 18 minutes; the first release machine took 1 h 54 min for commit 679a33d. The flow
+repeats exactly at a fixed thread count: the final DEFs of all three runs equal those of
+release 1.1. ``make test`` is the CI subset (13 steps, which passed on a clean clone of commit
+ea0e39d).
 
 Figures
 -------
@@ -93,7 +98,9 @@ None of these fails a check; each is written down for the chip team.
   outputs' budgets; the flow repairs the outputs without it, and flat timing passes.
 * The register file has a typical view only, so its timing carries a 10% derate and its power
   rests on the 1.5 mW of the limits.
-* The hand-off constraints count from the reference registers that OpenSTA picks on the hand-off
-  files, which differ from sign-off's own pick.
+* The hand-off constraints count their budgets from reference registers found on the hand-off's
+  own SPEF. On sign-off's parasitics the procedures find registers whose arrivals differ by up
+  to 2.8 ps in the partition and 8.0 ps at the top; the top's clk_tm input delays in the
+  hand-off are up to 8.0 ps smaller. The hand-off constraints are met on those parasitics.
 * Two mutants survive, and the run record Tests for the surviving mutants shows that they change
   no output of their level.

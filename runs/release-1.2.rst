@@ -1,8 +1,62 @@
 Release run of release 1.2
 ==========================
 
-Release 1.2 was built and judged by one ``make signoff`` from a clean checkout of commit 679a33d
-into an empty build folder, at 8 threads, from 06:56 to 08:50 UTC on 2026-12-22 (1 h 54 min).
+Release 1.2 was built and judged three times by one ``make signoff`` from a clean checkout into
+an empty build folder, at 8 threads: of commit 679a33d on the first machine, and of commits
+11ce589 and ea0e39d on a machine that replaced it (15 cores, 47 GB). The release run is the last
+one, of commit ea0e39d, whose hand-off check also times the hand-off constraints on sign-off's
+parasitics (run record Reference registers of the hand-off constraints on sign-off's
+extraction). All three gave the same final DEFs and the same sign-off figures.
+
+Release run, commit ea0e39d
+---------------------------
+
+From 16:31 to 17:31 UTC on 2026-12-22 (1 h 0 min), with ``make test`` beside it on another clean
+clone of the same commit (13 of 13 steps, 16:31 to 16:49 UTC, with an empty HOME). The summary
+lines of the run::
+
+   checks/ci_steps.sh signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port bumps-check signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing schedule hold-share clock-latency sim-xcheck handoff handoff-check pictures
+   PASS signoff-emi_port (765 s)
+       SIGNOFF PASS emi_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS figures-emi_port (3 s)
+   PASS abstract-emi_port (63 s)
+   PASS scan-shift-emi_port (0 s)
+   PASS bumps-check (421 s)
+   PASS signoff-sausalito_emi (1074 s)
+       SIGNOFF PASS sausalito_emi: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS figures-sausalito_emi (12 s)
+   PASS scan-shift-sausalito_emi (1 s)
+   PASS flat-timing (149 s)
+   PASS schedule (18 s)
+   PASS hold-share (0 s)
+   PASS clock-latency (20 s)
+   PASS sim-xcheck (0 s)
+   PASS handoff (523 s)
+   PASS handoff-check (500 s)
+   PASS pictures (30 s)
+   16 passed, 0 failed
+
+The partition's final DEF has the SHA-256 ba50738a and the top's 433e9ff0, as in release 1.1
+and both earlier runs, and the floorplan pictures came out byte for byte as committed.
+``runs/signoff.csv`` came out of the run unchanged, so sign-off's figures equal those below. The
+hand-off check passed 252 items, and its notes on the reference registers are line for line
+those of the run record on them. Flat timing: ``flat timing func_SS: 47 passed, 0 failed``,
+``func_FF: 24 passed, 0 failed``, ``shift_SS: 7 passed, 0 failed``, ``shift_FF: 6 passed, 0
+failed``.
+
+Run of commit 11ce589 on the replaced machine
+----------------------------------------------
+
+From 15:07 to 16:05 UTC on 2026-12-22 (57 min), with ``make test`` beside it (13 of 13 steps,
+15:07 to 15:24 UTC). It gave ``16 passed, 0 failed``, SIGNOFF PASS at both levels (27 and 28
+checks), the same final DEFs, and left ``runs/signoff.csv`` unchanged. Its step times were
+683 s for the partition's sign-off, 1100 s for the top's, 497 s for the hand-off and 454 s for
+the hand-off check of two sessions a mode and corner.
+
+First run, commit 679a33d
+-------------------------
+
+The first machine built commit 679a33d from 06:56 to 08:50 UTC on 2026-12-22 (1 h 54 min).
 ``make test`` ran beside it on another clean clone of the same commit (13 of 13 steps, 06:56 to
 07:33 UTC), and the top's layout with the grid of release 1.1 (run s5-3) was rebuilt beside it
 in the working build for 20 minutes. The summary lines of the run::

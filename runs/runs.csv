@@ -83,3 +83,10 @@ s5-3,sausalito_emi,final,0.0096,0.0,0.0127,,,4785.0,679a33d,the partition's supp
 release-4,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,679a33d,clean make signoff of release 1.2; SIGNOFF PASS 27 checks; IR 0.34%; final.def as in release 1.1
 release-4,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,679a33d,clean make signoff of release 1.2; SIGNOFF PASS 28 checks; IR 1.59% VDD and 1.65% VSS from the bump pads; final.def as in release 1.1; 16 of 16 steps
 ci-7,both,test,,,,,,,679a33d,make test on a clean clone; 13 of 13 in 37 minutes
+release-5,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,11ce589,clean make signoff on a replaced machine (15 cores); SIGNOFF PASS 27 checks; final.def as in release 1.1 (SHA-256 ba50738a)
+release-5,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,11ce589,clean make signoff on a replaced machine; SIGNOFF PASS 28 checks; final.def as in release 1.1 (SHA-256 433e9ff0); 16 of 16 steps in 57 minutes
+ci-8,both,test,,,,,,,11ce589,make test on a clean clone with an empty HOME; 13 of 13 in 16 minutes
+handoff-1,both,handoff-check,,,,,,,1175ccb,hand-off check with two more sessions on sign-off's parasitics; on the hand-off and sign-off folder of release-5; 0 failed; reference arrivals within 2.8 ps (partition) and 8.0 ps (top) of the procedures' on sign-off's parasitics
+release-6,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,ea0e39d,release run of release 1.2; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
+release-6,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,ea0e39d,release run of release 1.2; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 16 of 16 steps in 60 minutes; hand-off check 252 passed
+ci-9,both,test,,,,,,,ea0e39d,make test on a clean clone with an empty HOME; 13 of 13 in 18 minutes

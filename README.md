@@ -16,14 +16,15 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top in the release run of commit 679a33d. The partition's picture is
+of the routed top in the release run of commit ea0e39d. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit 679a33d with an empty build folder (06:56 to 08:50 UTC on 2026-12-22, run record Release
-run of release 1.2 in `runs/`). Later commits change documents, records and comments only.
+commit ea0e39d with an empty build folder (16:31 to 17:31 UTC on 2026-12-22, run record Release
+run of release 1.2 in `runs/`). Later commits change documents and records only. Two earlier
+clean runs of release 1.2 (commits 679a33d and 11ce589) gave the same layouts and figures.
 Sign-off's figures are from its whole run of each level, the flow's from the final stage, the
 others from the project's checks named in brackets. Figures that rest on the register file's
 typical-only model are estimates.
@@ -85,7 +86,10 @@ Closed:
 - the top's static IR drop from the chip's bump pads (run record Static IR drop of the top with its
   bump pads), with the partition's supply pins written in pieces so that the top's solver spreads
   each partition's current along its straps;
-- CI (`make test`, 13 of 13 steps on a clean clone of commit 679a33d).
+- the hand-off constraints timed on sign-off's parasitics as well as on the hand-off's own, with
+  the reference registers of both compared (run record Reference registers of the hand-off
+  constraints on sign-off's extraction);
+- CI (`make test`, 13 of 13 steps on a clean clone of commit ea0e39d, with an empty HOME).
 
 Open:
 
@@ -96,9 +100,11 @@ Open:
   gives none, passes; sign-off's own setup figure still includes it.
 - The register file has a typical view only. Its timing carries a 10% derate, and its power and
   the IR drop rest on the 1.5 mW that the limits give it.
-- The hand-off constraints count their port budgets from the reference registers that OpenSTA
-  picks on the hand-off files, which differ from those that sign-off picks on its own extraction
-  (integration notes, section Constraints).
+- The hand-off constraints count their port budgets from reference registers found on the
+  hand-off's own SPEF. On the SPEF of sign-off's run the procedures find registers whose
+  arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top (the top's clk_tm ones
+  5.0 to 8.0 ps earlier in the hand-off); the hand-off constraints are met on that SPEF (run
+  record Reference registers of the hand-off constraints on sign-off's extraction).
 - The top's clk_core spread grew from 53.4 ps (release 1.0) to 69.7 ps at SS and 83.1 ps at FF
   across the hierarchy, within the 100 ps allowed; its latest flops are the telemetry registers
   at the east end of the spine.
@@ -126,16 +132,19 @@ partition's whole sign-off, its figures check, abstract check and scan shift; th
 top's committed feed points are those of its layout (`make bumps-check`); the top's whole
 sign-off, figures check and scan shift; flat timing across the hierarchy; the skew schedule, the
 hold-buffer shares and the clock latencies; the four-state run; the hand-off and its check; and
-the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. On this
-machine (8 threads) it took 1 h 36 min alone (release 1.0), 2 h 15 min beside other runs
-(release 1.1) and 1 h 54 min beside CI (release 1.2).
+the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. At 8
+threads it took 1 h 36 min alone (release 1.0), 2 h 15 min beside other runs (release 1.1) and
+1 h 54 min beside CI (first run of release 1.2) on the first machine, and 1 h 0 min beside CI on
+the 15-core machine of the release run of release 1.2.
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
 cells), the netlist without fill and tap cells, the extracted SPEF, constraints for each mode
 and corner that stand alone, the skew schedule, the hold-buffer share, the clock latency behind
 each clock pin at SS and FF, a README and SHA256SUMS. `make handoff-check` reads every hand-off
-SDC in a fresh timer session on the hand-off's files and fails on any warning or unmatched name.
+SDC in a fresh timer session on the hand-off's files and fails on any warning or unmatched name,
+and times it against the committed SDC, on the hand-off's SPEF and again on the SPEF of the
+level's whole sign-off run (integration notes, section Constraints).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make views`, `make gds` (both levels, or per level as `route-emi_port`),
