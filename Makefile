@@ -341,7 +341,7 @@ signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
 
 SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
   bumps-check signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing schedule hold-share \
-  clock-latency sim-xcheck handoff handoff-check pictures
+  clock-latency sim-xcheck handoff handoff-check shift-coverage pictures
 .PHONY: signoff
 signoff:
 	checks/ci_steps.sh $(SIGNOFF_STEPS)
@@ -422,6 +422,14 @@ handoff: handoff-emi_port handoff-sausalito_emi
 handoff-check: checks/handoff_check.sh checks/handoff_timing.tcl FORCE
 	HANDOFF=$(HANDOFF) SIGNOFF_OUT=$(SIGNOFF_OUT) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
 	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/handoff_check.sh $(LEVELS)
+
+# What the timer leaves untimed in the shift mode (the registers behind clock gates, whose
+# rising clock edge it drops with scan_en held at 1, and the ports that they drive or that feed
+# them), which the func mode must time instead, at SS and FF on the hand-off's files.
+.PHONY: shift-coverage
+shift-coverage: checks/shift_coverage.sh checks/shift_coverage.tcl FORCE
+	HANDOFF=$(HANDOFF) CORNERS="SS FF" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
+	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/shift_coverage.sh $(LEVELS)
 
 # The top's global route is a stage of its own, where its spine is judged, and the detailed
 # route follows its guides.
