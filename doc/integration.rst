@@ -747,6 +747,19 @@ level (run record Tests for the surviving mutants). These items remain:
        derate
      - the margins at the register files must be checked again with a slow
        and a fast view of the chip's macro
+   * - registers behind clock gates in the shift mode
+     - with scan_en held at 1 the timer drops the rising arc of the kit's
+       clock gate model, so the registers behind clock gates (5,124 of 7,998
+       in the partition, 1,116 of 3,304 at the top) and the ports that reach
+       only them have no shift-mode check in the project's own sessions:
+       flat timing, the hand-off's shift constraints and their check.
+       Sign-off reads a model without that condition and times them; ``make
+       shift-coverage`` checks that the func mode times every scan input and
+       those ports (run record Registers behind clock gates in the shift mode)
+     - time the shift mode with a clock gate model whose rising arc does not
+       depend on ENA or SE; with the kit's model as it is, the shift
+       constraints leave those registers untimed, and their reference
+       registers are found among the ungated registers only
    * - reference registers of the hand-off constraints
      - the hand-off counts each budget from a register found on the flow's
        extraction; on sign-off's parasitics the procedures find registers

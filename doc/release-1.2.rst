@@ -4,13 +4,13 @@ Sausalito-EMI release 1.2
 Release 1.2 hands over Sausalito-EMI, the egress metadata and queue-telemetry inserter of one
 switch egress pipe, in ASAP7 at 1.0 GHz at SS: the top ``sausalito_emi`` with eight placements of
 the hardened port partition ``emi_port``. It is tagged ``v1.2``. Its figures come from one
-``make signoff`` from a clean checkout of commit ea0e39d (run record Release run of release 1.2).
-The tagged commit adds to that commit the documents and run records only. Two earlier clean runs
-of release 1.2, of commits 679a33d and 11ce589, gave the same layouts and figures.
+``make signoff`` from a clean checkout of commit 9399dfa (run record Release run of release 1.2).
+The tagged commit adds to that commit the documents and run records only. Three earlier clean
+runs of release 1.2, of commits 679a33d, 11ce589 and ea0e39d, gave the same layouts and figures.
 
 The block is signed off. The sign-off of both levels gave SIGNOFF PASS (27 checks in the
 partition, 28 at the top, the die area goals among them), every check of the project's own
-passed (16 of the 16 steps of ``make signoff``), and ``signoff/pending`` is empty.
+passed (17 of the 17 steps of ``make signoff``), and ``signoff/pending`` is empty.
 
 Changes since release 1.1
 -------------------------
@@ -31,6 +31,11 @@ Changes since release 1.1
   each clock's port delays count from with the one that the sign-off procedures find there. On
   the final layouts the arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top
   (run record Reference registers of the hand-off constraints on sign-off's extraction).
+* ``make shift-coverage`` lists, at SS and FF, the registers and ports that the shift mode
+  leaves untimed where the kit's clock gate model is read as it is (the registers behind clock
+  gates: with scan_en held at 1 the timer drops the gate's rising arc), and checks that the func
+  mode times every scan input and those ports with no negative slack (run record Registers
+  behind clock gates in the shift mode).
 * Wider and denser M7 straps were tried and dropped: they moved the top's clock insertion out
   of its target and cost setup slack (runs s5-1 and s5-2 in the run table).
 
@@ -54,11 +59,11 @@ release with::
 
    make signoff
 
-At 8 threads on the 15-core release machine it took 1 h 0 min, with ``make test`` beside it for
-its first 18 minutes; the first release machine took 1 h 54 min for commit 679a33d. The flow
-repeats exactly at a fixed thread count: the final DEFs of all three runs equal those of
+At 8 threads on the 15-core release machine it took 1 h 1 min, with ``make test`` beside it for
+its first 17 minutes; the first release machine took 1 h 54 min for commit 679a33d. The flow
+repeats exactly at a fixed thread count: the final DEFs of all four runs equal those of
 release 1.1. ``make test`` is the CI subset (13 steps, which passed on a clean clone of commit
-ea0e39d).
+9399dfa).
 
 Figures
 -------
@@ -102,5 +107,11 @@ None of these fails a check; each is written down for the chip team.
   own SPEF. On sign-off's parasitics the procedures find registers whose arrivals differ by up
   to 2.8 ps in the partition and 8.0 ps at the top; the top's clk_tm input delays in the
   hand-off are up to 8.0 ps smaller. The hand-off constraints are met on those parasitics.
+* With the kit's clock gate model as it is, the shift mode leaves the registers behind clock
+  gates untimed (5,124 of 7,998 in the partition, 1,116 of 3,304 at the top), and the ports that
+  reach only them. Sign-off's shift timing reads a model without the condition that drops the
+  rising arc and times them; the project's own shift sessions (flat timing, the hand-off's shift
+  constraints and their check) do not, and the func mode's timing of the same scan paths stands
+  for them. A chip team should time the shift mode with such a model.
 * Two mutants survive, and the run record Tests for the surviving mutants shows that they change
   no output of their level.

@@ -128,6 +128,9 @@ sign-off's run writes back (``timing/MODE/CORNER/effective.sdc`` in its folder).
 partition's shift mode they name the same registers as in its func mode, and in the check's
 session of the shift mode the clk_tm one, ``u_fifo.u_write.g_entry[11].word[55]$_DFF_P_/CLK``,
 has a falling clk_tm arrival only, so the check could not compare with it. That part was dropped
-and the check reads only sign-off's parasitics; the cause was not looked into further. On
-sign-off's parasitics the partition's shift-mode port paths leave at least 896 ps of setup slack
-and 42 ps of hold slack at SS with the hand-off constraints.
+and the check reads only sign-off's parasitics. The cause is the kit's clock gate model, which
+loses its rising arc in the shift mode, and which sign-off reads without that condition (run
+record Registers behind clock gates in the shift mode). For the same reason the hand-off's shift
+constraints count from registers found among the ungated ones only. On sign-off's parasitics
+the partition's shift-mode port paths leave at least 896 ps of setup slack and 42 ps of hold
+slack at SS with the hand-off constraints.

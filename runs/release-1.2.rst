@@ -1,15 +1,51 @@
 Release run of release 1.2
 ==========================
 
-Release 1.2 was built and judged three times by one ``make signoff`` from a clean checkout into
+Release 1.2 was built and judged four times by one ``make signoff`` from a clean checkout into
 an empty build folder, at 8 threads: of commit 679a33d on the first machine, and of commits
-11ce589 and ea0e39d on a machine that replaced it (15 cores, 47 GB). The release run is the last
-one, of commit ea0e39d, whose hand-off check also times the hand-off constraints on sign-off's
-parasitics (run record Reference registers of the hand-off constraints on sign-off's
-extraction). All three gave the same final DEFs and the same sign-off figures.
+11ce589, ea0e39d and 9399dfa on a machine that replaced it (15 cores, 47 GB). The release run is
+the last one, of commit 9399dfa, which adds the shift coverage check (run record Registers
+behind clock gates in the shift mode) to the hand-off check on sign-off's parasitics of commit
+ea0e39d (run record Reference registers of the hand-off constraints on sign-off's extraction).
+All four gave the same final DEFs and the same sign-off figures.
 
-Release run, commit ea0e39d
+Release run, commit 9399dfa
 ---------------------------
+
+From 18:20 to 19:21 UTC on 2026-12-22 (1 h 1 min), with ``make test`` beside it on another clean
+clone of the same commit (13 of 13 steps, 18:20 to 18:37 UTC, with an empty HOME). The summary
+lines of the run::
+
+   checks/ci_steps.sh signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port bumps-check signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing schedule hold-share clock-latency sim-xcheck handoff handoff-check shift-coverage pictures
+   PASS signoff-emi_port (732 s)
+       SIGNOFF PASS emi_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS figures-emi_port (3 s)
+   PASS abstract-emi_port (60 s)
+   PASS scan-shift-emi_port (1 s)
+   PASS bumps-check (417 s)
+   PASS signoff-sausalito_emi (1042 s)
+       SIGNOFF PASS sausalito_emi: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS figures-sausalito_emi (13 s)
+   PASS scan-shift-sausalito_emi (1 s)
+   PASS flat-timing (167 s)
+   PASS schedule (23 s)
+   PASS hold-share (0 s)
+   PASS clock-latency (18 s)
+   PASS sim-xcheck (1 s)
+   PASS handoff (555 s)
+   PASS handoff-check (519 s)
+   PASS shift-coverage (84 s)
+   PASS pictures (26 s)
+   17 passed, 0 failed
+
+The partition's final DEF has the SHA-256 ba50738a and the top's 433e9ff0, as in release 1.1
+and the earlier runs, and the floorplan pictures came out byte for byte as committed.
+``runs/signoff.csv`` came out of the run unchanged. The hand-off check passed 252 items with the
+same notes, line for line, as the run of commit ea0e39d. The shift coverage check gave ``shift
+coverage: 0 failed`` with the figures of its run record.
+
+Run of commit ea0e39d
+---------------------
 
 From 16:31 to 17:31 UTC on 2026-12-22 (1 h 0 min), with ``make test`` beside it on another clean
 clone of the same commit (13 of 13 steps, 16:31 to 16:49 UTC, with an empty HOME). The summary

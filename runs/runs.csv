@@ -87,6 +87,10 @@ release-5,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,11ce589,clean make signof
 release-5,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,11ce589,clean make signoff on a replaced machine; SIGNOFF PASS 28 checks; final.def as in release 1.1 (SHA-256 433e9ff0); 16 of 16 steps in 57 minutes
 ci-8,both,test,,,,,,,11ce589,make test on a clean clone with an empty HOME; 13 of 13 in 16 minutes
 handoff-1,both,handoff-check,,,,,,,1175ccb,hand-off check with two more sessions on sign-off's parasitics; on the hand-off and sign-off folder of release-5; 0 failed; reference arrivals within 2.8 ps (partition) and 8.0 ps (top) of the procedures' on sign-off's parasitics
-release-6,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,ea0e39d,release run of release 1.2; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
-release-6,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,ea0e39d,release run of release 1.2; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 16 of 16 steps in 60 minutes; hand-off check 252 passed
+release-6,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,ea0e39d,clean make signoff with the extended hand-off check; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
+release-6,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,ea0e39d,clean make signoff with the extended hand-off check; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 16 of 16 steps in 60 minutes; hand-off check 252 passed
 ci-9,both,test,,,,,,,ea0e39d,make test on a clean clone with an empty HOME; 13 of 13 in 18 minutes
+shiftcov-1,both,shift-coverage,,,,,,,c470ad5,shift coverage check on the hand-off of release-5; 5124 of 7998 partition and 1116 of 3304 top registers without a rising clock in shift with the kit's clock gate model; all scan inputs and listed ports timed in func at SS and FF; 0 failed
+release-7,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,9399dfa,release run of release 1.2; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
+release-7,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,9399dfa,release run of release 1.2; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 17 of 17 steps in 61 minutes; shift coverage 0 failed
+ci-10,both,test,,,,,,,9399dfa,make test on a clean clone with an empty HOME; 13 of 13 in 17 minutes

@@ -16,15 +16,16 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top in the release run of commit ea0e39d. The partition's picture is
+of the routed top in the release run of commit 9399dfa. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit ea0e39d with an empty build folder (16:31 to 17:31 UTC on 2026-12-22, run record Release
-run of release 1.2 in `runs/`). Later commits change documents and records only. Two earlier
-clean runs of release 1.2 (commits 679a33d and 11ce589) gave the same layouts and figures.
+commit 9399dfa with an empty build folder (18:20 to 19:21 UTC on 2026-12-22, run record Release
+run of release 1.2 in `runs/`). Later commits change documents and records only. Three earlier
+clean runs of release 1.2 (commits 679a33d, 11ce589 and ea0e39d) gave the same layouts and
+figures.
 Sign-off's figures are from its whole run of each level, the flow's from the final stage, the
 others from the project's checks named in brackets. Figures that rest on the register file's
 typical-only model are estimates.
@@ -57,7 +58,7 @@ typical-only model are estimates.
 
 The block is **signed off**. In the release run the sign-off of both levels gave SIGNOFF PASS
 (27 checks in the partition, 28 at the top, the die area goals among them), every check of the
-project's own passed (16 of the 16 steps of `make signoff`), and `signoff/pending` is empty.
+project's own passed (17 of the 17 steps of `make signoff`), and `signoff/pending` is empty.
 Release 1.2 (tag `v1.2`, release note Sausalito-EMI release 1.2 in `doc/`) is that state. The
 top's static IR drop holds only with the chip's bumps on pads as the specification states them
 (integration notes, section Power): with one 2 um point a bump it reads 2.11% on VDD against
@@ -89,7 +90,10 @@ Closed:
 - the hand-off constraints timed on sign-off's parasitics as well as on the hand-off's own, with
   the reference registers of both compared (run record Reference registers of the hand-off
   constraints on sign-off's extraction);
-- CI (`make test`, 13 of 13 steps on a clean clone of commit ea0e39d, with an empty HOME).
+- the scan inputs of every register and the ports that the shift mode leaves untimed in the
+  project's own sessions, timed in the func mode with no negative slack at SS and FF (`make
+  shift-coverage`);
+- CI (`make test`, 13 of 13 steps on a clean clone of commit 9399dfa, with an empty HOME).
 
 Open:
 
@@ -105,6 +109,14 @@ Open:
   arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top (the top's clk_tm ones
   5.0 to 8.0 ps earlier in the hand-off); the hand-off constraints are met on that SPEF (run
   record Reference registers of the hand-off constraints on sign-off's extraction).
+- With scan_en held at 1 the timer drops the rising arc of the kit's clock gate model, so the
+  project's own shift-mode sessions (flat timing, the hand-off's shift constraints and their
+  check) leave the registers behind clock gates untimed: 5,124 of 7,998 in the partition and
+  1,116 of 3,304 at the top, with the partition's scan_out[1] and scan_out[2] and the top's
+  prs_* inputs. Sign-off's own shift timing reads a model without that condition and times them.
+  `make shift-coverage` checks that the func mode times every scan input and those ports (run
+  record Registers behind clock gates in the shift mode); a model for the project's shift
+  sessions has not been written.
 - The top's clk_core spread grew from 53.4 ps (release 1.0) to 69.7 ps at SS and 83.1 ps at FF
   across the hierarchy, within the 100 ps allowed; its latest flops are the telemetry registers
   at the east end of the spine.
@@ -131,10 +143,10 @@ levels. It ends with the count of passed and failed steps.
 partition's whole sign-off, its figures check, abstract check and scan shift; the check that the
 top's committed feed points are those of its layout (`make bumps-check`); the top's whole
 sign-off, figures check and scan shift; flat timing across the hierarchy; the skew schedule, the
-hold-buffer shares and the clock latencies; the four-state run; the hand-off and its check; and
-the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. At 8
+hold-buffer shares and the clock latencies; the four-state run; the hand-off and its check; the
+shift coverage check; and the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. At 8
 threads it took 1 h 36 min alone (release 1.0), 2 h 15 min beside other runs (release 1.1) and
-1 h 54 min beside CI (first run of release 1.2) on the first machine, and 1 h 0 min beside CI on
+1 h 54 min beside CI (first run of release 1.2) on the first machine, and 1 h 1 min beside CI on
 the 15-core machine of the release run of release 1.2.
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
@@ -152,7 +164,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make r
 `make check-LEVEL`, `make equiv-LEVEL`, `make early-LEVEL`, `make coverage-LEVEL`,
 `make figures-LEVEL` (insertion, spread, hold-buffer and SLVT shares, outline),
 `make abstract-LEVEL`, `make scan-shift-LEVEL`, `make flat-timing`, `make schedule`,
-`make hold-share`, `make clock-latency`, `make pictures`, `make bumps` (writes the top's feed
+`make hold-share`, `make clock-latency`, `make shift-coverage`, `make pictures`, `make bumps` (writes the top's feed
 points from its final DEF), `make bumps-check`, `make signoff-LEVEL`.
 
 ## Tools
