@@ -211,6 +211,24 @@ CORNER_LIBS_SS := $(call cell_libs,SS)
 CORNER_LIBS_FF := $(call cell_libs,FF)
 CORNER_LIBS_TT := $(call cell_libs,TT)
 export CORNER_LIBS_SS CORNER_LIBS_FF CORNER_LIBS_TT
+
+# The shift-mode timing sessions read a run-time copy of each sequential library whose clock
+# gates keep their rising CLK to GCLK arc with scan_en held at 1 (flow/common/shift_liberty.py
+# says why). The flow itself times the func mode alone and reads the kit's libraries.
+SHIFT_MODEL := build/models/shift
+shift_libs = $(foreach lib,$(call cell_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(SHIFT_MODEL)/$(notdir $(lib)),$(lib)))
+SHIFT_LIBS_SS := $(call shift_libs,SS)
+SHIFT_LIBS_FF := $(call shift_libs,FF)
+SHIFT_LIBS_TT := $(call shift_libs,TT)
+SHIFT_SEQ_LIBS := $(filter $(SHIFT_MODEL)/%,$(SHIFT_LIBS_SS) $(SHIFT_LIBS_FF) $(SHIFT_LIBS_TT))
+export SHIFT_LIBS_SS SHIFT_LIBS_FF SHIFT_LIBS_TT
+
+$(SHIFT_MODEL)/%.lib: $(LIB_DIR)/%.lib flow/common/shift_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/common/shift_liberty.py $< $@.tmp && mv $@.tmp $@
+
+.PHONY: shift-model
+shift-model: $(SHIFT_SEQ_LIBS)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
@@ -393,7 +411,7 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_BLOCKS_sausalito_emi := emi_port
 STA := sta -no_splash -exit
 handoff_needs = $(if $(filter build/flow,$(BUILD)),$(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/views.stamp $(BUILD)/$(1)/final.spef)
-handoff-%: $$(call handoff_needs,$$*) flow/common/handoff_sdc.tcl flow/common/handoff_readme.sh FORCE
+handoff-%: $$(call handoff_needs,$$*) $(SHIFT_SEQ_LIBS) flow/common/handoff_sdc.tcl flow/common/handoff_readme.sh FORCE
 	rm -rf $(HANDOFF)/$* $(HANDOFF)/logs/$* && mkdir -p $(HANDOFF)/$* $(HANDOFF)/logs/$*
 	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_SS.lib $(BUILD)/$*/views/$*_TT.lib $(BUILD)/$*/views/$*_FF.lib $(HANDOFF)/$*/
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds
@@ -419,15 +437,15 @@ handoff: handoff-emi_port handoff-sausalito_emi
 # the sign-off procedures, on the hand-off's parasitics and again on those that sign-off
 # extracted (from the level's sign-off run in SIGNOFF_OUT). The four sessions for each mode and
 # corner run side by side.
-handoff-check: checks/handoff_check.sh checks/handoff_timing.tcl FORCE
+handoff-check: $(SHIFT_SEQ_LIBS) checks/handoff_check.sh checks/handoff_timing.tcl FORCE
 	HANDOFF=$(HANDOFF) SIGNOFF_OUT=$(SIGNOFF_OUT) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
 	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/handoff_check.sh $(LEVELS)
 
-# What the timer leaves untimed in the shift mode (the registers behind clock gates, whose
-# rising clock edge it drops with scan_en held at 1, and the ports that they drive or that feed
-# them), which the func mode must time instead, at SS and FF on the hand-off's files.
+# What the shift mode leaves untimed, at SS and FF on the hand-off's files: every register
+# clocked, every port and every scan input timed with no negative slack in the shift mode (on
+# the shift-mode libraries), and every scan input timed in the func mode as well.
 .PHONY: shift-coverage
-shift-coverage: checks/shift_coverage.sh checks/shift_coverage.tcl FORCE
+shift-coverage: $(SHIFT_SEQ_LIBS) checks/shift_coverage.sh checks/shift_coverage.tcl FORCE
 	HANDOFF=$(HANDOFF) CORNERS="SS FF" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
 	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/shift_coverage.sh $(LEVELS)
 
@@ -490,7 +508,7 @@ FLAT_PORT_SPEF ?= $(BUILD)/emi_port/final.spef
 FLAT_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 .PHONY: flat-timing
-flat-timing: $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) checks/flat_timing.tcl
+flat-timing: $(SHIFT_SEQ_LIBS) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PORT_NETLIST) $(FLAT_PORT_SPEF) checks/flat_timing.tcl
 	@mkdir -p $(FLAT)
 	@failed=0; for session in $(FLAT_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; rm -f $(FLAT)/$${mode}_$$corner.txt; \

@@ -127,9 +127,13 @@ proc path_ends {path} {
 }
 
 # inputs
-set sdc constraints/$top_level.$mode.sdc
-set partition_sdc constraints/$partition_level.func.sdc
-set libraries [concat $::env(CORNER_LIBS_$corner) $::env(MACRO_LIBS)]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sdc $sdc_dir/$top_level.$mode.sdc
+set partition_sdc $sdc_dir/$partition_level.func.sdc
+# The shift mode reads the run-time sequential libraries whose clock gates keep their rising
+# CLK to GCLK arc with scan_en held at 1 (flow/common/shift_liberty.py).
+set cell_libraries $::env([expr {$mode eq "shift" ? "SHIFT_LIBS" : "CORNER_LIBS"}]_$corner)
+set libraries [concat $cell_libraries $::env(MACRO_LIBS)]
 foreach file [concat $libraries $top_netlist $partition_netlist $sdc $partition_sdc] {
   if {![file readable $file]} {
     give_up "no such file: $file"
@@ -336,6 +340,28 @@ set worst [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
 judge hold [expr {$hold >= 0}] [format "WNS %+.1f ps at %s, %s (%s)" $hold $corner [path_ends $worst] [beside hold_$corner]]
 
 if {$mode ne "func"} {
+  # Every flop has a rising clock arrival in this mode too. A clock gate whose rising arc a
+  # timer drops (OpenSTA 3.1.0 does with the kit's clock gate model and scan_en at 1; the
+  # flow's timer keeps it) leaves its flops unclocked, and their paths untimed, without a
+  # warning. Register files and clock gates are left out.
+  set total 0
+  set unclocked {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_memory] || [get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    incr total
+    set rising 0
+    dict for {key values} [edge_times report_arrival $pin] {
+      if {[lindex $key 1] eq "^" && [lindex $values 0] ne ""} {
+        set rising 1
+      }
+    }
+    if {!$rising} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  judge clocked [expr {$total > 0 && ![llength $unclocked]}] \
+    "[expr {$total - [llength $unclocked]}] of $total flops with a rising clock arrival[expr {[llength $unclocked] ? ", not: [lindex $unclocked 0]" : ""}]"
   finish
 }
 

@@ -67,7 +67,10 @@ if {$role eq "handoff"} {
 } else {
   give_up "no such role: $role"
 }
-set kit_libraries [concat $::env(CORNER_LIBS_$corner) $::env(MACRO_LIBS)]
+# The shift mode reads the run-time sequential libraries whose clock gates keep their rising
+# CLK to GCLK arc with scan_en held at 1 (flow/common/shift_liberty.py).
+set cell_libraries $::env([expr {$mode eq "shift" ? "SHIFT_LIBS" : "CORNER_LIBS"}]_$corner)
+set kit_libraries [concat $cell_libraries $::env(MACRO_LIBS)]
 set block_libraries {}
 foreach block $::env(BLOCKS) {
   lappend block_libraries $handoff/$block/${block}_$corner.lib

@@ -1,11 +1,14 @@
-# What the timer leaves untimed in the shift mode, and whether the func mode times it instead.
+# What the shift mode leaves untimed, and whether the func mode times the scan paths too.
 #
-# With scan_en held at 1, the timer takes the clock gate's arcs whose condition (ENA or SE) is
-# then true, and the kit's library gives those arcs for the falling edge only. The rising edge
-# then reaches no register behind a clock gate, and their shift paths have no clock. One session
-# reads one mode at one corner on the hand-off's netlist and parasitics:
-#   shift: lists the registers whose clock pin has no rising clock arrival and the ports with no
-#          timed path, and fails if such a register is not behind a clock gate;
+# With scan_en held at 1, the timer takes the kit's clock gate arc whose condition (ENA or SE)
+# is then true in place of the arc without a condition, and that arc carries the falling edge
+# only: with the kit's library the registers behind clock gates get no rising clock in shift.
+# The shift sessions of the project therefore read a run-time copy of the sequential libraries
+# without that condition (flow/common/shift_liberty.py). One session reads one mode at one
+# corner on the hand-off's netlist and parasitics:
+#   shift: fails if a register's clock pin has no rising clock arrival, if a port has no timed
+#          path, or if a scan input has no setup or hold check or a negative slack; it lists
+#          the registers and ports without a timed path;
 #   func:  fails unless the scan input of every scan register, and every port that the shift
 #          session listed, has a setup and a hold check with no negative slack.
 set level $::env(LEVEL)
@@ -40,7 +43,10 @@ proc give_up {message} {
   finish
 }
 
-set libraries [concat $::env(CORNER_LIBS_$corner) $::env(MACRO_LIBS)]
+# The shift mode reads the run-time sequential libraries whose clock gates keep their rising
+# CLK to GCLK arc with scan_en held at 1 (flow/common/shift_liberty.py).
+set cell_libraries $::env([expr {$mode eq "shift" ? "SHIFT_LIBS" : "CORNER_LIBS"}]_$corner)
+set libraries [concat $cell_libraries $::env(MACRO_LIBS)]
 foreach block $::env(BLOCKS) {
   lappend libraries $handoff/$block/${block}_$corner.lib
 }
@@ -173,8 +179,36 @@ if {$mode eq "shift"} {
     lappend groups "$bus $count"
   }
   say "figure ports [llength $ports] without a timed path[expr {[llength $groups] ? ": [join $groups {, }]" : ""}]"
-  judge gated [expr {![llength $ungated]}] \
-    "[llength $ungated] of [llength $untimed] registers without a rising clock arrival are not behind a clock gate[expr {[llength $ungated] ? ": [lindex $ungated 0]" : ""}]"
+  judge registers [expr {![llength $untimed]}] \
+    "[llength $untimed] of $total registers without a rising clock arrival, [llength $ungated] of them not behind a clock gate[expr {[llength $untimed] ? ": [get_full_name [lindex $untimed 0]]" : ""}]"
+  judge ports [expr {![llength $ports]}] "[llength $ports] ports without a timed path"
+
+  # the shift paths themselves: every scan input checked for setup and hold, no negative slack
+  set checked 0
+  set missing {}
+  set worst_hold none
+  set worst_setup none
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set scan_input [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/SI]
+    if {![llength $scan_input]} continue
+    incr checked
+    set hold [slack_of $scan_input slack_min]
+    set setup [slack_of $scan_input slack_max]
+    if {$hold eq "none" || $setup eq "none"} {
+      lappend missing [get_full_name $scan_input]
+      continue
+    }
+    if {$worst_hold eq "none" || $hold < $worst_hold} {
+      set worst_hold $hold
+    }
+    if {$worst_setup eq "none" || $setup < $worst_setup} {
+      set worst_setup $setup
+    }
+  }
+  judge scan_in [expr {$checked > 0 && ![llength $missing]}] \
+    "[expr {$checked - [llength $missing]}] of $checked scan inputs timed for setup and hold in shift[expr {[llength $missing] ? "; not timed: [lindex $missing 0]" : ""}]"
+  judge hold [expr {$worst_hold ne "none" && $worst_hold >= 0}] "worst hold slack at a scan input in shift $worst_hold ps"
+  judge setup [expr {$worst_setup ne "none" && $worst_setup >= 0}] "worst setup slack at a scan input in shift $worst_setup ps"
 } else {
   set channel [open $listing]
   set registers {}
@@ -221,7 +255,7 @@ if {$mode eq "shift"} {
       incr listed
     }
   }
-  judge scan_in [expr {![llength $missing]}] \
+  judge scan_in [expr {$checked > 0 && ![llength $missing]}] \
     "[expr {$checked - [llength $missing]}] of $checked scan inputs timed for setup and hold, $listed of the [llength $registers] registers listed in shift among them[expr {[llength $missing] ? "; not timed: [lindex $missing 0]" : ""}]"
   judge hold [expr {$worst_hold ne "none" && $worst_hold >= 0}] "worst hold slack at a scan input $worst_hold ps"
   judge setup [expr {$worst_setup ne "none" && $worst_setup >= 0}] "worst setup slack at a scan input $worst_setup ps"

@@ -65,6 +65,13 @@ echo
 echo "Each SDC stands alone. It names the level only by its ports, clocks and library cells,"
 echo "propagates the clocks, and gives the port delays as numbers that count from the routed"
 echo "clock tree at its own corner. Read it with the Liberty of the same corner."
+echo
+echo "The shift constraints hold scan_en at 1. A timer that honours the conditions of the kit's"
+echo "clock gate cells (ICG*), as OpenSTA 3.1.0 does, then takes their falling-only CLK to GCLK"
+echo "arc under the condition \"(ENA) + (!ENA * SE)\" in place of the arc without a condition,"
+echo "and the registers behind the gates get no rising clock. Time the shift mode with a copy of"
+echo "the sequential Liberty that leaves that condition out, as the block's own shift sessions"
+echo "do (the repository's flow/common/shift_liberty.py writes one)."
 for block in $blocks; do
   echo
   echo "The level contains $block, whose Liberty at the same corner comes from the $block hand-off."
