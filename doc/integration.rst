@@ -11,11 +11,12 @@ and its ports and registers in the Sausalito-EMI interface.
 
 The figures in these notes come from the final layouts of both levels: the
 routed top of run s4-A6 (commit 840a44a), and the partition laid out again on
-the scan budget split of commit 1c06888. The release run of release 1.2, one
-``make signoff`` from a clean checkout of commit 679a33d, rebuilt both layouts
-exactly (run record Release run of release 1.2). The figures that only
-sign-off gives (static IR drop, power and sign-off's own clock arrivals) come
-from that run. Each table names the run or session that made it.
+the scan budget split of commit 1c06888. The release runs of releases 1.2
+and 1.3, each one ``make signoff`` from a clean checkout (the last of commit
+f2163cf), rebuilt both layouts exactly (run records Release run of release 1.2
+and Release run of release 1.3). The figures that only sign-off gives (static
+IR drop, power and sign-off's own clock arrivals) come from those runs, which
+gave the same. Each table names the run or session that made it.
 
 Floorplan and pins
 ------------------
@@ -717,11 +718,12 @@ In the release run both levels' sign-off gave SIGNOFF PASS. The project's own
 checks passed at both levels: the figures checks, the abstract check, the
 feed-point check, the scan shifts, the four flat timing sessions across both levels,
 the skew schedule, the hold-buffer shares, the clock latencies, the four-state
-run and the hand-off check (16 of the 16 steps of ``make signoff`` passed). The
-static IR drop, the clk_core insertion, the write clocks of the top's register
-files, flat timing setup and hold (review row R38), the scan budgets across the
-levels (review row R39), the partition abstract's pin windows and the surviving
-mutants are closed. The two mutants that survive change no output of their
+run, the hand-off check and the shift coverage check (17 of the 17 steps of
+``make signoff`` passed). The static IR drop, the clk_core insertion, the write
+clocks of the top's register files, flat timing setup and hold (review row
+R38), the scan budgets across the levels (review row R39), the partition
+abstract's pin windows, the shift-mode timing of the registers behind clock
+gates and the surviving mutants are closed. The two mutants that survive change no output of their
 level (run record Tests for the surviving mutants). These items remain:
 
 .. list-table::
@@ -747,19 +749,6 @@ level (run record Tests for the surviving mutants). These items remain:
        derate
      - the margins at the register files must be checked again with a slow
        and a fast view of the chip's macro
-   * - registers behind clock gates in the shift mode
-     - with scan_en held at 1 the timer drops the rising arc of the kit's
-       clock gate model, so the registers behind clock gates (5,124 of 7,998
-       in the partition, 1,116 of 3,304 at the top) and the ports that reach
-       only them have no shift-mode check in the project's own sessions:
-       flat timing, the hand-off's shift constraints and their check.
-       Sign-off reads a model without that condition and times them; ``make
-       shift-coverage`` checks that the func mode times every scan input and
-       those ports (run record Registers behind clock gates in the shift mode)
-     - time the shift mode with a clock gate model whose rising arc does not
-       depend on ENA or SE; with the kit's model as it is, the shift
-       constraints leave those registers untimed, and their reference
-       registers are found among the ungated registers only
    * - reference registers of the hand-off constraints
      - the hand-off counts each budget from a register found on the flow's
        extraction; on sign-off's parasitics the procedures find registers
@@ -816,6 +805,17 @@ in the partition, and within 8.0 ps at the top, where the clk_tm ones are 5.0
 to 8.0 ps earlier; the hand-off's constraints are met on sign-off's parasitics
 in both modes at all three corners (run record Reference registers of the
 hand-off constraints on sign-off's extraction).
+
+The shift files hold scan_en at 1. A timer that honours the conditions of the
+kit's clock gate cells (ICG*), as OpenSTA 3.1.0 does, then takes their falling
+CLK to GCLK arc under the condition ``(ENA) + (!ENA * SE)`` in place of the arc
+without a condition, which alone carries the rising edge, and every register
+behind a clock gate is left without a clock. The block's own shift-mode
+sessions, the hand-off's among them, read a copy of the kit's sequential
+Liberty without that condition, written at run time by
+``flow/common/shift_liberty.py``; time the shift files with such a copy (run
+record Clock gate model for the shift-mode sessions). Each shift file says so
+in its head.
 
 ``make handoff-check`` reads each standalone file in a fresh timer session on
 the hand-off's files alone. It fails on a missing file, a warning, a name that

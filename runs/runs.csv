@@ -94,3 +94,10 @@ shiftcov-1,both,shift-coverage,,,,,,,c470ad5,shift coverage check on the hand-of
 release-7,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,9399dfa,release run of release 1.2; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
 release-7,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,9399dfa,release run of release 1.2; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 17 of 17 steps in 61 minutes; shift coverage 0 failed
 ci-10,both,test,,,,,,,9399dfa,make test on a clean clone with an empty HOME; 13 of 13 in 17 minutes
+shiftmodel-1,both,shift-coverage,,,,,,,9e98501,shift sessions on the run-time clock gate model; on the build of release-7; 0 of 7998 and 0 of 3304 registers without a rising clock in shift; 0 ports untimed; scan inputs worst shift hold +6.6 ps (partition FF) and +12.7 ps (top FF); 0 failed
+shiftmodel-2,both,shift-coverage,,,,,,,9e98501,bad input: shift sessions given the kit's sequential libraries; 5124 of 7998 and 1116 of 3304 registers without a rising clock; 2 and 396 ports untimed; shift coverage 4 failed
+shiftmodel-3,both,handoff-check,,,,,,,9e98501,hand-off rewritten on the model (shift reference registers moved); hand-off check 252 passed 0 failed; partition shift hold at FF +10.0 -> +6.6 ps
+shiftmodel-4,sausalito_emi,flat-timing,,,0.0066,,,,9e98501,flat timing all four sessions with the model; figures unchanged; shift sessions 67248 of 67248 flops clocked; with the kit's libraries also 67248 (the flow's timer keeps the arc); one gate disabled in a copy of the shift SDC: clocked FAIL 67120 of 67248
+release-8,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,f2163cf,release run of release 1.3; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
+release-8,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,f2163cf,release run of release 1.3; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 17 of 17 steps in 61 minutes; shift sessions on the clock gate model; shift coverage 0 failed; hand-off check 252 passed
+ci-11,both,test,,,,,,,f2163cf,make test on a clean clone with an empty HOME; 13 of 13 in 17 minutes

@@ -65,6 +65,10 @@ Only sessions that read the kit's Liberty as it is. The flow times the func mode
   registers above and the ports in the table are not timed. By the same cause, flat timing in
   the shift mode can have no path from the registers that drive each partition's scan_out[1]
   and scan_out[2]; that was reasoned from the partition's figures and not queried in flat timing.
+  (Later run, run record Clock gate model for the shift-mode sessions: this line is wrong. Flat
+  timing runs in the flow's timer, which keeps the rising arc, and it found a rising clock at
+  every flop with the kit's Liberty. The hand-off's shift constraints, the hand-off check's
+  shift sessions and this check, which run in OpenSTA 3.1.0, were affected.)
 * A chip team that times the hand-off's shift constraints with the kit's Liberty gets the same.
 
 Check
@@ -113,12 +117,11 @@ Bad inputs, each on the partition at SS with a changed copy of the constraints (
 
 Each ended with exit 1.
 
-Open
-----
+Closed later
+------------
 
-The project's own shift-mode sessions still read the kit's clock gate model, so flat timing in
-the shift mode, the hand-off's shift constraints and the hand-off check's shift sessions leave
-these registers and ports out. A model of the gate whose rising arc stays in use with scan_en at
-1, read by those sessions alone (the flow times only the func mode), would close it; it has not
-been written. Until then the func mode's timing of the same scan paths, checked by ``make
-shift-coverage``, and sign-off's own shift-mode timing stand for them.
+This record left open a model of the gate for the project's own shift-mode sessions. It was
+written later (run record Clock gate model for the shift-mode sessions): the shift sessions now
+read a run-time copy of the sequential libraries without the condition, time every register,
+and this check's shift session fails on any register without a rising clock, any untimed port
+and any untimed scan input, in place of the ``gated`` line above.

@@ -16,16 +16,17 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top in the release run of commit 9399dfa. The partition's picture is
+of the routed top in the release run of commit f2163cf. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit 9399dfa with an empty build folder (18:20 to 19:21 UTC on 2026-12-22, run record Release
-run of release 1.2 in `runs/`). Later commits change documents and records only. Three earlier
-clean runs of release 1.2 (commits 679a33d, 11ce589 and ea0e39d) gave the same layouts and
-figures.
+commit f2163cf with an empty build folder (20:59 to 22:00 UTC on 2026-12-22, run record Release
+run of release 1.3 in `runs/`). Later commits change documents and records only. The four clean
+runs of release 1.2 (commits 679a33d, 11ce589, ea0e39d and 9399dfa) gave the same layouts and
+sign-off figures; release 1.3 changes the timing of the shift mode in the project's own sessions
+and the hand-off's shift constraints.
 Sign-off's figures are from its whole run of each level, the flow's from the final stage, the
 others from the project's checks named in brackets. Figures that rest on the register file's
 typical-only model are estimates.
@@ -59,7 +60,7 @@ typical-only model are estimates.
 The block is **signed off**. In the release run the sign-off of both levels gave SIGNOFF PASS
 (27 checks in the partition, 28 at the top, the die area goals among them), every check of the
 project's own passed (17 of the 17 steps of `make signoff`), and `signoff/pending` is empty.
-Release 1.2 (tag `v1.2`, release note Sausalito-EMI release 1.2 in `doc/`) is that state. The
+Release 1.3 (tag `v1.3`, release note Sausalito-EMI release 1.3 in `doc/`) is that state. The
 top's static IR drop holds only with the chip's bumps on pads as the specification states them
 (integration notes, section Power): with one 2 um point a bump it reads 2.11% on VDD against
 2.0%.
@@ -90,10 +91,12 @@ Closed:
 - the hand-off constraints timed on sign-off's parasitics as well as on the hand-off's own, with
   the reference registers of both compared (run record Reference registers of the hand-off
   constraints on sign-off's extraction);
-- the scan inputs of every register and the ports that the shift mode leaves untimed in the
-  project's own sessions, timed in the func mode with no negative slack at SS and FF (`make
-  shift-coverage`);
-- CI (`make test`, 13 of 13 steps on a clean clone of commit 9399dfa, with an empty HOME).
+- the shift mode timed at every register in the project's own sessions: the shift sessions
+  (flat timing, the hand-off's shift constraints, their check and `make shift-coverage`) read a
+  run-time copy of the kit's sequential libraries whose clock gates keep their rising arc with
+  scan_en at 1, and `make shift-coverage` fails on any register, port or scan input that the
+  shift mode leaves untimed (run record Clock gate model for the shift-mode sessions);
+- CI (`make test`, 13 of 13 steps on a clean clone of commit f2163cf, with an empty HOME).
 
 Open:
 
@@ -109,14 +112,9 @@ Open:
   arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top (the top's clk_tm ones
   5.0 to 8.0 ps earlier in the hand-off); the hand-off constraints are met on that SPEF (run
   record Reference registers of the hand-off constraints on sign-off's extraction).
-- With scan_en held at 1 the timer drops the rising arc of the kit's clock gate model, so the
-  project's own shift-mode sessions (flat timing, the hand-off's shift constraints and their
-  check) leave the registers behind clock gates untimed: 5,124 of 7,998 in the partition and
-  1,116 of 3,304 at the top, with the partition's scan_out[1] and scan_out[2] and the top's
-  prs_* inputs. Sign-off's own shift timing reads a model without that condition and times them.
-  `make shift-coverage` checks that the func mode times every scan input and those ports (run
-  record Registers behind clock gates in the shift mode); a model for the project's shift
-  sessions has not been written.
+- The hand-off's shift constraints time the registers behind clock gates only with a clock gate
+  model like the project's; a chip team that reads them in OpenSTA with the kit's Liberty as it
+  is leaves those registers untimed. Each shift file and each level's hand-off README say so.
 - The top's clk_core spread grew from 53.4 ps (release 1.0) to 69.7 ps at SS and 83.1 ps at FF
   across the hierarchy, within the 100 ps allowed; its latest flops are the telemetry registers
   at the east end of the spine.
@@ -147,7 +145,7 @@ hold-buffer shares and the clock latencies; the four-state run; the hand-off and
 shift coverage check; and the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. At 8
 threads it took 1 h 36 min alone (release 1.0), 2 h 15 min beside other runs (release 1.1) and
 1 h 54 min beside CI (first run of release 1.2) on the first machine, and 1 h 1 min beside CI on
-the 15-core machine of the release run of release 1.2.
+the 15-core machine of the release runs of releases 1.2 and 1.3.
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
@@ -158,13 +156,19 @@ SDC in a fresh timer session on the hand-off's files and fails on any warning or
 and times it against the committed SDC, on the hand-off's SPEF and again on the SPEF of the
 level's whole sign-off run (integration notes, section Constraints).
 
+Every shift-mode timing session (flat timing, the hand-off's shift constraints, their check and
+the shift coverage check) reads a copy of the kit's sequential libraries that
+`flow/common/shift_liberty.py` writes into `build/models/shift` (`make shift-model`): with
+scan_en held at 1, the kit's clock gate model otherwise lets a timer that honours its arcs'
+conditions drop the gates' rising edge. The func mode and the flow read the kit's files.
+
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make views`, `make gds` (both levels, or per level as `route-emi_port`),
 `make global-route-sausalito_emi`, `make model` (the protocol models, outside CI),
 `make check-LEVEL`, `make equiv-LEVEL`, `make early-LEVEL`, `make coverage-LEVEL`,
 `make figures-LEVEL` (insertion, spread, hold-buffer and SLVT shares, outline),
 `make abstract-LEVEL`, `make scan-shift-LEVEL`, `make flat-timing`, `make schedule`,
-`make hold-share`, `make clock-latency`, `make shift-coverage`, `make pictures`, `make bumps` (writes the top's feed
+`make hold-share`, `make clock-latency`, `make shift-model`, `make shift-coverage`, `make pictures`, `make bumps` (writes the top's feed
 points from its final DEF), `make bumps-check`, `make signoff-LEVEL`.
 
 ## Tools
@@ -186,8 +190,8 @@ and rumur (Debian package `rumur`) checks the protocol models.
 | `tb/` | testbenches (the design's and the partition's link bench), reference model and the four-state check |
 | `protocol/` | protocol models and their runner |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
-| `flow/` | flow scripts, shared stages, the hand-off writers and one folder per level |
-| `checks/` | the floorplan and scan check, the figures check, the scan bench, flat timing, the abstract check, the skew schedule, hold-share and latency sessions and the hand-off check |
+| `flow/` | flow scripts, shared stages, the hand-off writers, the shift-mode library writer and one folder per level |
+| `checks/` | the floorplan and scan check, the figures check, the scan bench, flat timing, the abstract check, the skew schedule, hold-share and latency sessions, the hand-off check and the shift coverage check |
 | `signoff/` | sign-off settings, the specification's locked limits, the top's IR feed points and the pending list |
 | `doc/` | specification, interface, review table, integration notes, skew schedule, release note |
 | `runs/` | run table and records |
