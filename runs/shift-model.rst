@@ -147,10 +147,15 @@ at SS, hold +28.5 ps at SS and +6.6 ps at FF), since the flow's timer had timed 
 all along. Its shift sessions now also judge that every flop has a rising clock arrival
 (``clocked  pass  67248 of 67248 flops with a rising clock arrival`` at SS and FF). With the
 kit's Liberty in place of the model the same line passed, as the flow's timer keeps the arc.
-A first version of that line judged the count of unconstrained endpoints from ``check_setup
--unconstrained_endpoints``; in the flow's timer the command printed nothing, even on the
-partition's shift session with the kit's Liberty where OpenSTA 3.1.0 counted 5,426, so the
-count could not be told from zero and the line was replaced by the arrival at each flop.
+A first version of that line judged the count of unconstrained endpoints that ``check_setup
+-unconstrained_endpoints`` printed, read with ``with_output_to_variable``. In the flow's timer
+that command's messages bypass the variable: on the partition's shift session a plain
+``check_setup -verbose`` printed a warning on two inputs to the log while the variable stayed
+empty, so the line would have read zero whatever the count. (On the same session OpenSTA 3.1.0
+counted 5,426 unconstrained endpoints with the kit's Liberty; the flow's timer, which clocks the
+gated registers, has none there.) The line was replaced by the arrival at each flop; the sessions of
+this record on the build of release 1.2 still carried it (``endpoints pass 0``), the release run
+of release 1.3 does not.
 
 Bad inputs
 ----------
