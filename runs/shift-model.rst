@@ -49,7 +49,10 @@ SLVT at SS, TT and FF) into ``build/models/shift``; nothing of it is committed. 
 group of pin GCLK of each clock gate cell (ICG*, ten cells a library) it leaves out the two
 lines ``when : "(ENA) + (!ENA * SE)";`` and ``sdf_cond : "(ENA) | (~ENA & SE)";``, so that the
 falling arc stands without a condition beside the arc that carries both edges. With SE at 1 the
-condition is always true, so the arc's delay is the one that the mode uses. Nothing else
+condition is always true, so dropping it changes no arc that the mode uses; the rising edge takes
+the arc without a condition, and the falling edge the later of the two (14.65 against 14.40 ps
+late on the one-gate netlist, a difference that only the falling edge, which no register uses,
+sees). Nothing else
 changes: the power groups and the pulse-width checks keep their conditions. The script fails
 unless every clock gate cell of a library loses exactly those two lines, and it failed when
 given its own output (``ICGx1_ASAP7_75t_R: 0 condition lines found``). On the one-gate netlist
