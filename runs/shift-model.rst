@@ -50,9 +50,8 @@ group of pin GCLK of each clock gate cell (ICG*, ten cells a library) it leaves 
 lines ``when : "(ENA) + (!ENA * SE)";`` and ``sdf_cond : "(ENA) | (~ENA & SE)";``, so that the
 falling arc stands without a condition beside the arc that carries both edges. With SE at 1 the
 condition is always true, so dropping it changes no arc that the mode uses; the rising edge takes
-the arc without a condition, and the falling edge the later of the two (14.65 against 14.40 ps
-late on the one-gate netlist, a difference that only the falling edge, which no register uses,
-sees). Nothing else
+the arc without a condition, and the falling edge the later of the two (the first figures of their ``v -> v`` lines above
+are 14.65 and 14.40 ps; only the falling edge, which no register uses, sees the difference). Nothing else
 changes: the power groups and the pulse-width checks keep their conditions. The script fails
 unless every clock gate cell of a library loses exactly those two lines, and it failed when
 given its own output (``ICGx1_ASAP7_75t_R: 0 condition lines found``). On the one-gate netlist
