@@ -449,10 +449,10 @@ foreach clock {clk_core clk_tm} {
     [tcl::mathfunc::min {*}$partition_means] [tcl::mathfunc::max {*}$partition_means]]
   note clock "$clock $detail"
 
-  # the helper that the constraints count from must see the same flops
-  set helper [mean_clock_arrival $clock]
-  judge reference [expr {abs($helper - $flat_mean) <= 0.5}] \
-    [format "%s mean %.2f ps, the constraints' helper %.2f ps" $clock $flat_mean $helper]
+  # the procedure that the constraints count from must see the same flops
+  set procedure_mean [mean_clock_arrival $clock]
+  judge reference [expr {abs($procedure_mean - $flat_mean) <= 0.5}] \
+    [format "%s mean %.2f ps, the constraints' procedure %.2f ps" $clock $flat_mean $procedure_mean]
 
   if {$clock eq "clk_core" && $corner eq "SS"} {
     foreach side [concat top $partitions] {
