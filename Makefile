@@ -185,9 +185,7 @@ mutants-%: FORCE
 coverage-%: FORCE
 	signoff run signoff/$*.toml --only coverage --out build/signoff/$*.coverage
 
-# what every landing runs: the bench, the partition through placement with its gate, check and
-# proof, and early sign-off on both levels
-ci: gate-emi_port check-emi_port equiv-emi_port early
+# what every landing runs, through .ci/run and make test
 CI_STEPS := docs bench-emi_port bench-sausalito_emi coverage-emi_port coverage-sausalito_emi \
   mutants-emi_port mutants-sausalito_emi gate-emi_port check-emi_port scan-shift-emi_port equiv-emi_port \
   early-emi_port early-sausalito_emi
@@ -202,7 +200,7 @@ test:
 	checks/ci_steps.sh $(CI_STEPS)
 
 model:
-	@if [ -x protocol/run_models.sh ]; then protocol/run_models.sh; else echo "no protocol models"; fi
+	protocol/run_models.sh
 
 # clock tree, routing, final database, views and GDS, for the levels that have got that far
 ROUTED_LEVELS := emi_port sausalito_emi
@@ -354,11 +352,20 @@ bumps-check: $(BUILD)/sausalito_emi/final.def
 # on its views and judged on its run, then the top, then the project's own checks. Each step
 # runs to the end whatever an earlier one did, and the count of failed steps decides.
 SIGNOFF_OUT ?= build/signoff
+# The sign-off settings name the layouts under build/flow, so no other BUILD is signed off.
 signoff-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
+	@[ "$(BUILD)" = build/flow ] || { echo "sign-off reads the layouts in build/flow, not in $(BUILD)"; exit 1; }
+	signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$*
+
+# The same run, writing its main figures into runs/signoff.csv for the record check of later
+# runs. Only after a change that moves them, and the file is then committed.
+record-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
+	@[ "$(BUILD)" = build/flow ] || { echo "sign-off reads the layouts in build/flow, not in $(BUILD)"; exit 1; }
 	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
 SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
-  bumps-check signoff-sausalito_emi figures-sausalito_emi scan-shift-sausalito_emi flat-timing schedule hold-share \
+  bumps-check signoff-sausalito_emi figures-sausalito_emi check-sausalito_emi scan-shift-sausalito_emi flat-timing \
+  schedule hold-share \
   clock-latency sim-xcheck handoff handoff-check shift-coverage pictures
 .PHONY: signoff
 signoff:
@@ -379,6 +386,7 @@ report_session = rm -f $(REPORTS)/$(basename $(notdir $(3))).$(1).$(2).txt; \
 .PHONY: schedule hold-share clock-latency
 schedule:
 	@mkdir -p $(REPORTS)
+	@rm -f $(REPORTS)/skew_schedule.rst
 	@failed=0; \
 	$(foreach level,$(SCHEDULE_LEVELS),$(foreach corner,SS FF,$(call report_session,$(level),$(corner),checks/skew_schedule.tcl))) \
 	tclsh checks/skew_table.tcl $(REPORTS) $(SCHEDULE_LEVELS) > $(REPORTS)/skew_table.log 2>&1 || failed=1; \
@@ -430,7 +438,7 @@ handoff-%: $$(call handoff_needs,$$*) $(SHIFT_SEQ_LIBS) flow/common/handoff_sdc.
 
 .PHONY: handoff handoff-check
 .NOTPARALLEL: handoff
-handoff: handoff-emi_port handoff-sausalito_emi
+handoff: schedule hold-share clock-latency handoff-emi_port handoff-sausalito_emi
 
 # Each level's hand-off against itself: every file listed and whole, and every standalone SDC
 # read on the hand-off's files alone without a warning, and timed as the committed SDC is with
