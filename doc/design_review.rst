@@ -155,7 +155,8 @@ project's table of runs.
        descriptor no more than 256 cycles after its region, and reuses a tag no
        sooner than 512 cycles after its last region.
      - test=late_descriptor, a reset in mid-traffic that loses descriptors,
-       then reuse of their tags, and a descriptor 256 cycles late, and the
+       then reuse of their tags, and descriptors 19 to 107 cycles late, across
+       the 33 to 64 cycles that a missed bit lives since R17, and the
        scoreboard model
    * - R13
      - rst_tm_n is asserted into clk_core through its asynchronous
@@ -282,7 +283,9 @@ project's table of runs.
      - minor
      - The interface gives both windows, and a region whose descriptor was in
        the FIFO at a tm reset may hit or miss.
-     - text
+     - text, and every run of the partition link testbench, which fails when
+       tm_link_up is still high four clk_tm edges after rst_core_n is
+       asserted
    * - R25
      - rst_tm_n is asserted with DESC_DROPPED at 0x00FF. The Gray count
        returns to zero, many bits change at once, and a clk_core sample that
@@ -318,7 +321,8 @@ project's table of runs.
        edge.
      - minor
      - clk_tm and rst_tm_n are pins of the north edge.
-     - text
+     - text, and the floorplan and scan check of the top, which judges the
+       edge of every pin group
 
    * - R29
      - The link model of the descriptor FIFO as built: the read side waits in
@@ -372,7 +376,7 @@ project's table of runs.
        asserted, not the third, when the reset lands just before an edge.
      - minor
      - Four edges in the interface and the delay table.
-     - text
+     - text, and every run of the partition link testbench (as for R24)
 
    * - R35
      - At the top's global route every clk_tm register was inside a
@@ -436,10 +440,10 @@ project's table of runs.
      - Each column's four clk_tm registers hang on the H-tree leaf net that
        clocks the column's partitions, behind pads that stand in for the
        partition's own tree, and the last pad is fitted on the routed wires
-       to the partitions' registers of that column. On the routed top they
-       stand within 6 ps of the partitions' at SS and trail them by 2 to
-       5 ps at FF, and the partition's clk_tm latency is read from its final
-       report.
+       to the partitions' registers of that column. On the released top they
+       trail the means of the partitions' clk_tm registers by 10 to 16 ps at
+       SS and 6 to 12 ps at FF (flat timing of the release run), and the
+       partition's clk_tm latency is read from its final report.
      - flat timing across the hierarchy at SS and FF, and the top's
        hold-buffer share
    * - R39

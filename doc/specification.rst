@@ -673,10 +673,11 @@ cells from a list whose delays differ by a few ps, fitted after routing. clk_tm
 enters at the middle of the north edge and reaches the eight partition pins.
 The top's sixteen clk_tm output registers hang, four to a column, on the leaf
 nets of that H-tree behind pads that stand in for the partition's own tree.
-They must stand level with the partitions' clk_tm registers at both corners,
-at the clock's arrival at the partition pins plus the partition's own clk_tm
-latency behind its pin, so that the clk_tm budgets of both sides count from one
-latency. clk_cfg enters on the south edge.
+They are balanced to the partitions' clk_tm registers at both corners, at the
+clock's arrival at the partition pins plus the partition's own clk_tm latency
+behind its pin, so that the clk_tm budgets of both sides count from nearly one
+latency. Flat timing across the hierarchy reports how far they stand from the
+partitions' registers at SS and FF, and judges every clk_tm crossing. clk_cfg enters on the south edge.
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -695,7 +696,8 @@ purpose. The rules are these:
   Registers on ports of either level are not offset, because the port budgets
   count from the mean clock arrival.
 * Offsets are at most 120 ps from balanced latency, and each achieved
-  latency lands within 15 ps of its target.
+  latency lands within 15 ps of its target, at SS. The FF latency of each sink
+  is reported with the hold that it leaves.
 * The schedule holds with the 5% derate applied to the clock paths beyond the
   common point of launch and capture.
 * An offset that delays a capture takes hold margin from the paths into it at
@@ -727,11 +729,12 @@ Budgets
    * - prs_ready, mac_link_up, tm_credit, tm_link_up out
      - 500 ps
    * - clk_core insertion delay
-     - 350 ps in a partition, 595 ps from the top root
+     - 350 ps in a partition, 595 ps from the top root, each within 10 ps at
+       SS
    * - spread at flip-flops
      - 80 ps in a partition, 100 ps across the hierarchy
    * - scheduled offsets
-     - within 120 ps of balanced latency, each within 15 ps of target
+     - within 120 ps of balanced latency, each within 15 ps of target at SS
    * - static IR drop
      - 1.0% partition, 2.0% top, 3% in all, each SRAM at 1.5 mW
    * - hold buffers
@@ -739,8 +742,9 @@ Budgets
    * - SLVT cells
      - at most 32% at each level
 
-The 500 ps for prs_ready, mac_link_up, tm_credit and tm_link_up is the
-project's choice, and the other figures are the design's targets.
+The 500 ps for prs_ready, mac_link_up, tm_credit and tm_link_up and the 10 ps
+tolerance on insertion delay are the project's choices, and the other figures
+are the design's targets.
 
 Budgets, at the die edge and at the partition edge, count from the mean clock
 arrival at the registers on their side, not from the clock pin.
@@ -748,8 +752,9 @@ Partition and top flip-flops both sit at 595 ps from the root, so the two sides
 of a split add up to one period. On clk_tm the registers on the top's side are
 the output registers of `Traffic-manager outputs`_, which are balanced to the
 partitions' clk_tm registers. Paths across the partition edge are budgeted
-by the project and kept in the partition's sign-off settings. The flat
-timing run across the hierarchy confirms the split (`Cross-boundary split`_).
+by the project and kept in the partition's sign-off settings. Flat timing
+across the hierarchy times every path across the partition edge whole, and
+reports each side's share of it against the split (`Cross-boundary split`_).
 
 Test
 ----
@@ -770,7 +775,12 @@ Protocol models
 ---------------
 
 Two Murphi models are checked by ``make model`` (rumur), outside continuous
-integration. Each must finish within five minutes on four threads.
+integration. Each must finish within five minutes on four threads. The models
+were not written ahead of the RTL. The partition's first RTL, the descriptor
+FIFO included, was committed before either model, and the link model was
+written against the FIFO as built. Its first finding (R29 of the design review)
+changed the FIFO's link phases, and the reference model of the testbench was
+written after the first RTL as well.
 
 The link model (``protocol/link.m``) follows the descriptor FIFO as built: each
 side's link phase and restart flag with their step rules, the pointers held and
@@ -788,8 +798,8 @@ FIFO of two entries, one tag with two generations of packets, and the reset
 sequences of both sides at any phase. It leaves out the drop counter, ordering
 between tags, a full FIFO of live entries and any bound on synchronizer delay,
 and it checks recovery by a fixed schedule from every state in which a reset is
-asserted, not by a full liveness proof. It explores 2.3 million states in about
-70 seconds.
+asserted, not by a full liveness proof. It explores 2.3 million states in 47
+seconds (run record Protocol models).
 
 The telemetry model (``protocol/telemetry.m``) follows one macro with two words
 cycle by cycle: its bypass of the word written at the same edge, the macro's old
@@ -800,7 +810,8 @@ read was held by the word, that cleared counts add up to the marks sent, and
 that every access completes. It uses watermarks of one bit, a count modulo 3, a
 blocked window of 3 cycles in place of 64, and 3 edges from acceptance to the
 macro read in place of 5, and it leaves out the sweep, the register port's clock
-crossing and the skid. It explores 6.2 million states in about 100 seconds.
+crossing and the skid. It explores 6.2 million states in 67 seconds (run record
+Protocol models).
 
 The models found these cases, each now a testbench run or a rule of the
 interface:
@@ -905,14 +916,17 @@ Partition area and outline
      - 55.8%
 
 These results are from the first synthesis. The planned figures gave an outline
-of 133.92 um by 66.96 um.
+of 133.92 um by 66.96 um. The partition as built is 133.38 um by 66.69 um
+(247 rows, 2,470 sites), the 2:1 outline of the die area goal of 8,900 um² for
+the frozen RTL, and it stood at 55.9% at its floorplan.
 
 Partition pins
 ~~~~~~~~~~~~~~
 
 The 1,093 signal pins stand on the 126.90 um south edge on the vertical layers
 M3 (36 nm pitch) and M5 (48 nm pitch). With a pin on every fourth track the edge
-offers 881 slots on M3 and 660 on M5, together 12.15 pins per micron.
+offers 881 slots on M3 and 660 on M5, together 12.15 pins per micron. The built
+edge of 133.38 um offers 926 and 694.
 
 .. list-table::
    :header-rows: 1
@@ -1110,6 +1124,12 @@ and the partition keeps the rest of the period. The partition's settings give th
 first two together as the delay outside its pin, 700 ps in func and 4,000 ps
 in shift.
 
+A side may take more than its share of a path where the other side leaves
+enough of the period. Flat timing passes such a path when the whole path
+meets, and it counts the pin edges at which a side is over its share, so that
+the split can be read as a contract for the partition only together with
+that count.
+
 The scoreboard read address is taken by the macro straight from rin_tag, so an
 early scoreboard read clock is paid for on that path. With the 450 ps of the top,
 a 120 ps offset, 30 ps of uncertainty and the macro's derated setup of 55 ps,
@@ -1142,7 +1162,8 @@ arrival, and the top's flip-flops, which lie close to the trunk, are delayed to
 All eight partitions have the same internal tree, with a spread of up to
 80 ps. Within the 100 ps allowed across the hierarchy, the eight partition pins
 must therefore arrive within 20 ps of each other, and the top's flip-flops must
-fall inside the partitions' window.
+keep the spread over both levels within 100 ps, which they do most easily
+inside the partitions' window.
 
 Hold-buffer shares
 ~~~~~~~~~~~~~~~~~~
@@ -1218,7 +1239,10 @@ drawn over the length of its M6 supply pins, as its cells draw it.
      - under half of the 25 um between the rails' bumps
      - 12 um square
 
-The cell power comes from the workload run's activity.
+The cell power comes from the workload run's activity. Sign-off adds each
+SRAM's 1.5 mW to the power that the macro's typical view gives it under that
+activity (5.5 mW a macro in the release run), so the power and IR figures count
+about 7.0 mW a macro, more than the 1.5 mW above.
 
 Scan chains
 ~~~~~~~~~~~

@@ -179,10 +179,6 @@ Not checked
 * TT, and the crossing report in ``shift``.
 * Falling-edge launches are not covered by the budgets, and the check stops if one reaches a
   partition pin. None did.
-* The table of the split in the Sausalito-EMI specification, section Cross-boundary split,
-  gives the partition 600 ps and the top 400 ps on rout_*, tel_* and csr_rdata, where the
-  partition's constraints give the top 600 ps (output delay) and the partition 400 ps. The check
-  takes the constraints.
 
 On the routed top
 -----------------
@@ -202,7 +198,9 @@ paths and missed by up to 583 ps). The judged lines that failed::
    flat timing shift_SS: 7 passed, 0 failed
    flat timing shift_FF: 5 passed, 1 failed   (the same tm_credit[6] hold)
 
-Every path group across the partition edge passed, at SS and in hold, within its split. The
+Every path group across the partition edge passed at SS and in hold. A group passes when every
+path across it meets as a whole; the line also counts the pin edges at which one side took more
+than its split, which the other side's slack covered. The
 setup miss is on a deparser output, whose budget counts here from the mean of both levels'
 flops, about 5 ps later than the top's own flops from which the top's constraints count it. The
 hold miss is on the clk_tm outputs: the top's output registers lead the partitions' clk_tm

@@ -48,6 +48,7 @@ signoff-t1,sausalito_emi,signoff,,,,,,,df55445,SIGNOFF FAIL; 24 passed; slack 42
 make-8,sausalito_emi,final,0.0067,0.0,0.0124,,0,4418.7,f5bace8,M8 and M9 at 12.6 um; names of hand-made nets apart from instances; insertion 606 ps
 signoff-t2,sausalito_emi,signoff,,,,,,,f5bace8,stopped; equiv rtl gatesim failed: two register-file write clocks hung behind a parser clock gate
 make-9,sausalito_emi,final,0.0006,0.0,0.0131,,0,4621.2,e94e1aa,taps off gated nets; hold share 5.85%; write clocks of units 4 to 7 up to 21 ps late
+t1,sausalito_emi,final,0.0052,0.0,0.0136,,,,1c06888,fitted pads with taps refitted after pads were moved; pins 247.6 to 262.0 ps; top flops 591.8 ps; read clocks of register files 4 to 7 up to 46.2 ps late on stale parasitics
 signoff-t3,sausalito_emi,signoff,,,,,,,e94e1aa,stopped after 28 min; equiv rtl gatesim slack pass; lvs gds/cells (mirrored blocks); IR 1.84% VDD 1.71% VSS
 signoff-t4,sausalito_emi,signoff,0.0155,0.0,0.0087,,0,4621.2,9edf941,SIGNOFF PASS; 29 checks; IR 1.84%; mutants 28 of 30 and 17 of 20; layout of e94e1aa
 rc-E,sausalito_emi,final,0.0021,0.0,,,,4621.2,e94e1aa,timing session at SS with the flow's SPEF read before the constraints; 0.0006 in the flow's final report; 0.0155 on sign-off's extraction in the same session
@@ -55,6 +56,7 @@ make-10,sausalito_emi,final,0.0029,0.0,0.0127,,0,4883.7,1c06888,fitted clock pad
 t2,sausalito_emi,final,0.0109,0.0,0.0025,,,3563.0,1c06888,no hold repair at global route; hold share 2.83%; routed repair rounds undone
 t3,sausalito_emi,final,-0.0013,-0.0013,0.0160,,,4424.2,1c06888,hold margin 10 ps; dps_data[42] output misses
 t4,sausalito_emi,final,0.0186,0.0,0.0104,,,4491.3,1c06888,register tree's upper buffers fitted; top flops 623.3 ps after their refit was routed
+t5,sausalito_emi,final,0.0192,0.0,0.0104,,,4478.6,1c06888,cells nearest the pins fitted after the tree's buffers; stages run by hand at 4 threads; make-11 repeated it exactly
 make-11,sausalito_emi,final,0.0192,0.0,0.0104,,0,4478.6,1c06888,cells nearest the pins fitted after the tree's buffers; top flops 603.9 ps; pins 251.7 to 258.1 ps; sinks within 3.6 ps; hold share 6.64%
 make-12,sausalito_emi,final,-0.0157,-0.0269,-0.0102,,,4476.9,1c06888,fourth fit after the routed repair; top flops 668.1 ps; taken out
 flat-5,sausalito_emi,flat,0.0022,0.0,0.0066,,,,1c06888,flat timing on make-11 and the partition of 1c06888; 4 sessions pass; top flops 603.9 ps; partition flops 598.3 to 604.4 ps
@@ -98,6 +100,9 @@ shiftmodel-1,both,shift-coverage,,,,,,,9e98501,shift sessions on the run-time cl
 shiftmodel-2,both,shift-coverage,,,,,,,9e98501,bad input: shift sessions given the kit's sequential libraries; 5124 of 7998 and 1116 of 3304 registers without a rising clock; 2 and 396 ports untimed; shift coverage 4 failed
 shiftmodel-3,both,handoff-check,,,,,,,9e98501,hand-off rewritten on the model (shift reference registers moved); hand-off check 252 passed 0 failed; partition shift hold at FF +10.0 -> +6.6 ps
 shiftmodel-4,sausalito_emi,flat-timing,,,0.0066,,,,9e98501,flat timing all four sessions with the model; figures unchanged; shift sessions 67248 of 67248 flops clocked; with the kit's libraries also 67248 (the flow's timer keeps the arc); one gate disabled in a copy of the shift SDC: clocked FAIL 67120 of 67248
-release-8,emi_port,signoff,0.0229,0.0,0.0066,,0,4674.8,f2163cf,release run of release 1.3; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
-release-8,sausalito_emi,signoff,0.0067,0.0,0.0123,,0,4785.0,f2163cf,release run of release 1.3; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 17 of 17 steps in 61 minutes; shift sessions on the clock gate model; shift coverage 0 failed; hand-off check 252 passed
+release-8,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,f2163cf,release run of release 1.3; clean make signoff; SIGNOFF PASS 27 checks; final.def SHA-256 ba50738a
+release-8,sausalito_emi,signoff,0.0067,0.0,0.0123,439 edges over adjusted capacity at global route (0 over tracks),0,4785.0,f2163cf,release run of release 1.3; SIGNOFF PASS 28 checks; final.def SHA-256 433e9ff0; 17 of 17 steps in 61 minutes; shift sessions on the clock gate model; shift coverage 0 failed; hand-off check 252 passed
 ci-11,both,test,,,,,,,f2163cf,make test on a clean clone with an empty HOME; 13 of 13 in 17 minutes
+model-1,emi_port,model,,,,,,,a485446,link protocol model; rumur 2025.02.02 at 4 threads; No error found; 2294296 states and 16262630 rules fired in 47 s
+model-1,sausalito_emi,model,,,,,,,a485446,telemetry protocol model; rumur 2025.02.02 at 4 threads; No error found; 6182208 states and 121241088 rules fired in 67 s
+model-2,sausalito_emi,model,,,,,,,a485446,bad input: telemetry model copy without the same-edge bypass; FAILED exit 1 at 1972 states: operation read a word that misses an earlier write

@@ -91,6 +91,7 @@ make-10  tuning in rounds, fits on fresh extraction                 251.7-257.3 
 t2       no hold repair at global route                             256.9-261.7    604.5                  +10.9    +2.5     2.83%
 t3       hold margin 10 ps                                          251.7-258.1    602.6                  -1.3     +16.0    5.85%
 t4       register tree's upper buffers fitted                                      623.3                  +18.6    +10.4    7.01%
+t5       cells nearest the pins fitted after the tree's buffers     251.7-258.1    603.9       3.6        +19.2    +10.4    6.64%
 make-11  cells nearest the pins fitted after the tree's buffers     251.7-258.1    603.9       3.6        +19.2    +10.4    6.64%
 =======  =========================================================  =============  ==========  =========  =======  =======  =====
 

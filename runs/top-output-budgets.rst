@@ -77,7 +77,8 @@ Runs
    * - s4-A6
      - grown budgets at global route too (the largest credit 73.5 ps at prs_ready on
        global-route estimates, 80.5 ps at dps_data[87] on the routed top)
-     - setup +20.4 ps; every pin group within its split; the top's own setup +9.6 ps
+     - setup +20.4 ps; every path across the partition edge met, 4,644 pin edges at SS
+       over their side's split and covered by the other side; the top's own setup +9.6 ps
 
 On s4-A6 every flat timing session passed (func and shift, SS and FF), with hold +6.6 ps at
 FF. The top's flops stand at 596.7 ps with a spread of 69.7 ps at SS (79.8 ps at FF), wider
