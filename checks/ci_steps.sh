@@ -1,5 +1,4 @@
 #!/bin/bash
-# runs each make target in turn, keeps going after a failure, and ends with the count
 set -u
 mkdir -p build/ci
 passed=0

@@ -1,6 +1,4 @@
 #!/bin/bash
-# Checks the hand-off of each level named, runs every session whatever an earlier one found,
-# and ends with the count of failures.
 set -u
 handoff=$HANDOFF
 out=$handoff/check

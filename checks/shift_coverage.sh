@@ -1,7 +1,4 @@
 #!/bin/bash
-# Runs the shift coverage sessions of each level named, at SS and FF: the shift session first,
-# whose listing the func session reads. Every session runs whatever an earlier one found, and the
-# script ends with the count of failures.
 set -u
 out=$HANDOFF/shift_coverage
 mkdir -p "$out"

@@ -1,16 +1,3 @@
-# What the shift mode leaves untimed, and whether the func mode times the scan paths too.
-#
-# With scan_en held at 1, the timer takes the kit's clock gate arc whose condition (ENA or SE)
-# is then true in place of the arc without a condition, and that arc carries the falling edge
-# only: with the kit's library the registers behind clock gates get no rising clock in shift.
-# The shift sessions of the project therefore read a run-time copy of the sequential libraries
-# without that condition (flow/common/shift_liberty.py). One session reads one mode at one
-# corner on the hand-off's netlist and parasitics:
-#   shift: fails if a register's clock pin has no rising clock arrival, if a port has no timed
-#          path, or if a scan input has no setup or hold check or a negative slack; it lists
-#          the registers and ports without a timed path;
-#   func:  fails unless the scan input of every scan register, and every port that the shift
-#          session listed, has a setup and a hold check with no negative slack.
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
