@@ -3,6 +3,8 @@ BUILD ?= build/flow
 LEVELS := emi_port sausalito_emi
 STAGES := synth floorplan place
 
+FLOW_HOME ?= /opt/orfs/flow
+
 include tools/tools.mk
 include tools/sim.mk
 .DEFAULT_GOAL := all
@@ -146,6 +148,25 @@ check-%: $(BUILD)/%/place.odb
 	  $(OPENROAD) checks/floorplan.tcl
 
 check: $(foreach level,$(LEVELS),check-$(level))
+
+# Scan shift through every chain of a level, on its routed netlist, or the placed one before
+# routing. The kit has behavioural models for RVT cells only, so each netlist copy names the RVT
+# twin of every LVT and SLVT cell. The top runs with the partition's netlist in all eight
+# instances and shifts every chain from its die pins.
+SCAN_BUILD ?= build/checks
+SCAN_NETLIST_emi_port ?= $(firstword $(wildcard $(BUILD)/emi_port/final.v) $(BUILD)/emi_port/place.v)
+SCAN_NETLIST_sausalito_emi ?= $(firstword $(wildcard $(BUILD)/sausalito_emi/final.v) $(BUILD)/sausalito_emi/place.v)
+SCAN_PARTITION_sausalito_emi ?= $(SCAN_NETLIST_emi_port)
+SCAN_PARTITION_REPORT_sausalito_emi ?= $(BUILD)/emi_port/reports/scan_chains.txt
+scan_rvt = sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(1) > $(2)
+
+scan-bench-%: FORCE
+	@mkdir -p $(SCAN_BUILD)/$*
+	@rm -f $(addprefix $(SCAN_BUILD)/$*/,scan_shift_tb.sv netlist.v partition.v scan_shift.log)
+	tclsh checks/scan_bench.tcl $* $(SCAN_NETLIST_$*) $(or $(SCAN_REPORT_$*),$(BUILD)/$*/reports/scan_chains.txt) $(SCAN_BUILD)/$* \
+	  $(if $(SCAN_PARTITION_$*),$(SCAN_PARTITION_$*) $(SCAN_PARTITION_REPORT_$*))
+	$(call scan_rvt,$(SCAN_NETLIST_$*),$(SCAN_BUILD)/$*/netlist.v)
+	$(if $(SCAN_PARTITION_$*),$(call scan_rvt,$(SCAN_PARTITION_$*),$(SCAN_BUILD)/$*/partition.v))
 
 # clock, schedule, hold-buffer, SLVT and outline figures of a level's final database
 figures-%: FORCE
