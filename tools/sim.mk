@@ -1,6 +1,3 @@
-# simulator command lines for the testbenches (Verilator and Poppy)
-
-FLOW_HOME ?= /opt/orfs/flow
 SIM_BUILD ?= build/tb
 SIM_SEED ?= 1
 SIM_THREADS ?= 4
@@ -89,28 +86,16 @@ sim-xcheck:
 	  status=$$?; tail -n 3 $(SIM_BUILD)/xcheck.log; \
 	  [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(SIM_BUILD)/xcheck.log
 
-# Scan shift through every chain of a level, on its netlist as placed or routed. The kit has
-# behavioural models for RVT cells only, so the netlist copy names the RVT twin of every LVT and
-# SLVT cell. The top's partitions are empty black boxes, and their chains are shifted at the
-# partition level.
+# scan shift on the bench and netlist copies that scan-bench-LEVEL writes
 SCAN_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v) \
   $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
-SCAN_BUILD ?= build/checks
-SCAN_NETLIST_emi_port ?= $(firstword $(wildcard $(BUILD)/emi_port/final.v) $(BUILD)/emi_port/place.v)
-SCAN_NETLIST_sausalito_emi ?= $(BUILD)/sausalito_emi/place.v
-SCAN_BLACKBOX_sausalito_emi ?= $(firstword $(wildcard $(BUILD)/emi_port/final.v) $(BUILD)/emi_port/place.v)
 
 .PHONY: scan-shift
 scan-shift: scan-shift-emi_port scan-shift-sausalito_emi
 
-scan-shift-%: FORCE
-	@mkdir -p $(SCAN_BUILD)/$*
-	@rm -f $(SCAN_BUILD)/$*/scan_shift_tb.sv $(SCAN_BUILD)/$*/blackbox.v $(SCAN_BUILD)/$*/scan_shift.log
-	tclsh checks/scan_bench.tcl $* $(SCAN_NETLIST_$*) $(or $(SCAN_REPORT_$*),$(BUILD)/$*/reports/scan_chains.txt) $(SCAN_BUILD)/$* \
-	  $(SCAN_BLACKBOX_$*)
-	sed -E 's/_ASAP7_75t_S?L /_ASAP7_75t_R /' $(SCAN_NETLIST_$*) > $(SCAN_BUILD)/$*/netlist.v
+scan-shift-%: scan-bench-%
 	poppy sim -nospecify --top scan_shift_tb --seed $(SIM_SEED) --threads $(SIM_THREADS) \
-	  $(SCAN_MODELS) macros/fakeregfile_128x64.v $(if $(SCAN_BLACKBOX_$*),$(SCAN_BUILD)/$*/blackbox.v) \
+	  $(SCAN_MODELS) macros/fakeregfile_128x64.v $(if $(SCAN_PARTITION_$*),$(SCAN_BUILD)/$*/partition.v) \
 	  $(SCAN_BUILD)/$*/netlist.v $(SCAN_BUILD)/$*/scan_shift_tb.sv > $(SCAN_BUILD)/$*/scan_shift.log 2>&1; \
-	  status=$$?; grep -e '^ERROR' -e '^chains ' -e '^SCAN ' $(SCAN_BUILD)/$*/scan_shift.log | head -n 25; \
+	  status=$$?; grep -e '^ERROR' -e '^chains ' -e '^SCAN ' $(SCAN_BUILD)/$*/scan_shift.log | head -n 60; \
 	  [ $$status -eq 0 ] && grep -qx 'SCAN PASS' $(SCAN_BUILD)/$*/scan_shift.log
