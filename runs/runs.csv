@@ -106,3 +106,7 @@ ci-11,both,test,,,,,,,f2163cf,make test on a clean clone with an empty HOME; 13 
 model-1,emi_port,model,,,,,,,a485446,link protocol model; rumur 2025.02.02 at 4 threads; No error found; 2294296 states and 16262630 rules fired in 47 s
 model-1,sausalito_emi,model,,,,,,,a485446,telemetry protocol model; rumur 2025.02.02 at 4 threads; No error found; 6182208 states and 121241088 rules fired in 67 s
 model-2,sausalito_emi,model,,,,,,,a485446,bad input: telemetry model copy without the same-edge bypass; FAILED exit 1 at 1972 states: operation read a word that misses an earlier write
+scanall-1,sausalito_emi,scan-shift,,,,,,,c541ea2,top scan shift on the routed netlists of the release 1.3 build with the partition's routed netlist in all eight instances; 53 chains; 13568 of 13568 bits compared; 0 wrong; no length wrong; partition 1536 of 1536
+scanall-2,sausalito_emi,scan-shift,,,,,,,c541ea2,bad input (tests/cases/scan_swap.sh): partition 3's first two scan_in nets swapped; chains 22 and 23 137 of 256 bits wrong; SCAN FAIL
+floorplan-1,sausalito_emi,check,,,,,,,c66156b,floorplan and scan check of the top on the release 1.3 placement; 0 checks failed; channels 8.75 um
+floorplan-2,sausalito_emi,check,,,,,,,c66156b,bad input (tests/cases/floorplan_channel.sh): partition 1 moved 2 um east; channel FAIL u_port0 to u_port1 10.75 um; 1 checks failed
