@@ -69,7 +69,9 @@ project's table of runs.
        broadcast and the output OR chain do not overlap. The spine height is
        confirmed at global route.
      - top global route, horizontal demand beside the macros under 70% of the
-       free tracks
+       free tracks: ``make spine-demand`` on the released layout misses at
+       71.0% in the worst gcell column beside the first east macro (69.5% in
+       its middle), listed as open
    * - R5
      - Both FIFO pointers are at 10 and the core is reset alone. The read
        pointer drops to 0, four Gray bits change at once, the clk_tm side

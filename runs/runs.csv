@@ -110,3 +110,5 @@ scanall-1,sausalito_emi,scan-shift,,,,,,,c541ea2,top scan shift on the routed ne
 scanall-2,sausalito_emi,scan-shift,,,,,,,c541ea2,bad input (tests/cases/scan_swap.sh): partition 3's first two scan_in nets swapped; chains 22 and 23 137 of 256 bits wrong; SCAN FAIL
 floorplan-1,sausalito_emi,check,,,,,,,c66156b,floorplan and scan check of the top on the release 1.3 placement; 0 checks failed; channels 8.75 um
 floorplan-2,sausalito_emi,check,,,,,,,c66156b,bad input (tests/cases/floorplan_channel.sh): partition 1 moved 2 um east; channel FAIL u_port0 to u_port1 10.75 um; 1 checks failed
+spine-1,sausalito_emi,global_route,,,,421 edges over adjusted capacity after repair (0 over tracks),,,f2163cf,spine demand check on the release 1.3 build; beside g_unit[4] the worst gcell column 1443 nets on 2031 free tracks 71.0% (M2 71.7% M4 76.7% M6 66.5%) and 69.5% in its middle; 1 of 11 cuts failed; detailed route 0 violations
+spine-2,sausalito_emi,global_route,,,,,,,f2163cf,bad input: 400 nets crossing the middle given a guide to the east edge on M2 or M4; g_unit[4] 90.7% and g_unit[5] 72.6% FAIL; 2 of 11 cuts failed; databases without guides or partition rows stop the check

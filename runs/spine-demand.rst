@@ -114,3 +114,137 @@ Detailed routing was not run. All runs used a run-time copy of the partition's a
 a 0.216 um strip along its pin edge opened on M1 to M6, and the partition's placed timing
 view. The telemetry access mux was left as synthesized, and a rebuild of it in the same way as
 the OR chains would take about 200 nets from beside the east macros, or 3.5 um of spine.
+
+Demand on the released layout
+-----------------------------
+
+The released top of release 1.3 (commit f2163cf) was measured at its global route, after the
+clock tree and the repair on global routes, with ``checks/spine_demand.tcl``. Its database
+holds 659,752 guides of 38,596 nets, the guides that the detailed route followed. The
+partitions and macros are found by query. The spine is the space between the two partition
+rows (y = 71.01 to 132.30 um), and the macros in it are the eight telemetry macros. Beside each
+macro every gcell column (0.57 um) that lies within the macro's width is cut, and the worst
+column is judged. The middles of the two inner partition columns and the middle of the spine
+are cut once each, because the outer columns have a macro at their middle.
+
+A track is free in a column when a wire of the layer's width on it keeps the layer's spacing
+from the macros' and partitions' obstructions and from the supply wires that reach into the
+column. A net counts once per layer when one of its guides on that layer covers the column and
+a free track there. As in the floorplan runs, the 70% limit applies to the sum over M2, M4 and
+M6, and every cut is held to it.
+
+The check was run in the router on 4 threads, as the Makefile runs its other checks of a
+routed database, with ``OUT`` set to the top's folder of the release build. The same script,
+run in OpenROAD on the released DEF with the detailed route's guides and the routing layers
+loaded first, printed the same lines.
+
+Result
+~~~~~~
+
+Beside the first east macro the demand is over the limit::
+
+   layer        x 493.90 um M2    462 nets   644 free tracks  71.7%
+   layer        x 493.90 um M4    441 nets   575 free tracks  76.7%
+   layer        x 493.90 um M6    540 nets   812 free tracks  66.5%
+   layer        x 495.05 um M2    448 nets   644 free tracks  69.6%
+   layer        x 495.05 um M4    412 nets   575 free tracks  71.7%
+   layer        x 495.05 um M6    552 nets   812 free tracks  68.0%
+   columns      14 columns from 65.5% to 71.0%, 2 at 70% or more, 69.5% at x 495.05 um in the middle
+   cut          FAIL x 493.90 um, beside u_telemetry.g_unit[4].u_unit.u_sram.u_macro, 1443 nets on 2031 free tracks, 71.0%, under 70%
+   1 of 11 cuts failed
+
+In the macro's middle column, where the floorplan runs cut at x = 495 um, the share is 69.5%.
+Two of its fourteen columns are at 70% or more, and the worst is 22 nets over the limit. M4
+is over 70% in both the middle and the worst column, and M2 in the worst. Every other cut
+passes, and the next highest is the second east macro at 52.9%. The worst column of each cut,
+as nets on free tracks:
+
+=============================  ===========  ===========  =========  =============  =====
+Cut, worst column              M2           M4           M6         All            Share
+=============================  ===========  ===========  =========  =============  =====
+g_unit[0], x = 8.84 um         155 / 644    199 / 575    267 / 812  621 / 2,031    30.6%
+g_unit[1], x = 29.36 um        188 / 644    223 / 575    413 / 812  824 / 2,031    40.6%
+g_unit[2], x = 49.30 um        198 / 644    239 / 575    420 / 812  857 / 2,031    42.2%
+g_unit[3], x = 75.53 um        237 / 644    245 / 575    396 / 812  878 / 2,031    43.2%
+u_port1 column, x = 212.90 um  446 / 1,376  520 / 1,276  318 / 812  1,284 / 3,464  37.1%
+middle, x = 284.14 um          446 / 1,378  515 / 1,277  320 / 813  1,281 / 3,468  36.9%
+u_port2 column, x = 355.39 um  670 / 1,376  624 / 1,276  399 / 812  1,693 / 3,464  48.9%
+g_unit[4], x = 493.90 um       462 / 644    441 / 575    540 / 812  1,443 / 2,031  71.0%
+g_unit[5], x = 518.99 um       298 / 644    296 / 575    481 / 812  1,075 / 2,031  52.9%
+g_unit[6], x = 537.79 um       254 / 644    258 / 575    444 / 812  956 / 2,031    47.1%
+g_unit[7], x = 566.87 um       158 / 646    141 / 576    273 / 957  572 / 2,179    26.3%
+=============================  ===========  ===========  =========  =============  =====
+
+Against the floorplan run at 61.29 um, the middle of the first east macro carries 25 nets
+more, and the database gives 2,031 free tracks there instead of the estimated 2,013. M2 has
+644 instead of 615, because the rows and their rails stop 2.16 um short of the partitions and
+of the macros, and all seven tracks of a row are free there. M6 has 812 instead of 821,
+because the spine holds 12 strap pairs of 12 tracks each. M4 loses two tracks to its spacing
+from the macro's obstruction.
+
+================  ==================  ====================  ====================
+Beside g_unit[4]  Floorplan run       Released, middle      Released, worst
+================  ==================  ====================  ====================
+M2                459 / 615, 75%      448 / 644, 69.6%      462 / 644, 71.7%
+M4                397 / 577, 69%      412 / 575, 71.7%      441 / 575, 76.7%
+M6                531 / 821, 65%      552 / 812, 68.0%      540 / 812, 66.5%
+All               1,387 / 2,013, 69%  1,412 / 2,031, 69.5%  1,443 / 2,031, 71.0%
+================  ==================  ====================  ====================
+
+The middle of the second east macro carries 983 nets (48.4%), where the floorplan run found
+1,017 (51%) at x = 522 um. The floorplan run's west cut at x = 40 um lies in the gap between
+g_unit[1] and g_unit[2] and is not repeated. The middles of those two macros carry 750 and
+772 nets (36.9% and 38.0%), where the floorplan run found 797 (40%).
+
+The router agrees on where the demand is highest. After the repair on global routes its log
+counts 421 gcell edges over the adjusted capacity, with 25% of each layer held back, and none
+over the tracks themselves. Of the 254 entries of its congestion report after repair, 103 lie
+beside the first east macro (x = 490.2 to 498.2 um), 86 of them wholly south of the macro.
+
+The detailed route of the same layout read these guides and finished with no violations.
+Sign-off of release 1.3 found 0 router violations, 0 shorts and 0 open nets of 43,165 on the
+top, and its DRC passed. The miss beside the first east macro has therefore cost no routing
+failure on this layout, but that part of the spine has no margin left. The layout was not
+changed for this record.
+
+Bad inputs
+~~~~~~~~~~
+
+The check was run once on a copy of the database in which 400 nets that cross the middle of
+the spine on M2 (226 nets) or M4 (174 nets), clear of the macros' height and not passing the
+first east macro, were each given one more guide on that layer from their guide at the middle
+to the east edge. A layout with the deparser register at the east edge would route them in
+this way. The second east macro, which passes on the released layout, then failed as well::
+
+   columns      14 columns from 85.2% to 90.7%, 14 at 70% or more, 89.2% at x 495.05 um in the middle
+   cut          FAIL x 493.90 um, beside u_telemetry.g_unit[4].u_unit.u_sram.u_macro, 1843 nets on 2031 free tracks, 90.7%, under 70%
+   columns      14 columns from 65.9% to 72.6%, 6 at 70% or more, 68.1% at x 522.40 um in the middle
+   cut          FAIL x 518.99 um, beside u_telemetry.g_unit[5].u_unit.u_sram.u_macro, 1475 nets on 2031 free tracks, 72.6%, under 70%
+   2 of 11 cuts failed
+
+It stopped with a non-zero exit on three databases that it cannot measure:
+
+=====================================  ====================================================
+Database                               Line printed
+=====================================  ====================================================
+copy with every guide removed          ``no global-route guides in ...``
+the top's clock-tree database          ``no gcell grid in the database``
+the partition's routed database        ``no row of emi_port partitions on both sides of the
+                                       die's middle``
+=====================================  ====================================================
+
+Not checked
+~~~~~~~~~~~
+
+* Guides are as coarse as the gcells, so a net whose guide covers a column counts there even
+  when it ends at a pin inside the column. The demand is an upper bound at 0.57 um.
+* The 25% of each layer that the global route holds back is not taken from the free tracks,
+  and pins of cells, partitions and macros are not counted as blockages.
+* The wires of the detailed route were not counted at the cuts.
+* No cut stands at the spine's placement regions. The router's congestion report places 139
+  of its 254 entries in two gcell columns at the east edge of the deparser region (x = 343.1
+  to 344.3 um). A copy of the check with cuts added at the edges of the two regions, run once
+  and not kept, gave 68.6% in the column at that edge (M4 73.5%, M6 72.9%).
+* The check's stop on a database with partition rows but no macro between them was not
+  exercised.
+* Only the release build of release 1.3 was measured.
