@@ -71,7 +71,7 @@ sdc = constraints/$(1).func.sdc
 FLOW_COMMON := flow/common/read.tcl flow/common/constraints.tcl flow/common/pins.tcl flow/common/scan.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
   $(wildcard flow/$(1)/reductions.tcl)
-PLACE_SCRIPTS = $(FLOW_COMMON) flow/common/place.tcl flow/$(1)/setup.tcl
+PLACE_SCRIPTS = $(FLOW_COMMON) flow/common/place.tcl flow/$(1)/setup.tcl tools/hooks/commands.tcl
 
 .PHONY: all $(STAGES) model check equiv early ci test clean FORCE
 .SECONDEXPANSION:
@@ -252,9 +252,9 @@ KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
 
 LATE_COMMON := flow/common/corners.tcl flow/common/constraints.tcl flow/common/latency.tcl flow/common/report.tcl \
-  flow/common/pins.tcl flow/common/scan.tcl tools/hooks/extraction.tcl
+  flow/common/pins.tcl flow/common/scan.tcl tools/hooks/extraction.tcl tools/hooks/commands.tcl
 CTS_SCRIPTS = $(LATE_COMMON) flow/common/cts.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/repair.tcl \
-  $(wildcard flow/$(1)/gates.tcl)
+  flow/$(1)/schedule.tcl $(wildcard flow/$(1)/gates.tcl)
 ROUTE_SCRIPTS = $(LATE_COMMON) flow/common/route.tcl flow/$(1)/setup.tcl flow/$(1)/repair.tcl flow/$(1)/schedule.tcl
 FINAL_SCRIPTS = $(LATE_COMMON) flow/common/final.tcl flow/$(1)/setup.tcl
 VIEW_SCRIPTS = $(LATE_COMMON) flow/common/views.tcl flow/$(1)/setup.tcl

@@ -93,7 +93,7 @@ proc spread_line {clock kind times} {
 # earliest early and latest late arrival over all register clock pins, and their pins, from
 # the timer's own report with the partitions' latency inside
 proc timer_extremes {clock} {
-  with_output_to_variable text {report_clock_latency -include_internal_latency -clock $clock -digits 3}
+  with_output_to_variable text {report_clock_latency -include_internal_latency -clocks $clock -digits 3}
   set found {}
   set inside 0
   foreach line [split $text \n] {

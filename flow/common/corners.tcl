@@ -1,6 +1,7 @@
 set level $::env(LEVEL)
 set out $::env(OUT)
 source tools/hooks/extraction.tcl
+source tools/hooks/commands.tcl
 source flow/common/pins.tcl
 source flow/common/scan.tcl
 source flow/$level/setup.tcl

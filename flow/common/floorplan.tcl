@@ -13,6 +13,3 @@ report_design_area
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def
-if {[info exists write_views] && $write_views} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
-}

@@ -1,4 +1,5 @@
 source flow/common/read.tcl
+source tools/hooks/commands.tcl
 read_db $out/floorplan.odb
 source flow/common/constraints.tcl
 
@@ -23,7 +24,7 @@ close $file
 # The functional constraints hold scan_en at 0, which else keeps its net from being buffered.
 estimate_parasitics -placement
 buffer_ports
-repair_design -case_ports -max_wire_length $max_wire_length
+repair_design_with_held_ports $max_wire_length
 detailed_placement
 
 # long spine nets need more than the slew repair gives them
@@ -59,6 +60,3 @@ close $file
 write_db $out/place.odb
 write_def $out/place.def
 write_verilog $out/place.v
-if {[info exists write_views] && $write_views} {
-  write_timing_model -library_name $level $out/$level.lib
-}

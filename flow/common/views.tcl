@@ -153,26 +153,19 @@ if {$corner eq "SS" && [info exists write_views] && $write_views} {
     }
   }
   set covers {}
-  set shape [odb::dbShape]
-  set walker [odb::dbWireShapeItr]
   foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    $walker begin $wire
-    while {[$walker next $shape]} {
-      if {[$shape yMin] >= $reach} continue
-      if {[$shape isVia]} {
-        set layers [list [[[$shape getTechVia] getBottomLayer] getName] [[[$shape getTechVia] getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layers x_min y_min x_max y_max
+      if {$y_min >= $reach} continue
       foreach layer $layers {
         if {![dict exists $windows $layer]} continue
         set mine 0
         if {[dict exists $own [$net getName]]} {
           foreach pin [dict get $own [$net getName]] {
             lassign $pin pin_layer low high
-            if {$pin_layer eq $layer && [$shape xMin] < $high + 1 && [$shape xMax] > $low - 1} {
+            if {$pin_layer eq $layer && $x_min < $high + 1 && $x_max > $low - 1} {
               set mine 1
             }
           }
@@ -180,8 +173,8 @@ if {$corner eq "SS" && [info exists write_views] && $write_views} {
         if {$mine} continue
         foreach box [dict get $windows $layer] {
           lassign $box left right depth
-          if {[$shape xMax] > $left && [$shape xMin] < $right && [$shape yMin] < $depth} {
-            dict lappend covers $layer [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          if {$x_max > $left && $x_min < $right && $y_min < $depth} {
+            dict lappend covers $layer [list $x_min $y_min $x_max $y_max]
             break
           }
         }

@@ -1,6 +1,6 @@
-# trees of clk_core and clk_tm
+# trees of clk_core and clk_tm, skew within 30 ps
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -no_inverters -max_skew 30
+build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_R 30
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
@@ -9,8 +9,8 @@ proc location_of {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
 }
@@ -154,7 +154,8 @@ proc hang_clock_pin {iterm target reach} {
 # The scoreboard's read clocks are early, which gives the sojourn path (macro read, bypass,
 # 32-bit subtract) its time and relieves the 50 ps hold of the read address, which comes
 # straight from rin_tag. The write clocks stay at balanced latency.
-set read_clock_offset -100.0
+source flow/$level/schedule.tcl
+set read_clock_offset [dict get $schedule */rclk]
 set balanced $mean
 set scheduled {}
 foreach pair $macro_clock_pins {

@@ -17,9 +17,9 @@ foreach iterm [[[$block findBTerm clk_tm] getNet] getITerms] {
   $iterm disconnect
 }
 
-# trees of the top's own registers, clk_core and clk_cfg
+# trees of the top's own registers, clk_core and clk_cfg, skew within 30 ps
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_R -no_inverters -max_skew 30
+build_clock_tree $clock_buffers BUFx12f_ASAP7_75t_R 30
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -11,7 +11,7 @@
 proc output_slacks {ports} {
   set slacks {}
   foreach port $ports {
-    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -scene SS] 0]
+    set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -scenes SS] 0]
     if {$path ne ""} {
       dict set slacks $port [get_property $path slack]
     }
