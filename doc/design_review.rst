@@ -83,8 +83,12 @@ project's table of runs.
        counter are zero while either side is in reset, and tm_link_up rises
        only with both sides released and the pointers equal. R13 refines the
        handshake.
-     - test=reset_core and test=reset_tm, with the FIFO full and with the
-       pointers at 10, and the link model
+     - test=reset_core and test=reset_tm with the pointers at 10 and 26,
+       test=core_reset and test=tm_reset of the partition link testbench with
+       all sixteen entries live as the reset is asserted, and the link model.
+       At the nominal clocks the read side drains the FIFO faster than it
+       fills, so the link testbench runs clk_core at 40 ns while the FIFO
+       fills.
    * - R6
      - After a core reset alone the credit counters are zero, but the MAC is
        not reset and sends no more credits. Four regions of port 2 fill its
@@ -338,8 +342,7 @@ project's table of runs.
        teardown that the peer acknowledges.
      - test=restart of the partition link testbench, where the traffic
        manager sees the partition's own tm_link_up and reaches the read side
-       in READY, test=link_restart, the link model, and the FIFO's unit
-       simulation
+       in READY, test=link_restart and the link model
    * - R30
      - The link model with a traffic manager that keeps a descriptor while
        tm_link_up is low: the region of that packet misses, a reset clears

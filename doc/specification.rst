@@ -276,8 +276,8 @@ A reset of either side takes both through the whole sequence:
      - 4 clk_tm edges
      - 4 clk_core edges
    * - link up after the later reset is released, teardown complete
-     - 8 clk_tm cycles
-     - 9 clk_core cycles
+     - 9 clk_tm cycles
+     - 10 clk_core cycles
    * - link up after a reset so short that it ends during the teardown
      - 18 clk_tm cycles
      - 19 clk_core cycles
@@ -289,12 +289,19 @@ A reset of either side takes both through the whole sequence:
 The delays are upper bounds counted at the reset ports of the partition, and
 they include the two edges of the reset synchronizers. At the top's pins
 tm_link_up and tm_credit follow one clk_tm cycle later (`Traffic-manager
-outputs`_). For the short reset a unit simulation of the FIFO at the nominal
-clocks measured at most 16.3 clk_tm and 17.4 clk_core cycles, with a
-synchronizer model that takes a bit changing near an edge at that edge or the
-next one, and the table keeps a margin of about one cycle over those figures.
-The last row is derived, not measured: the restart takes ten phase steps, each
-seen by the other side two to three of its own periods after it is made.
+outputs`_). The RTL's synchronizers take a change at the first edge after it.
+With them the partition link testbench brings the link up within 8 clk_tm and
+9 clk_core cycles of a long reset, and it holds every run to those figures. A
+real synchronizer can take a change one edge later, and in a scratch run with
+such a model in place of the synchronizer the link came up 8.97 clk_tm cycles
+after the release, so the table gives one cycle more on each side. For the
+short reset the same testbench measured at most 8.2 clk_tm cycles (test=tm_reset)
+and 10.5 clk_core cycles (test=core_reset, read from STATUS, which is read every
+third cycle, so the figure is an upper bound within two cycles) over 32 resets
+of each side from a steady link, 2.2 ns to 23 ns long, and it holds every run
+to the table's 18 and 19 cycles. Those two figures are not measured bounds. The
+last row is derived, not measured: the restart takes ten phase steps, each seen
+by the other side two to three of its own periods after it is made.
 
 Traffic-manager outputs
 ~~~~~~~~~~~~~~~~~~~~~~~

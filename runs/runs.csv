@@ -112,3 +112,6 @@ floorplan-1,sausalito_emi,check,,,,,,,c66156b,floorplan and scan check of the to
 floorplan-2,sausalito_emi,check,,,,,,,c66156b,bad input (tests/cases/floorplan_channel.sh): partition 1 moved 2 um east; channel FAIL u_port0 to u_port1 10.75 um; 1 checks failed
 spine-1,sausalito_emi,global_route,,,,421 edges over adjusted capacity after repair (0 over tracks),,,f2163cf,spine demand check on the release 1.3 build; beside g_unit[4] the worst gcell column 1443 nets on 2031 free tracks 71.0% (M2 71.7% M4 76.7% M6 66.5%) and 69.5% in its middle; 1 of 11 cuts failed; detailed route 0 violations
 spine-2,sausalito_emi,global_route,,,,,,,f2163cf,bad input: 400 nets crossing the middle given a guide to the east edge on M2 or M4; g_unit[4] 90.7% and g_unit[5] 72.6% FAIL; 2 of 11 cuts failed; databases without guides or partition rows stop the check
+xcheck-1,sausalito_emi,xcheck,,,,,,,339c06d,bad input (tests/cases/xcheck_lost_reset.patch): partition tm_link_up register without its reset; tm_link_up unknown from 31 ns; 17 cycles with an unknown control output; XCHECK FAIL
+linkbench-1,emi_port,bench,,,,,,,339c06d,link testbench with full-FIFO resets and short resets at seed 1 in both simulators; 16 of 16 entries live at core and tm resets with clk_core at 40 ns; none land after a core reset and 0 to 2 after a tm reset; short resets back within 8.19 clk_tm and 10.52 clk_core cycles; 4 of 4 runs pass
+linkbench-2,emi_port,bench,,,,,,,339c06d,bad inputs: read side reading through a tm reset (4 of 16 land out of order); six-stage synchronizers (23.22 clk_tm and 20.30 clk_core cycles); clk_core not slowed (FIFO not known to be full); all fail

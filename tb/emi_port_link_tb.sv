@@ -20,6 +20,8 @@ module emi_port_link_tb;
   real core_period = 1.0;
   real tm_period = 1.0526;
   real tm_start = 0.31;
+  real core_nominal = 1.0;
+  bit core_slow = 0;
 
   logic clk_core = 0;
   logic clk_tm = 0;
@@ -128,6 +130,7 @@ module emi_port_link_tb;
   real slowest_long_rise = 0;
   real slowest_short_rise = 0;
   int rises_after_release = 0;
+  real rise_delay = -1.0;
 
   always @(negedge rst_core_n) begin
     core_asserted_at = $realtime;
@@ -161,6 +164,8 @@ module emi_port_link_tb;
     realtime sent_at;
     int session;
     bit discarded;
+    bit either;
+    bit hit;
   } packet_t;
 
   packet_t packets[int];
@@ -211,6 +216,8 @@ module emi_port_link_tb;
     item.sent_at = 0.0;
     item.session = -1;
     item.discarded = !with_descriptor;
+    item.either = 0;
+    item.hit = 0;
     packets[serial] = item;
     if (with_descriptor)
       tm_queue.push_back(serial);
@@ -291,6 +298,7 @@ module emi_port_link_tb;
         if (release_pending) begin
           real delay;
           delay = ($realtime - tm_period - released_at) / tm_period;
+          rise_delay = delay;
           release_pending = 0;
           rises_after_release++;
           if (release_long) begin
@@ -355,7 +363,7 @@ module emi_port_link_tb;
           packets[tm_serial].discarded = 1;
       end else if (link) begin
         idle_edges++;
-        if (idle_edges == 30 && tm_held != 16)
+        if (idle_edges == 30 && tm_held != 16 && !core_slow)
           fail($sformatf("%0d credits held after 30 idle clk_tm cycles with the link up, 16 expected", tm_held));
       end
       if (!rst_tm_n)
@@ -401,6 +409,8 @@ module emi_port_link_tb;
       return LOST;
     if (core_asserted_at > session_rise[item.session])
       return LOST;
+    if (item.either && session_fall.exists(item.session))
+      return MAYBE;
     if (session_fall.exists(item.session)) begin
       if (!session_fall_tm[item.session])
         return LOST;
@@ -439,6 +449,7 @@ module emi_port_link_tb;
   int core_high_edges = 0;
   bit core_reset_acted = 0;
   bit rin_in_reset = 0;
+  bit parser_hold = 0;
   int rin_serial = 0;
   int csr_id = 0;
 
@@ -484,6 +495,7 @@ module emi_port_link_tb;
         tel_due.delete(cycle);
         item = packets[region.serial];
         region.hit = tel_valid;
+        packets[region.serial].hit = tel_valid;
         if (tel_valid) begin
           hits++;
           if (region.outcome == MAYBE)
@@ -578,7 +590,7 @@ module emi_port_link_tb;
 
       // drive the next cycle
       rin_valid <= 0;
-      if (parser_queue.size() > 0 && ((rst_core_n && core_high_edges >= 2) || rin_in_reset) && region_ready(parser_queue[0])) begin
+      if (!parser_hold && parser_queue.size() > 0 && ((rst_core_n && core_high_edges >= 2) || rin_in_reset) && region_ready(parser_queue[0])) begin
         rin_serial = parser_queue.pop_front();
         rin_valid <= 1;
         rin_tag <= packets[rin_serial].tag;
@@ -814,6 +826,181 @@ module emi_port_link_tb;
       fail($sformatf("write of %02h got no reply outside a reset", address));
   endtask
 
+  task automatic tm_reset_for(real length);
+    rst_tm_n = 0;
+    #(length);
+    rst_tm_n = 1;
+  endtask
+
+  // Sixteen live entries as a reset begins. At the nominal clocks the read side keeps up with the writes, so clk_core
+  // runs at 40 ns while the FIFO fills. A write pointer takes two clk_core edges through its synchronizer before an
+  // entry can be read, so the FIFO is still full after up to two of them.
+  task automatic full_fifo_reset(bit core, bit eager, int edges);
+    int serials[$];
+    int sent_before;
+    longint cycle_before;
+    int written;
+    int landed;
+    bit in_order;
+    string pin;
+    pin = core ? "rst_core_n" : "rst_tm_n";
+    tm_eager = eager;
+    settle();
+    if (tm_held != 16)
+      fail($sformatf("%0d credits held before the FIFO is filled, 16 expected", tm_held));
+    parser_hold = 1;
+    tm_hold = 1;
+    for (int i = 0; i < 16; i++) begin
+      int serial;
+      serial = new_packet(1);
+      if (serial < 0)
+        fail("no free tag for the full FIFO");
+      else begin
+        packets[serial].either = !core;
+        serials.push_back(serial);
+      end
+    end
+
+    // slow clk_core from its next edge
+    @(negedge clk_core);
+    #(0.1);
+    core_slow = 1;
+    core_period = 40.0;
+    @(posedge clk_core);
+    #(0.1);
+    cycle_before = cycle;
+    sent_before = sent_since_up;
+    tm_hold = 0;
+
+    // sixteen writes, then the reset
+    while (sent_since_up - sent_before < 16 && cycle == cycle_before)
+      @(posedge clk_tm);
+    repeat (2) @(posedge clk_tm);
+    repeat (edges) @(posedge clk_core);
+    @(negedge clk_tm);
+    written = sent_since_up - sent_before;
+    if (core)
+      rst_core_n = 0;
+    else
+      rst_tm_n = 0;
+    if (written == 16 && cycle - cycle_before == edges)
+      $display("FIFO holds 16 of 16 entries as %s is asserted, %0d clk_core edges after the last write", pin, edges);
+    else
+      fail($sformatf("FIFO not known to be full as %s is asserted: %0d written, %0d clk_core edges since the first",
+                     pin, written, cycle - cycle_before));
+    core_period = core_nominal;
+    #(50.0);
+    rst_core_n = 1;
+    rst_tm_n = 1;
+    wait_link();
+    core_slow = 0;
+    parser_hold = 0;
+    settle();
+
+    // outcome of the sixteen, oldest first
+    landed = 0;
+    in_order = 1;
+    foreach (serials[i])
+      if (packets[serials[i]].hit) begin
+        landed++;
+        if (landed != i + 1)
+          in_order = 0;
+      end
+    $display("%0d of the 16 reached the scoreboard", landed);
+    if (!in_order)
+      fail("entries of the full FIFO reached the scoreboard out of order");
+    if (landed > (core ? 0 : 3))
+      fail($sformatf("%0d entries of the full FIFO reached the scoreboard after %s was asserted, at most %0d", landed,
+                     pin, core ? 0 : 3));
+  endtask
+
+  // STATUS bit 0 after the edge at which each read is sampled, or -1 for a read in a core reset. A read every third
+  // cycle is the fastest that keeps the accesses apart.
+  realtime status_at[$];
+  int status_up[$];
+
+  task automatic watch_status(int reads);
+    int ids[$];
+    status_at.delete();
+    status_up.delete();
+    for (int i = 0; i < reads; i++) begin
+      int id;
+      @(posedge clk_core);
+      id = csr_next++;
+      csr_done[id] = 0;
+      csr_id = id;
+      csr_valid <= 1;
+      csr_write <= 0;
+      csr_addr <= 8'h00;
+      ids.push_back(id);
+      @(posedge clk_core);
+      status_at.push_back($realtime);
+      csr_valid <= 0;
+      @(posedge clk_core);
+    end
+    wait_cycles(3);
+    foreach (ids[i])
+      if (!csr_done[ids[i]] || csr_ignored.exists(ids[i]))
+        status_up.push_back(-1);
+      else
+        status_up.push_back(int'(csr_value[ids[i]][0]));
+  endtask
+
+  // link up after short resets from a steady link
+  int short_resets = 0;
+  real short_tm_most = 0;
+  real short_core_least = 0;
+  real short_core_most = 0;
+
+  // Resets from the shortest legal one to the end of the teardown. STATUS brackets the clk_core figure within two
+  // cycles, and the upper end is held to the bound.
+  task automatic short_reset_sweep(bit core);
+    for (int step = 0; step < 32; step++) begin
+      real length;
+      int first_up;
+      real least;
+      real most;
+      length = 2.2 + 0.67 * step;
+      wait_link();
+      @(negedge clk_core);
+      #(0.113 * (step % 9));
+      rise_delay = -1.0;
+      fork
+        if (core)
+          core_reset_for(length);
+        else
+          tm_reset_for(length);
+        watch_status(int'(length / 3.0) + 14);
+      join
+      wait_link();
+
+      // the last run of replies showing the link up
+      first_up = -1;
+      for (int i = status_up.size() - 1; i >= 0 && status_up[i] == 1; i--)
+        first_up = i;
+      if (rise_delay < 0)
+        fail($sformatf("no rise of tm_link_up measured after a %0.2f ns reset", length));
+      else if (first_up < 0 || status_at[first_up] < released_at)
+        fail($sformatf("STATUS did not show the link down and up again after a %0.2f ns reset", length));
+      else begin
+        most = (status_at[first_up] - released_at) / core_nominal;
+        least = 0;
+        if (first_up > 0 && status_up[first_up - 1] == 0)
+          least = (status_at[first_up - 1] + core_nominal - released_at) / core_nominal;
+        if (rise_delay > 18.0)
+          fail($sformatf("tm_link_up rose %0.2f clk_tm cycles after a %0.2f ns reset was released, at most 18",
+                         rise_delay, length));
+        if (most > 19.0)
+          fail($sformatf("STATUS showed the link up %0.2f clk_core cycles after a %0.2f ns reset was released, at most 19",
+                         most, length));
+        short_tm_most = rise_delay > short_tm_most ? rise_delay : short_tm_most;
+        short_core_least = least > short_core_least ? least : short_core_least;
+        short_core_most = most > short_core_most ? most : short_core_most;
+        short_resets++;
+      end
+    end
+  endtask
+
   // a traffic manager that keeps sending through a core reset until it sees tm_link_up fall
   task automatic fall_in_traffic(bit eager, real length);
     int fall_count;
@@ -874,12 +1061,14 @@ module emi_port_link_tb;
       settle();
     end
     audit();
-  endtask
 
-  task automatic tm_reset_for(real length);
-    rst_tm_n = 0;
-    #(length);
-    rst_tm_n = 1;
+    // full FIFO at the reset
+    full_fifo_reset(1, 1, 0);
+    full_fifo_reset(1, 0, 2);
+    audit();
+
+    short_reset_sweep(1);
+    audit();
   endtask
 
   // The drop count restarts at zero, and descriptors offered in the reset are not counted. Those still in the FIFO
@@ -908,6 +1097,15 @@ module emi_port_link_tb;
       settle();
       audit();
     end
+
+    // full FIFO at the reset
+    full_fifo_reset(0, 1, 0);
+    full_fifo_reset(0, 0, 1);
+    full_fifo_reset(0, 1, 2);
+    audit();
+
+    short_reset_sweep(0);
+    audit();
   endtask
 
   // both resets overlapping, in both orders and at several distances
@@ -950,6 +1148,7 @@ module emi_port_link_tb;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
+    core_nominal = core_period;
     void'($urandom(seed));
     tm_start = 0.05 + $urandom_range(0, 999) / 1000.0;
     for (int t = 0; t < TAGS; t++) begin
@@ -973,6 +1172,12 @@ module emi_port_link_tb;
              dropped_expected, dropped_at_fall, discarded_total);
     $display("link down %0.0f clk_tm edges after a core reset at most; up %0.2f cycles after a long reset, %0.2f after a short one (%0d rises)",
              longest_fall_edges, slowest_long_rise, slowest_short_rise, rises_after_release);
+    if (short_resets > 0) begin
+      $display("%0d short resets from a steady link: tm_link_up up within %0.2f clk_tm cycles, STATUS within %0.2f to %0.2f clk_core cycles",
+               short_resets, short_tm_most, short_core_least, short_core_most);
+      $display("FIGURE link_up_short_tm_cycles %0.2f", short_tm_most);
+      $display("FIGURE link_up_short_core_cycles %0.2f", short_core_most);
+    end
     if (errors > 0) begin
       $display("BENCH FAIL");
       $error("%0d errors", errors);
