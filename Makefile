@@ -385,7 +385,8 @@ record-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
 	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
 SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
-  bumps-check signoff-sausalito_emi figures-sausalito_emi check-sausalito_emi scan-shift-sausalito_emi flat-timing \
+  bumps-check signoff-sausalito_emi figures-sausalito_emi check-sausalito_emi spine-demand scan-shift-sausalito_emi \
+  flat-timing \
   schedule hold-share \
   clock-latency sim-xcheck handoff handoff-check shift-coverage pictures
 .PHONY: signoff
@@ -477,6 +478,11 @@ handoff-check: $(SHIFT_SEQ_LIBS) checks/handoff_check.sh checks/handoff_timing.t
 shift-coverage: $(SHIFT_SEQ_LIBS) checks/shift_coverage.sh checks/shift_coverage.tcl FORCE
 	HANDOFF=$(HANDOFF) CORNERS="SS FF" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
 	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/shift_coverage.sh $(LEVELS)
+
+# horizontal demand beside the spine's macros at the top's global route (review row R4)
+.PHONY: spine-demand
+spine-demand: $(BUILD)/sausalito_emi/global_route.odb checks/spine_demand.tcl
+	OUT=$(BUILD)/sausalito_emi $(PNR) checks/spine_demand.tcl
 
 # The top's global route is a stage of its own, where its spine is judged, and the detailed
 # route follows its guides.
