@@ -13,7 +13,11 @@ table. R35 was found in the timing of the top's global route, not by a review.
 An independent review of the change in R35 found R36 to R43. An independent
 review of the change to the top's supply model, bump pads and the partition's
 supply pins in pieces (Sausalito-EMI specification, section Static IR drop),
-found R44 to R51.
+found R44 to R51. The change to the top's spine (a spine of 61.29 um, the
+partitions' ORs rebuilt as column chains, the middle and deparser regions and
+the traffic manager's pins above their partitions) was made during floorplanning
+without a review. An independent review of it against the released layout,
+made afterwards, found R52 to R56.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
 project's table of runs.
@@ -240,7 +244,8 @@ project's table of runs.
        the split leaves the top, and it misses.
      - serious
      - The OR root and the deparser output register are placed near the spine
-       centre, which halves the longest path.
+       centre, which halves the longest path. As built the deparser register
+       stands about 50 um east of the centre (R52).
      - placed timing of the top and flat timing across the hierarchy
    * - R20
      - A read and clear of queue 5 is still running in clk_core when rst_cfg_n
@@ -571,6 +576,68 @@ project's table of runs.
      - The top's figure runs from the bumps to the partitions' M6 pins and its
        own cells, and the partition's from its M6 pins, held ideal, to its
        cells. The plan also states that nothing is left for the package.
+     - text
+
+   * - R52
+     - The plan put the deparser output register at the spine centre, and R19
+       gave that as the reason the rout paths fit. The flow puts it with the
+       393 joining gates in a region of its own at x = 323.08 to 344.68 um,
+       39 to 60 um east of the centre, because from the centre the dps outputs
+       missed by 100.5 ps (run make-1). The west chain now runs about 269 um to
+       the register and the dps bus about 227 um.
+     - minor
+     - The specification gives the region and its reason, and R19 says where
+       the register stands.
+     - text; the floorplan check does not hold the region's position
+   * - R53
+     - In flat timing at SS the top takes up to 755.7 ps of its 600 ps on rout
+       (u_port0/rout_data[0]), 766.8 ps on tel and 763.1 ps on csr_rdata, at
+       411, 157 and 93 pin edges. The paths meet only because the partition
+       reaches its pins at about 210 ps of its 400 ps. A partition laid out
+       again to its own budget would fail at the top by about 160 ps, and its
+       own sign-off would not show it. Of the 477 chain-fed registers, 335
+       carry 536 hold buffers on their shortest path, which cost up to
+       146.6 ps at SS on the long chains, while FF hold without them stays at
+       +27.3 ps or more.
+     - serious
+     - None in this release. Every path across the partition edge meets as a
+       whole in flat timing, and a new split needs both levels laid out
+       again. The specification states that flat timing judges the whole path
+       and counts the pin edges over their share, and the integration notes
+       list the split as open.
+     - flat timing across the hierarchy (whole paths, pin edges over the
+       split counted)
+   * - R54
+     - In flat timing at SS the top takes up to 795.4 ps of its 600 ps on the
+       descriptor inputs (u_port6/tm_desc_data[1]), at 1,960 of 2,064 pin
+       edges. The worst path runs 290 ps from the die pin to the partition pin
+       through 11 buffers, six stacked in the north margin and four at the top
+       of the spine, and 56 um of M3 down the channel between u_port1 and
+       u_port2, because column 2's pin group was moved east to clear clk_tm.
+       It is the top's worst path in sign-off (+6.7 ps).
+     - serious
+     - None in this release, for the reason of R53. Placing clk_tm and
+       rst_tm_n inside column 2's group and removing the stacked buffers is
+       the proposed fix.
+     - flat timing across the hierarchy, and the top's sign-off timing
+   * - R55
+     - The top also takes more than its share on tod (655.6 of 450 ps), grant
+       (508.6 of 300 ps), csr_wdata (699.2 of 450 ps) and rin_data (688.0 of
+       450 ps). From the floorplan, a broadcast register at the west end of the
+       spine is about 490 um from u_port7's pin, which no 450 ps share covers.
+       rin_tag, for which the 450 ps was set, holds at 429.4 ps.
+     - minor
+     - The specification states that flat timing passes a path when the whole
+       path meets and counts the pin edges over their share. A split by signal
+       class is left open.
+     - flat timing across the hierarchy
+   * - R56
+     - The specification's derivations of the top's outline, its pin spans and
+       its clock path still used the 50 um spine, the 126.90 um partition, a
+       92 um trunk and 43.5 um pin groups, while the die as built is derived
+       nowhere.
+     - minor
+     - The specification adds the outline, pin spans and clock path as built.
      - text
 
 Each run named here is part of the testbench's regression or of the flow's

@@ -642,9 +642,12 @@ four partitions is placed at R0 and the south row at MX, so that both rows face
 a spine 61.29 um tall, set by the routing demand measured at global route. Channels between
 partitions are at most 10 um. The parser input stage stands at the west end of
 the spine. The arbiter, register port, time of day and the telemetry update
-register stand in the middle, together with the root of the output OR and the
-deparser output register, so that no rout bus has to cross the whole spine
-within the cycle. The eight telemetry macros stand with their read-modify-write
+register stand in the middle. The deparser output register and the gates that
+join the west and east rout chains stand in a region of their own, 21.6 um wide
+and about 50 um east of the middle (x = 323.08 to 344.68 um), so that no rout
+bus has to cross the whole spine within the cycle. From the middle, the dps bus
+to the east edge used up its output budget while the chains into the register
+had time to spare (run record Deparser outputs at global route). The eight telemetry macros stand with their read-modify-write
 logic at the two ends of the spine, four at each end, because the macros block
 M1 to M4 and the buses are fewest there (`Top outline and spine`_).
 
@@ -1059,20 +1062,29 @@ The first global route of the top, at a 50.22 um spine, found 19% of the die
 over capacity. Synthesis had built each OR of the partitions' rout, tel and
 csr_rdata outputs as one gate pair in one place, so that a cut of the spine
 crossed 3,036 nets. The flow now rebuilds those 478 ORs as chains in column
-order and holds the deparser, telemetry-update and register-read registers in
-a region at the spine centre. A cut beside the east macros then crosses 1,408
+order, holds the telemetry-update and register-read registers in a region at
+the spine centre, and the deparser register in a region east of it (`Top`_). A cut beside the east macros then crosses 1,408
 nets. Free tracks beside a macro come to 1,388 at 50.22 um and rise by 56.4 for
 each micron of spine, so 70% of them needs a spine of 61.29 um (227 rows),
 where the cut uses 69% (M2 75%, M4 69%, M6 65%). The die is therefore 568.40 um
 by 207.63 um, with partitions of 133.38 um by 66.69 um, channels of 8.75 um and
 a north margin of 8.64 um for the traffic manager's input buffers. The runs are
-recorded in the run records on the spine's demand.
+recorded in the run record Spine demand at global route.
+
+As built, the width is a 4.32 um margin, four partitions of 133.38 um with three
+channels of 8.75 um, and 4.32 um at the east edge (568.40 um). The height is the
+south margin of 4.32 um, two partitions of 66.69 um, the spine of 61.29 um and
+the north margin of 8.64 um (207.63 um). The first synthesis's table above is
+kept as the derivation that set the plan.
 
 The parser's 396 pins on the west edge and the deparser's 396 pins on the east
 edge stand on M4 and M6 at every fourth track, 9.1 pins per micron, and need
 43.5 um each. They fit at the ends of the spine. The traffic manager's 1,050
 pins on the north edge take 115 um of M5 and M7 at the same density, spread over
-the four columns. The 524 descriptor-link signals of the south row cross the
+the four columns. As built, the parser and deparser pins beside the end macros
+stand on M6 alone at every second track (0.128 um), so that each group spans
+59.1 um of its edge, and each column's traffic-manager pins stand above its
+partitions' descriptor pins at 4.5 pins per micron. The 524 descriptor-link signals of the south row cross the
 north row on M7, where each partition gives them 1,980 tracks less the mesh.
 
 Cross-boundary split
@@ -1161,7 +1173,9 @@ Clock latency and spread
 With the outline from the first synthesis, the partition pins are at 68 um and
 205 um east and west of the spine centre. The path from the south-edge port
 through the trunk (about 92 um) and the H-tree to an outer partition pin is
-about 300 um, and the top tree is balanced to 245 ps at the outer pins. Adding
+about 300 um, and the top tree is balanced to 245 ps at the outer pins. As built
+the trunk is 101.7 um and the outer partition pins stand 213.2 um from the
+centre. Adding
 the partition's 350 ps gives 595 ps. The inner pins are padded to the same
 arrival, and the top's flip-flops, which lie close to the trunk, are delayed to
 595 ps.
