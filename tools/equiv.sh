@@ -1,5 +1,4 @@
 #!/bin/sh
-# Proves a level's placed netlist equal to its RTL: equiv.sh LEVEL FOLDER
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down.
 set -e
