@@ -1,7 +1,4 @@
 #!/bin/bash
-# The README of one level's hand-off folder. Every file in the folder must be one that it can
-# describe, so that the list is whole. Further arguments name the hardened blocks that the
-# level contains.
 set -euo pipefail
 folder=$1
 shift

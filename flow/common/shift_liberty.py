@@ -1,23 +1,11 @@
 #!/usr/bin/env python3
-"""Write a run-time copy of a sequential cell library for the shift-mode timing sessions.
-
-The kit's integrated clock gates (ICG*) give three arcs from CLK to GCLK: one without a
-condition, which carries the rising and the falling edge, and two for the falling edge alone,
-with the conditions "(ENA) + (!ENA * SE)" and "(!ENA * !SE)". With scan_en held at 1 the first
-condition is true, and the timer then takes that arc in place of the one without a condition:
-the rising edge no longer reaches GCLK, and every register behind the gate is left without a
-clock. In the shift mode SE is 1, so that condition always holds; this copy drops it from the
-timing group of GCLK (its sdf_cond with it), so that the arc stands without a condition beside
-the other. Nothing else changes: power groups and pulse-width checks keep their conditions.
-
-usage: shift_liberty.py KIT_LIBERTY OUT_LIBERTY
-
-The copy is written to the build folder only, never committed. The script fails unless every
-clock gate cell of the library loses exactly one such condition, and nothing else is changed.
-"""
+"""usage: shift_liberty.py KIT_LIBERTY OUT_LIBERTY"""
 import re
 import sys
 
+# With SE held at 1 the timer takes the clock gate's falling arc under this condition in place
+# of the arc without one, the only one with a rising edge, which leaves the gated registers
+# unclocked. The condition always holds in shift, so the copy drops it and its sdf_cond.
 CONDITION = re.compile(r'^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$')
 SDF_CONDITION = re.compile(r'^\s*sdf_cond\s*:\s*"\(ENA\) \| \(~ENA & SE\)"\s*;\s*$')
 GROUP = re.compile(r'^\s*(\w+)\s*\(([^)]*)\)\s*\{')

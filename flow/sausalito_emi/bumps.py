@@ -1,15 +1,4 @@
-"""Feed points of the top's static IR drop, standing for the chip's bumps.
-
-The Sausalito-EMI specification, section Static IR drop, feeds each rail from 44 bumps on a
-50 um grid, each a 12 um pad above M9. Each rail's grid is eleven columns by four rows at a
-pitch of 50 um, centred on the die, with the VDD bumps 12.5 um west and the VSS bumps 12.5 um
-east of the grid's sites, so that along a row the rails take turns every 25 um. A pad joins
-every M9 strap of its own rail whose full width lies under it, and sign-off takes the pad as
-points 2 um apart along the middle of each such strap, since it wants the points on the net's
-wires (run record Static IR drop of the top with its bump pads).
-
-Usage: bumps.py FINAL.def OUT.toml
-"""
+"""usage: bumps.py FINAL.def OUT.toml"""
 
 import re
 import sys
@@ -67,6 +56,8 @@ def main():
                 under = [s for s in found[net] if x - PAD / 2 <= s[0] - s[3] / 2 and s[0] + s[3] / 2 <= x + PAD / 2]
                 if not under:
                     raise SystemExit("bumps: no %s strap under the pad at x = %.3f" % (net, x))
+                # Sign-off wants feed points on the net's wires, so a pad is written as points
+                # 2 um apart along the middle of each strap under it.
                 for strap in under:
                     for step in range(int(PAD / POINT)):
                         point = y - PAD / 2 + POINT / 2 + step * POINT
