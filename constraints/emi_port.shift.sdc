@@ -54,7 +54,9 @@ set_output_delay {*}[at_mean_arrival clk_tm] -min 0 [get_ports {tm_credit tm_lin
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tm_n}]
 
-# chains stay inside one clock, so paths between the two trees are the functional crossings, bounded as in func
+# Chains stay inside one clock, which the floorplan and scan check judges chain by chain, and
+# with scan_en high no scan flop captures its D input, so the paths between the trees are the
+# functional crossings, bounded as in func.
 set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_tm] -to [get_clocks clk_core]
 set_max_delay 600 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tm]
 set_false_path -hold -from [get_clocks clk_tm] -to [get_clocks clk_core]

@@ -92,7 +92,9 @@ set_false_path -hold -from [get_ports {tod_gray[*]}] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_core_n rst_tm_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_tm_n rst_cfg_n}]
 
-# chains stay inside one clock, so paths between the trees are the functional crossings, bounded as in func
+# Chains stay inside one clock, which the floorplan and scan check judges chain by chain, and
+# with scan_en high no scan flop captures its D input, so the paths between the trees are the
+# functional crossings, bounded as in func.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
