@@ -1,16 +1,5 @@
-# Clock latencies on the routed and extracted wires. The estimates before routing put the
-# trees 30 to 40 ps early and leave the branches behind the clock gates off the tree's mean,
-# so the tuning sets them again in three rounds. The first makes whole steps: a gated branch
-# skips a stage or gets a pad (flow/sausalito_emi/gates.tcl), and the register files' taps gain
-# or lose pads. Its figures come from the wires as they stood, and a net whose pins changed
-# keeps stale parasitics until it is routed again, so the round is repeated on a fresh
-# extraction after each route until it makes no step, three times at most. The second, on a
-# fresh extraction, fits the cells of the spine's leaf buffers, of the register tree's upper
-# buffers and of the first buffers behind each clock gate, which changes no net, and runs
-# twice, because fitted cells placed and routed again leave the registers up to 30 ps off its
-# figures. The third (flow/sausalito_emi/fit.tcl) fits the cells nearest the pins and the
-# register chain, takes a pad off the chain or puts one on where no fit reaches, and repeats
-# until the registers settle.
+# The estimates before routing put the trees 30 to 40 ps early and leave the gated branches off
+# the tree's mean, so the latencies are set again here on routed and extracted wires.
 source flow/$level/gates.tcl
 extract_for_timing
 set block [ord::get_db_block]
@@ -134,7 +123,8 @@ proc route_changes {free} {
 }
 
 # first round: whole steps on the gated branches and the taps, repeated on fresh extraction
-# until none is left. The register chain's whole pads wait for the last round, since the
+# until none is left, three times at most, since a net whose pins changed keeps stale
+# parasitics until it is routed again. The register chain's whole pads wait for the last round, since the
 # second round's fits move the registers' mean.
 set taps {}
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -207,7 +197,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
 }
 
-# second round: the spine's leaves and the register tree, on fresh extraction, twice
+# second round: the spine's leaves and the register tree, on fresh extraction, twice. A fit
+# changes no net, so the parasitics that it is judged on stay valid.
 set sinks [lmap pin [clock_sinks clk_core] {get_full_name $pin}]
 set sink_set [dict create]
 foreach name $sinks {
