@@ -248,3 +248,46 @@ Not checked
 * The check's stop on a database with partition rows but no macro between them was not
   exercised.
 * Only the release build of release 1.3 was measured.
+
+First attempt: the access word selected at each end
+---------------------------------------------------
+
+The nets counted in the two failing columns beside the first east macro were traced to their
+ends. That macro is placed MY, so its pins face east, and none of the counted nets ends on
+them. At x = 493.90 um the 1,443 nets are the rout chains (529), the deparser bus (439), the
+east units' read words on their way to the access mux in the middle (269, with 10 of its selects
+and partial outputs), the partitions' pins (110) and other telemetry and spine logic (86).
+Synthesis builds each bit of the access word as one AND-OR of all eight units' words under a
+full decode of the select register, with gates that mix units of both ends, and the placer put
+even the east-only gates in the middle (bit 0's at x = 352 um), so every east word crossed on
+its own.
+
+A scratch copy of the flow rebuilt each of the 64 bits at the floorplan as one selection among
+the four units of each end, placed beside them, with each unit's decode held in a four-row band
+across its pair's channel, and a gate at the register that joins the two ends. The rebuild
+simulates the old logic of each bit (576 patterns) before it replaces it, and the top's
+equivalence target proved the new placement equal to the RTL; a copy with two word inputs of one
+gate swapped failed it. Without the decode bands the decodes stood by the select register in the
+middle and the check still failed (71.2%); a region over each whole end kept the units' own logic
+out and global routing failed (GRT-0116).
+
+=================================  =====================  =====================
+Built at 4 threads                 Released layout        Access word rebuilt
+=================================  =====================  =====================
+spine demand, worst cut            71.0%, 1 of 11 failed  61.9%, 0 failed
+global route setup after repair    -27.1 ps               -62.9 ps
+final setup (top's own report)     +9.6 ps                -12.9 ps
+final hold at SS and FF            +36.7 ps, +12.7 ps     +20.4 ps, +11.3 ps
+clk_core spread at SS              69.7 ps                33.8 ps
+flat timing, func SS setup         +20.4 ps               -22.4 ps (1 of 47 failed)
+flat timing, func FF hold          +6.6 ps                +3.7 ps
+router violations                  0                      0
+=================================  =====================  =====================
+
+The demand passed, but the top's placement moved with the rebuilt netlist, and three paths that
+do not pass through the rebuilt logic missed: the clock gate enable of the parser input stage
+(``prs_valid`` to ``u_parser_input.g_entry[1].u_gate.u_icg``, -12.9 ps, through a gate placed
+140 um east of its clock gate), the func-mode path to ``scan_out[48]`` from the flop that the
+stitcher made the chain's last (-22.4 ps in flat timing) and ``dps_data[86]`` (-2.9 ps). The
+access word's own paths improved (setup +34.5 to +77.6 ps). The attempt was not taken into the
+flow. Sign-off, the schedule, GDS and the hand-off were not run on it.
