@@ -116,3 +116,5 @@ xcheck-1,sausalito_emi,xcheck,,,,,,,339c06d,bad input (tests/cases/xcheck_lost_r
 linkbench-1,emi_port,bench,,,,,,,339c06d,link testbench with full-FIFO resets and short resets at seed 1 in both simulators; 16 of 16 entries live at core and tm resets with clk_core at 40 ns; none land after a core reset and 0 to 2 after a tm reset; short resets back within 8.19 clk_tm and 10.52 clk_core cycles; 4 of 4 runs pass
 linkbench-2,emi_port,bench,,,,,,,339c06d,bad inputs: read side reading through a tm reset (4 of 16 land out of order); six-stage synchronizers (23.22 clk_tm and 20.30 clk_core cycles); clk_core not slowed (FIFO not known to be full); all fail
 spine-3,sausalito_emi,final,-0.0129,-0.0129,0.0113,216 edges over adjusted capacity after repair (0 over tracks),0,4514.8,8707b98,scratch attempt: access word selected at each end of the spine; spine demand 61.9% and 0 of 11 cuts failed; final setup -12.9 ps at the parser's clock gate enable; flat timing func SS -22.4 ps at scan_out[48]; not taken into the flow
+spine-4,sausalito_emi,global_route,-0.0773,-2.4745,0.0028,,,,f7f6ff3,scratch attempt: first attempt's rebuild and the parser's enable logic and control flops held by the west macros; spine demand 65.2%; clk_core spread 94.9 ps after the tree; not taken to the final stage
+spine-5,sausalito_emi,global_route,-0.1124,-2.5500,-0.0231,,,,f7f6ff3,scratch attempt: as spine-4 with the enable gates alone held; spine demand 60.2%; clk_core spread 105.1 ps after the tree; not taken to the final stage

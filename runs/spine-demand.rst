@@ -291,3 +291,31 @@ do not pass through the rebuilt logic missed: the clock gate enable of the parse
 stitcher made the chain's last (-22.4 ps in flat timing) and ``dps_data[86]`` (-2.9 ps). The
 access word's own paths improved (setup +34.5 to +77.6 ps). The attempt was not taken into the
 flow. Sign-off, the schedule, GDS and the hand-off were not run on it.
+
+Second attempt: the parser's enable logic held
+----------------------------------------------
+
+The second attempt kept the first one's rebuild and held the logic before the parser input
+stage's clock gates (6 gates, found from the gates' enable pins back to registers, ports and
+nets of more than 16 loads) in a region just east of the west macros, and in a first variant
+the stage's 31 control flops with them. The region took about 113 ps off the data leg of the
+gating check from ``prs_valid``. In both variants the spine check passed (65.2% and 60.2% at the
+worst cut), but the top's clock tree came out later and wider after clock tree synthesis
+(clk_core spread 94.9 and 105.1 ps against 34.8 ps in the release's build), and the global
+route ended worse than the release's:
+
+==============================  ===============  ===============  ===============  ===============
+Built at 4 threads              Released layout  First attempt    Second, with     Second, gates
+                                                                  the flops        alone
+==============================  ===============  ===============  ===============  ===============
+spine demand, worst cut         71.0%            61.9%            65.2%            60.2%
+clk_core spread after the tree  34.8 ps          55.1 ps          94.9 ps          105.1 ps
+global route setup WNS          -27.1 ps         -62.9 ps         -77.3 ps         -112.4 ps
+global route setup TNS          -206.9 ps        -62.9 ps         -2,474.5 ps      -2,550.0 ps
+==============================  ===============  ===============  ===============  ===============
+
+The new misses were partition scan inputs and rin_tag, whose input budgets count from the later
+mean clock, mac_credit, and the east telemetry bypass paths through the wider spread. Neither
+variant was taken to the final stage, and the chain whose tail drives scan_out[48] was not
+moved, since its stitching order is shared with the partition. The spine demand stays open with
+the released layout's 71.0%.
