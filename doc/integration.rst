@@ -11,10 +11,10 @@ and its ports and registers in the Sausalito-EMI interface.
 
 The figures in these notes come from the final layouts of both levels: the
 routed top of run s4-A6 (commit 840a44a), and the partition laid out again on
-the scan budget split of commit 1c06888. The release runs of releases 1.2
-and 1.3, each one ``make signoff`` from a clean checkout (the last of commit
-f2163cf), rebuilt both layouts exactly (run records Release run of release 1.2
-and Release run of release 1.3). The figures that only sign-off gives (static
+the scan budget split of commit 1c06888. The release runs of releases 1.2, 1.3
+and 1.4, each one ``make signoff`` from a clean checkout (the last of commit
+177b7a3), rebuilt both layouts exactly (run records Release run of release 1.2,
+Release run of release 1.3 and Release run of release 1.4). The figures that only sign-off gives (static
 IR drop, power and sign-off's own clock arrivals) come from those runs, which
 gave the same. Each table names the run or session that made it.
 
@@ -28,7 +28,7 @@ Floorplan and pins
    The nets driven by the clock pins and by the flow's own clock buffers are
    drawn bold, with those buffers as squares, and the tree builder's nets thin.
    Drawn by ``make pictures`` from the final DEF of the routed top in the
-   release run of commit 679a33d.
+   release run of commit 177b7a3.
 
 The north row of partitions is placed at R0 and the south row at MX, so that
 the pins of every partition face the spine. The register files stand four at
@@ -127,7 +127,7 @@ corner, along the edge named.
    The partition at R0 with its two register files, its pins along the south
    edge, and the clk_core and clk_tm trees. Drawn by ``make pictures`` from
    the final DEF of the routed partition in the release run of commit
-   679a33d.
+   177b7a3.
 
 All signal pins of the partition lie on its south edge at R0, which faces the
 spine in both rows. They alternate between M3 (18 nm wide) and M5 (24 nm wide),
@@ -554,7 +554,9 @@ west, which would put its VDD sites under the chip's VSS bumps.
 
 The static IR drop of 3% per rail is shared between the levels, because the
 top's grid feeds the partitions' pins and their drops add. It is judged at the
-typical corner (0.70 V), with each register file counted at 1.5 mW and the
+typical corner (0.70 V), with each register file counted at the power of its
+typical view under the workload (5.5 mW) plus the specification's 1.5 mW, about
+7.0 mW, and the
 cells at the activity of the testbench's workload run. Sign-off feeds the
 top from the bump pads of the Sausalito-EMI specification, section Static IR
 drop: 44 pads a rail, eleven columns by four rows at a pitch of 50 um, the VDD
@@ -673,7 +675,9 @@ with the installed tools.
    * - View
      - Content
    * - GDS
-     - layout of each level, the top with its partitions merged
+     - layout of each level, the top with its partitions merged; the kit's
+       register file has no layout, so its cells are empty and only its LEF
+       pins stand for it in sign-off's DRC and LVS
    * - LEF
      - abstract of each level, pins and obstructions
    * - Liberty
@@ -704,7 +708,7 @@ late, at every corner, and each figure that rests on them is an estimate:
   early read clocks in the skew schedule and the setup that they gain,
 * hold at the register files' pins at FF,
 * the register files' share of the power and of the static IR drop, taken at
-  1.5 mW each.
+  the power of their typical view plus 1.5 mW, about 7.0 mW each.
 
 The kit's model of the macro does not match its LEF, so the block uses a model
 of its own with the LEF's pins. A slow and a fast view of the macro, when the
@@ -714,17 +718,15 @@ again.
 Open items
 ----------
 
-In the release run both levels' sign-off gave SIGNOFF PASS. The project's own
-checks passed at both levels: the figures checks, the abstract check, the
-feed-point check, the scan shifts, the four flat timing sessions across both levels,
-the skew schedule, the hold-buffer shares, the clock latencies, the four-state
-run, the hand-off check and the shift coverage check (17 of the 17 steps of
-``make signoff`` passed). The static IR drop, the clk_core insertion, the write
-clocks of the top's register files, flat timing setup and hold (review row
-R38), the scan budgets across the levels (review row R39), the partition
-abstract's pin windows, the shift-mode timing of the registers behind clock
-gates and the surviving mutants are closed. The two mutants that survive change no output of their
-level (run record Tests for the surviving mutants). These items remain:
+In the release run both levels' sign-off gave SIGNOFF PASS. Of the project's own
+checks, 18 of the 19 steps of ``make signoff`` passed: the figures checks, the
+abstract check, the feed-point check, the top's floorplan and scan check, the
+scan shifts (the top's through all 53 chains), the four flat timing sessions
+across both levels, the skew schedule, the hold-buffer shares, the clock
+latencies, the four-state run, the hand-off check and the shift coverage check.
+The spine demand check failed (first row below), so the block is not signed
+off. The two mutants that survive change no output of their level (run record
+Tests for the surviving mutants). These items remain:
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +735,19 @@ level (run record Tests for the surviving mutants). These items remain:
    * - Item
      - Figure
      - Effect at the chip
+   * - spine demand beside the first east macro (review row R4)
+     - at the top's global route the worst gcell column beside
+       u_telemetry.g_unit[4] carries 1,443 nets on 2,031 free tracks, 71.0%,
+       against 70% (69.5% in the macro's middle); the detailed route has no
+       violations (run record Spine demand at global route)
+     - none in the delivered layout; a change to the top near the east end
+       of the spine has little routing room
+   * - the split across the partition edge
+     - on the chained outputs, the descriptor inputs and the broadcasts the top
+       takes up to 195 ps more than its share, and 4,644 pin edges at SS meet
+       only as a whole path (review rows R53 to R55)
+     - none while both levels are used as delivered; a partition laid out again
+       to its own budgets must be timed flat with the top again
    * - clock credit in the top's output budgets
      - the committed constraints count each output's budget from the register
        nearest the mean clock arrival, which at the top shares most of the
@@ -757,6 +772,22 @@ level (run record Tests for the surviving mutants). These items remain:
      - a budget in the hand-off differs from the committed one on sign-off's
        parasitics by that much; the top's clk_tm input delays are up to
        8.0 ps smaller
+   * - shift constraints in OpenSTA with the kit's Liberty
+     - the hand-off's shift constraints time the registers behind clock gates
+       only with a clock gate model without the condition that drops their
+       rising arc (`Constraints`_)
+     - a chip team that reads them with the kit's Liberty as it is leaves
+       those registers untimed in OpenSTA
+   * - clk_core spread
+     - 69.7 ps at SS and 83.1 ps at FF across the hierarchy, within 100 ps;
+       the top's latest flops are the telemetry registers at the east end of
+       the spine, later than every partition flop
+     - the chip's spread on an interface comes on top of it
+   * - bump pads
+     - the static IR drop holds with the bumps on pads as the specification
+       states them; with one 2 um point a bump the top reads 2.11% on VDD
+       against 2.0% (`Power`_)
+     - the chip's bumps and package must feed the top as the pads do
 
 The testbench steps added for the surviving mutants ran at gate level and in
 the whole sign-off of both levels in the release run.

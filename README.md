@@ -16,108 +16,126 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top in the release run of commit f2163cf. The partition's picture is
+of the routed top in the release run of commit 177b7a3. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit f2163cf with an empty build folder (20:59 to 22:00 UTC on 2026-12-22, run record Release
-run of release 1.3 in `runs/`). Later commits change documents and records only. The four clean
-runs of release 1.2 (commits 679a33d, 11ce589, ea0e39d and 9399dfa) gave the same layouts and
-sign-off figures; release 1.3 changes the timing of the shift mode in the project's own sessions
-and the hand-off's shift constraints.
-Sign-off's figures are from its whole run of each level, the flow's from the final stage, the
-others from the project's checks named in brackets. Figures that rest on the register file's
-typical-only model are estimates.
+commit 177b7a3 with an empty build folder (23:27 to 00:33 UTC on 2026-12-22 and 23, run record
+Release run of release 1.4 in `runs/`). Later commits change documents, records and comments
+only. The layouts are those of releases 1.1 to 1.3: both final DEFs are the same, byte for
+byte. Sign-off's figures are from its whole run of each level, the flow's from the final stage,
+the others from the project's checks named in brackets. Figures that rest on the register
+file's typical-only model are estimates.
 
 | Target | Specification | Partition (`emi_port`) | Top (`sausalito_emi`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 27 checks | **SIGNOFF PASS**, 28 checks |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +6.7 ps (shift +88.4 ps) |
 | Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +12.3 ps at FF, +35.9 ps at SS |
-| Flat timing across the hierarchy | every path across the partition edge within its split | | setup +20.4 ps at SS, hold +6.6 ps at FF, every pin group within its split (flat timing) |
+| Flat timing across the hierarchy | every path across the partition edge within one period | | setup +20.4 ps at SS, hold +6.6 ps at FF; 4,644 pin edges at SS where one side takes more than its split, each covered by the other side (flat timing) |
 | Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000 (bench) | 1000 (bench) |
-| Outline | partition 2:1 at 56%; die area goals 8,900 and 118,100 um2 | 133.38 x 66.69 um, 8,895.1 um2, 55.9% at the floorplan | 568.40 x 207.63 um, 118,017.7 um2, channels 8.75 um |
-| Cells | planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 37,179 placed, 171,242 over both levels |
-| clk_core insertion | 350 ps in a partition, 595 ps from the top's root | 342.7 ps mean (figures check) | top flops 596.7 ps; partition pins 244.7 to 253.9 ps for their share of 252.3 ps (figures check); partition flops 587.9 to 598.2 ps (flat timing) |
+| Outline | partition 2:1 at 56%; die area goals 8,900 and 118,100 um2 | 133.38 x 66.69 um, 8,895.1 um2, 55.9% at the floorplan | 568.40 x 207.63 um, 118,017.7 um2, channels 8.75 um (floorplan check) |
+| Cells | about 225,000 placed; planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 37,179 placed; 240,963 placed over both levels |
+| clk_core insertion | 350 ps in a partition, 595 ps from the top's root, within 10 ps | 342.7 ps mean (figures check) | top flops 596.7 ps; partition pins 244.7 to 253.9 ps for their share of 252.3 ps (figures check); partition flops 587.9 to 598.2 ps (flat timing) |
 | clk_core spread | 80 ps; 100 ps across | 13.0 ps | 69.7 ps across the hierarchy at SS, 83.1 ps at FF (flat timing) |
-| Skew schedule | offsets within 120 ps, each within 15 ps of its target | read clocks -102.6 and -101.0 ps for -100 | read clocks -55.9 to -61.6 ps for -60, write clocks -13.5 to +4.2 ps for 0 (schedule) |
+| Skew schedule | offsets within 120 ps, each within 15 ps of its target at SS | read clocks -102.6 and -101.0 ps for -100 | read clocks -55.9 to -61.6 ps for -60, write clocks -13.5 to +4.2 ps for 0 (schedule) |
 | Hold buffers | under 8% / 10% of cell area | 3.82% (hold share) | 7.54% (hold share) |
 | SLVT cells | at most 32% | 0.13% | 1.62% |
 | Static IR drop | 1.0% / 2.0% of the 3% per rail, the top fed from 44 bumps a rail on a 50 um grid, each a 12 um pad | 0.34% (over its M6 pins) | 1.59% on VDD, 1.65% on VSS; 1.93% and 1.99% with the partition's |
-| Power at TT | | 22.4 mW | 252.9 mW |
+| Power at TT | | 22.4 mW, of which 14.0 mW in the two register files | 252.9 mW, of which 235.1 mW in the partitions and register files |
 | Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Spine demand at global route | under 70% of the free tracks beside the spine's macros (review row R4) | | **missed**: 71.0% in the worst gcell column beside the first east macro, 69.5% in its middle (spine demand) |
+| Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (29 and 18 by the design's own bench alone, which binds at a release) | 30 of 30, 19 of 20 |
 | Gate-level runs | every run from random starts | 24 of 24 | 24 of 24 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
-| Scan shift | every chain, pattern checked at the far end | 6 chains, 1,536 bits, 0 wrong (scan shift) | the top's 5 chains, 1,280 bits, 0 wrong (scan shift) |
+| Scan shift | every chain, pattern checked at the far end | 6 chains, 1,536 bits, 0 wrong (scan shift) | all 53 chains from the die pins, through the partitions' routed netlists, 13,568 bits, 0 wrong (scan shift) |
 | Partition abstract | no layout metal outside the obstructions on a pin layer | passes (abstract check) | |
 | Hand-off | every view of both levels, constraints standing alone | every view, 6 stand-alone SDCs, hand-off check passed | every view, 6 stand-alone SDCs, hand-off check passed |
 
+Sign-off counts each register file at the power that its typical view gives it in the workload
+(5.5 mW) plus the 1.5 mW that the limits add, about 7.0 mW, so the power and IR figures rest on
+more than the specification's 1.5 mW a macro. Its DRC runs the kit's deck on a sample of each
+die's windows (36 of 98 in the partition, 240 of 1,197 at the top) and does not judge the
+markers of 13 and 16 rules that stock blocks also break. The kit has no LVS deck, so LVS traces
+the GDS's metal and vias to the cells' pins without extracting devices, and the top's LVS
+traces the partitions to their pins. The register files have no layout and stand in the GDS
+as their LEF pins, and the kit has no antenna rules.
+
 ## Status
 
-The block is **signed off**. In the release run the sign-off of both levels gave SIGNOFF PASS
-(27 checks in the partition, 28 at the top, the die area goals among them), every check of the
-project's own passed (17 of the 17 steps of `make signoff`), and `signoff/pending` is empty.
-Release 1.3 (tag `v1.3`, release note Sausalito-EMI release 1.3 in `doc/`) is that state. The
-top's static IR drop holds only with the chip's bumps on pads as the specification states them
-(integration notes, section Power): with one 2 um point a bump it reads 2.11% on VDD against
-2.0%.
+The block is **not signed off**. In the release run the sign-off of both levels gave SIGNOFF PASS
+(29 checks in the partition, 30 at the top, the locked limits, the record of its figures and the
+die area goals among them), and 18 of the 19 steps of `make signoff` passed. The step that
+failed is the project's spine demand check of review row R4: beside the first east telemetry
+macro the top's global route uses 71.0% of the free horizontal tracks in the worst gcell
+column, against the review's 70%. The miss stands in `signoff/pending`. The same layout routes
+with no router violations and passes DRC. Two attempts to remove it passed the check and were
+not taken: selecting the access word at each end of the spine cost 12.9 ps of setup at the top,
+and holding the parser's enable logic beside its clock gates as well widened the top's clock
+tree and left the global route at -77.3 and -112.4 ps against the release's -27.1 ps (run record
+Spine demand at global route). Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4
+in `doc/`) is this state. The top's static IR drop holds only with the chip's bumps on pads as
+the specification states them (integration notes, section Power): with one 2 um point a bump it
+reads 2.11% on VDD against 2.0%.
 
 Closed:
 
-- the specification, interface and review table (R1 to R51, every row with its fix or its
-  record);
+- the specification, interface and review table (R1 to R56, every row with its fix, its record
+  or its reason for none);
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
   model and the partition's link bench, passing in both simulators, at gate level and against
   the mutants of both levels; the two surviving mutants change no output of their level (run
-  record Tests for the surviving mutants);
+  record Tests for the surviving mutants); a reset with all sixteen descriptor FIFO entries live
+  and the link's return after short resets (run record Full descriptor FIFO at a reset, and the
+  link's return after short resets);
+- the protocol models, run with their figures (run record Protocol models);
 - the constraints of both levels in both modes, with the scan budgets split between the levels;
 - both levels through scan, clock trees, routing, GDS, views and whole sign-off, with the
-  insertion delay, the skew schedule and the clk_tm balance of both corners met on routed wires
-  (run records Insertion delay, scheduled sinks and clk_tm balance of the top, and Top clock
-  tuning on the partition's new abstract);
-- the partition's abstract, with every internal wire inside a pin window covered (run record
-  Internal wires inside the partition abstract's pin windows);
-- flat timing across the hierarchy in both modes at SS and FF, with the top's outputs repaired
-  without the clock credit that their reference register gives them in the top's own timing (run
-  record Output budgets of the top in flat timing);
+  insertion delay, the skew schedule and the clk_tm balance judged on routed wires (run records
+  Insertion delay, scheduled sinks and clk_tm balance of the top, and Top clock tuning on the
+  partition's new abstract);
+- the floorplan and scan check of both levels, the top's in `make signoff`;
+- the scan shift of the top through all 53 chains on the routed netlists (run record Scan shift
+  of the top through every chain);
+- the partition's abstract, with every internal wire inside a pin window covered;
+- flat timing across the hierarchy in both modes at SS and FF, with every path across the
+  partition edge met as a whole;
 - the skew schedule, hold-buffer shares and clock latencies, stand-alone hand-off constraints
   and their check, the floorplan pictures and the integration notes;
-- the top's static IR drop from the chip's bump pads (run record Static IR drop of the top with its
-  bump pads), with the partition's supply pins written in pieces so that the top's solver spreads
-  each partition's current along its straps;
-- the hand-off constraints timed on sign-off's parasitics as well as on the hand-off's own, with
-  the reference registers of both compared (run record Reference registers of the hand-off
-  constraints on sign-off's extraction);
-- the shift mode timed at every register in the project's own sessions: the shift sessions
-  (flat timing, the hand-off's shift constraints, their check and `make shift-coverage`) read a
-  run-time copy of the kit's sequential libraries whose clock gates keep their rising arc with
-  scan_en at 1, and `make shift-coverage` fails on any register, port or scan input that the
-  shift mode leaves untimed (run record Clock gate model for the shift-mode sessions);
-- CI (`make test`, 13 of 13 steps on a clean clone of commit f2163cf, with an empty HOME).
+- the top's static IR drop from the chip's bump pads;
+- the shift mode timed at every register in the project's own sessions (run record Clock gate
+  model for the shift-mode sessions);
+- the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
+  the hooks of `tools/`; a clean clone built both levels to the same final DEFs after the move;
+- CI (`make test`, 13 of 13 steps on a clean clone, with an empty HOME).
 
 Open:
 
+- The spine demand beside the first east macro (above), in `signoff/pending`.
+- The split of a path across the partition edge is not held side by side. On the chained
+  outputs, the descriptor inputs and the broadcasts the top takes up to 195 ps more than its
+  share, and the paths meet only because the partition reaches its pins well inside its own
+  (review rows R53 to R55). A partition laid out again to its own budgets would need flat timing
+  across the hierarchy again, and its own sign-off would not show the miss.
 - The committed constraints count output budgets from the register nearest the mean clock
   arrival. At the top that register shares most of the register tree with the launching flops,
   so the top's own timing and its sign-off take up to 80 ps of clock reconvergence credit on the
   deparser and scan outputs. The flow repairs those outputs without it, and flat timing, which
-  gives none, passes; sign-off's own setup figure still includes it.
+  gives none, passes.
 - The register file has a typical view only. Its timing carries a 10% derate, and its power and
-  the IR drop rest on the 1.5 mW that the limits give it.
+  the IR drop rest on its typical power and the limits' 1.5 mW.
 - The hand-off constraints count their port budgets from reference registers found on the
   hand-off's own SPEF. On the SPEF of sign-off's run the procedures find registers whose
-  arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top (the top's clk_tm ones
-  5.0 to 8.0 ps earlier in the hand-off); the hand-off constraints are met on that SPEF (run
-  record Reference registers of the hand-off constraints on sign-off's extraction).
+  arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top; the hand-off
+  constraints are met on that SPEF.
 - The hand-off's shift constraints time the registers behind clock gates only with a clock gate
   model like the project's; a chip team that reads them in OpenSTA with the kit's Liberty as it
   is leaves those registers untimed. Each shift file and each level's hand-off README say so.
-- The top's clk_core spread grew from 53.4 ps (release 1.0) to 69.7 ps at SS and 83.1 ps at FF
-  across the hierarchy, within the 100 ps allowed; its latest flops are the telemetry registers
-  at the east end of the spine.
+- The top's clk_core spread is 69.7 ps at SS and 83.1 ps at FF across the hierarchy, within the
+  100 ps allowed; its latest flops are the telemetry registers at the east end of the spine,
+  later than every partition flop.
 
 RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit 2a9ab0d, the last RTL change (the
 top's clk_tm output registers). An RTL change after it needs a reason from a report, a review or
@@ -135,17 +153,22 @@ branches); the mutants of both levels; the flow through global placement of the 
 gate (no unconstrained endpoint, no constraint that matches nothing, legal macros, connected
 supplies); the floorplan and scan check; a scan shift through every chain of the placed
 partition; the equivalence of the placed partition with its RTL; and the early sign-off of both
-levels. It ends with the count of passed and failed steps.
+levels. The top's early sign-off reads its synthesized netlist, whose synthesis takes the
+partition's timing views, so CI also builds the partition through routing to its views. It
+ends with the count of passed and failed steps.
 
 `make signoff` builds every level from the checkout to GDS and runs, in turn and to the end: the
 partition's whole sign-off, its figures check, abstract check and scan shift; the check that the
 top's committed feed points are those of its layout (`make bumps-check`); the top's whole
-sign-off, figures check and scan shift; flat timing across the hierarchy; the skew schedule, the
-hold-buffer shares and the clock latencies; the four-state run; the hand-off and its check; the
-shift coverage check; and the floorplan pictures. Each whole sign-off records its figures in `runs/signoff.csv`. At 8
-threads it took 1 h 36 min alone (release 1.0), 2 h 15 min beside other runs (release 1.1) and
-1 h 54 min beside CI (first run of release 1.2) on the first machine, and 1 h 1 min beside CI on
-the 15-core machine of the release runs of releases 1.2 and 1.3.
+sign-off, figures check, floorplan and scan check, spine demand and scan shift through all its
+chains; flat timing across the hierarchy; the skew schedule, the hold-buffer shares and the
+clock latencies; the four-state run; the hand-off and its check; the shift coverage check; and
+the floorplan pictures. Each whole sign-off compares its main figures with `runs/signoff.csv`,
+which `make record-LEVEL` writes after a change that moves them. The sign-off compares the
+locked limits only where the checkout has them beside it, so a clone outside the project's own
+folder shows the lock check as not applicable. At 8 threads `make signoff` took 1 h 36 min alone
+(release 1.0) on the first machine, and 1 h 1 min to 1 h 6 min on the 15-core machine of the
+release runs of releases 1.2 to 1.4 (1 h 6 min for release 1.4).
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
@@ -164,12 +187,18 @@ conditions drop the gates' rising edge. The func mode and the flow read the kit'
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
 `make final`, `make views`, `make gds` (both levels, or per level as `route-emi_port`),
-`make global-route-sausalito_emi`, `make model` (the protocol models, outside CI),
+`make global-route-sausalito_emi`,
 `make check-LEVEL`, `make equiv-LEVEL`, `make early-LEVEL`, `make coverage-LEVEL`,
 `make figures-LEVEL` (insertion, spread, hold-buffer and SLVT shares, outline),
 `make abstract-LEVEL`, `make scan-shift-LEVEL`, `make flat-timing`, `make schedule`,
 `make hold-share`, `make clock-latency`, `make shift-model`, `make shift-coverage`, `make pictures`, `make bumps` (writes the top's feed
-points from its final DEF), `make bumps-check`, `make signoff-LEVEL`.
+points from its final DEF), `make bumps-check`, `make spine-demand`, `make scan-bench-LEVEL`,
+`make signoff-LEVEL`, `make record-LEVEL`, and `make model` (the protocol models, outside CI,
+with rumur installed from the Debian package `rumur`).
+
+`tests/cases/` holds the bad inputs that the project's checks were seen to fail on: each script
+writes its input from the build, runs the check and passes only when the check fails on it as
+it must.
 
 ## Tools
 
@@ -191,7 +220,8 @@ and rumur (Debian package `rumur`) checks the protocol models.
 | `protocol/` | protocol models and their runner |
 | `constraints/` | SDC of both levels for the modes `func` and `shift` |
 | `flow/` | flow scripts, shared stages, the hand-off writers, the shift-mode library writer and one folder per level |
-| `checks/` | the floorplan and scan check, the figures check, the scan bench, flat timing, the abstract check, the skew schedule, hold-share and latency sessions, the hand-off check and the shift coverage check |
+| `checks/` | the floorplan and scan check, the figures check, the scan bench, flat timing, the abstract check, the skew schedule, hold-share and latency sessions, the hand-off check, the shift coverage check and the spine demand check |
+| `tests/cases/` | bad inputs of the project's checks, each written from the build by a script |
 | `signoff/` | sign-off settings, the specification's locked limits, the top's IR feed points and the pending list |
 | `doc/` | specification, interface, review table, integration notes, skew schedule, release note |
 | `runs/` | run table and records |
