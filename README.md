@@ -34,7 +34,7 @@ file's typical-only model are estimates.
 | Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +6.7 ps (shift +88.4 ps) |
 | Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +12.3 ps at FF, +35.9 ps at SS |
-| Flat timing across the hierarchy | every path across the partition edge within one period | | setup +20.4 ps at SS, hold +6.6 ps at FF; 4,644 pin edges at SS where one side takes more than its split, each covered by the other side (flat timing) |
+| Flat timing across the hierarchy | every path across the partition edge met and reported against its split (review row R9) | | setup +20.4 ps at SS, hold +6.6 ps at FF; at 4,644 pin edges at SS one side takes more than its split, covered by the other side's slack (flat timing; review rows R53 to R55, open) |
 | Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000 (bench) | 1000 (bench) |
 | Outline | partition 2:1 at 56%; die area goals 8,900 and 118,100 um2 | 133.38 x 66.69 um, 8,895.1 um2, 55.9% at the floorplan | 568.40 x 207.63 um, 118,017.7 um2, channels 8.75 um (floorplan check) |
 | Cells | about 225,000 placed; planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 37,179 placed; 240,963 placed over both levels |
