@@ -64,6 +64,8 @@ What the new steps gave:
   its GDS files differ from them only in the dates of their header records. The hand-off check
   passed 252 items with 0 failed, and the shift coverage check ``shift coverage: 0 failed``.
 
-Not checked in this run: ``make test`` was not run beside it (CI ran on the tagged commit
-afterwards, run table row ci-12), and the protocol models, which stand outside the release run,
-were run on their own (run record Protocol models).
+Not checked in this run: ``make test`` was not run beside it. It ran afterwards on a clean clone
+of commit f37141e, which adds documents and records only, with an empty HOME: 13 of 13 steps
+from 00:35 to 00:50 UTC (run table row ci-12), with the lock check not applicable in that clone.
+The protocol models, which stand outside the release run, were run on their own (run record
+Protocol models).

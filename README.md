@@ -109,7 +109,8 @@ Closed:
   model for the shift-mode sessions);
 - the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
   the hooks of `tools/`; a clean clone built both levels to the same final DEFs after the move;
-- CI (`make test`, 13 of 13 steps on a clean clone, with an empty HOME).
+- CI (`make test`, 13 of 13 steps in 15 minutes on a clean clone of commit f37141e, with an
+  empty HOME).
 
 Open:
 
