@@ -479,6 +479,10 @@ shift-coverage: $(SHIFT_SEQ_LIBS) checks/shift_coverage.sh checks/shift_coverage
 	HANDOFF=$(HANDOFF) CORNERS="SS FF" MACRO_LIBS="$(SRAM_LIB)" STA="$(STA)" \
 	  $(foreach level,$(LEVELS),BLOCKS_$(level)="$(HANDOFF_BLOCKS_$(level))") checks/shift_coverage.sh $(LEVELS)
 
+# a script of tests/cases in the router, which writes a bad input for a check
+router-%: FORCE
+	$(PNR) tests/cases/$*.tcl
+
 # horizontal demand beside the spine's macros at the top's global route (review row R4)
 .PHONY: spine-demand
 spine-demand: $(BUILD)/sausalito_emi/global_route.odb checks/spine_demand.tcl

@@ -58,7 +58,8 @@ The same runner, given that copy, printed::
    The following is the error trace for the error:
       Assertion failed: /tmp/models/bad/telemetry.m:137.7-97: operation read a word that misses an earlier write
 
-and exited 1, after 1,972 states. The setup faults were each tried once, with these lines and
+and exited 1, after 1,972 states. ``tests/cases/model_no_bypass.sh`` writes the same copy and
+runs it again in the same way. The setup faults were each tried once, with these lines and
 exit 2:
 
 ======================================  ==================================================

@@ -214,7 +214,8 @@ The check was run once on a copy of the database in which 400 nets that cross th
 the spine on M2 (226 nets) or M4 (174 nets), clear of the macros' height and not passing the
 first east macro, were each given one more guide on that layer from their guide at the middle
 to the east edge. A layout with the deparser register at the east edge would route them in
-this way. The second east macro, which passes on the released layout, then failed as well::
+this way (``tests/cases/spine_stretch.sh``, with ``tests/cases/spine_stretch.tcl``). The second
+east macro, which passes on the released layout, then failed as well::
 
    columns      14 columns from 85.2% to 90.7%, 14 at 70% or more, 89.2% at x 495.05 um in the middle
    cut          FAIL x 493.90 um, beside u_telemetry.g_unit[4].u_unit.u_sram.u_macro, 1843 nets on 2031 free tracks, 90.7%, under 70%
