@@ -5,7 +5,8 @@ Before any design work, the plan was reviewed against the requirements by
 reviewers who had no part in it and were given only the requirements and the
 plan. They worked concrete cases through it in three classes: ordinary
 operation; limits, errors and mode changes; and budgets. Each finding below
-comes with the case that fails, and the plan was changed for each of them.
+comes with the case that fails, and the plan was changed for each of them
+unless its row gives the reason for none.
 A second review of the changed plan found R12 to R16, and a review of the plan
 as changed after that found R17 to R28. Later work that changes the
 architecture is reviewed in the same way, and its findings are added to this
@@ -622,8 +623,9 @@ project's table of runs.
      - flat timing across the hierarchy, and the top's sign-off timing
    * - R55
      - The top also takes more than its share on tod (655.6 of 450 ps), grant
-       (508.6 of 300 ps), csr_wdata (699.2 of 450 ps) and rin_data (688.0 of
-       450 ps). From the floorplan, a broadcast register at the west end of the
+       (508.6 of 300 ps), csr_wdata (699.2 of 450 ps), rin_data (688.0 of
+       450 ps) and the partitions' clk_core scan outputs (760.3 of 700 ps, at
+       58 pin edges). From the floorplan, a broadcast register at the west end of the
        spine is about 490 um from u_port7's pin, which no 450 ps share covers.
        rin_tag, for which the 450 ps was set, holds at 429.4 ps.
      - minor

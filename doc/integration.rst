@@ -427,7 +427,7 @@ brought up in this order:
        prs_ready high.
    * - 5
      - Each port's tm_link_up rises once both sides of its FIFO are out of
-       reset and cleared, no later than 9 clk_tm cycles after the later of
+       reset and cleared, no later than 10 clk_tm cycles after the later of
        rst_core_n and rst_tm_n is released. Sixteen credits follow on
        consecutive cycles, and the traffic manager may send (rule TM1).
    * - 6
@@ -718,8 +718,9 @@ again.
 Open items
 ----------
 
-In the release run both levels' sign-off gave SIGNOFF PASS. Of the project's own
-checks, 18 of the 19 steps of ``make signoff`` passed: the figures checks, the
+In the release run both levels' sign-off gave SIGNOFF PASS, and 18 of the 19 steps
+of ``make signoff`` passed. Those steps are the two sign-off runs, the hand-off,
+the pictures and the project's own checks: the figures checks, the
 abstract check, the feed-point check, the top's floorplan and scan check, the
 scan shifts (the top's through all 53 chains), the four flat timing sessions
 across both levels, the skew schedule, the hold-buffer shares, the clock
@@ -743,9 +744,10 @@ Tests for the surviving mutants). These items remain:
      - none in the delivered layout; a change to the top near the east end
        of the spine has little routing room
    * - the split across the partition edge
-     - on the chained outputs, the descriptor inputs and the broadcasts the top
-       takes up to 195 ps more than its share, and 4,644 pin edges at SS meet
-       only as a whole path (review rows R53 to R55)
+     - on the chained outputs, the descriptor inputs, the broadcasts and the
+       partitions' clk_core scan outputs the top takes up to 195 ps more than
+       its share, and 4,644 pin edges at SS meet only as a whole path (review
+       rows R53 to R55)
      - none while both levels are used as delivered; a partition laid out again
        to its own budgets must be timed flat with the top again
    * - clock credit in the top's output budgets

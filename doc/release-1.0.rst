@@ -41,7 +41,7 @@ and open items, and the skew schedule document gives the schedule and the hold-b
 Rebuilding
 ----------
 
-A clean checkout and the installed tools (the tool notes, section Versions, give their versions) rebuild the
+A clean checkout and the installed tools (their versions stand in Tools, section Versions) rebuild the
 release with::
 
    make signoff

@@ -47,7 +47,7 @@ grid and feed points, scan chains and open items.
 Rebuilding
 ----------
 
-A clean checkout and the installed tools (the tool notes, section Versions, give their versions) rebuild the
+A clean checkout and the installed tools (their versions stand in Tools, section Versions) rebuild the
 release with::
 
    make signoff

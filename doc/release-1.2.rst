@@ -54,7 +54,7 @@ grid, the bump pads that the IR figure needs, scan chains and open items.
 Rebuilding
 ----------
 
-A clean checkout and the installed tools (the tool notes, section Versions, give their versions) rebuild the
+A clean checkout and the installed tools (their versions stand in Tools, section Versions) rebuild the
 release with::
 
    make signoff

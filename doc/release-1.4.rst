@@ -34,9 +34,10 @@ are the same. What changed is what the release run checks, and the documents.
   figures and gives one cycle more for the link's return after a long reset (run record Full
   descriptor FIFO at a reset, and the link's return after short resets).
 * The layout scripts and checks keep to OpenROAD's commands and options, with the router's own
-  in the hooks of ``tools/``; a clean clone built both levels to the same final DEFs.
+  in the hooks of ``tools/``. The release run, after that change, built both levels to the same
+  final DEFs.
 * An independent review of the change to the top's spine, made against the released layout,
-  added review rows R52 to R56. The top takes more than its share of the split on three groups
+  added review rows R52 to R56. The top takes more than its share of the split on four groups
   of paths, which meet as whole paths only.
 * The documents state the register file's power as sign-off counts it (about 7.0 mW a macro),
   sign-off's DRC and LVS scope, the built outlines and the 10 ps insertion tolerance.
@@ -58,8 +59,8 @@ grid, the bump pads that the IR figure needs, scan chains and open items.
 Rebuilding
 ----------
 
-A clean checkout and the installed tools (the tool notes, section Versions, give their
-versions) rebuild the release with::
+A clean checkout and the installed tools (their versions stand in Tools, section Versions)
+rebuild the release with::
 
    make signoff
 
@@ -101,11 +102,11 @@ The integration notes, section Open items, give each with its effect at the chip
 
 * The spine demand beside the first east telemetry macro (71.0% against 70%), in
   ``signoff/pending``. Two attempts passed the check and lost setup.
-* On the chained outputs, the descriptor inputs and the broadcasts the top takes up to 195 ps
-  more than its share of the split, and the paths meet only as a whole (review rows R53 to
-  R55).
+* On the chained outputs, the descriptor inputs, the broadcasts and the partitions' clk_core
+  scan outputs the top takes up to 195 ps more than its share of the split, and the paths meet
+  only as a whole (review rows R53 to R55).
 * The top's own timing and its sign-off take up to 80 ps of clock reconvergence credit on the
-  outputs' budgets; the flow repairs the outputs without it, and flat timing passes.
+  outputs' budgets. The flow repairs the outputs without it, and flat timing passes.
 * The register file has a typical view only, so its timing carries a 10% derate, and its power
   is its typical power plus the limits' 1.5 mW.
 * The hand-off constraints count their budgets from reference registers found on the hand-off's
@@ -113,3 +114,5 @@ The integration notes, section Open items, give each with its effect at the chip
 * A chip team that times the hand-off's shift constraints in OpenSTA with the kit's Liberty as
   it is leaves the registers behind clock gates untimed.
 * The IR figure holds only with the bump pads as the specification states them.
+* The clk_core spread is 69.7 ps at SS and 83.1 ps at FF across the hierarchy, within 100 ps,
+  with the top's latest flops at the east end of the spine, later than every partition flop.

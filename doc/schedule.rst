@@ -246,9 +246,8 @@ Not covered
 -----------
 
 The figures above are those of the layouts named with them, and a new layout needs the three
-targets run again. The sessions run in the router's timer. On the partition's register-file
-paths its slacks came within 0.2 ps of those of OpenSTA, sign-off's timer, at FF, and within
-5 ps at SS, in a comparison on the same routed netlist and SPEF that is not part of the check
-and of which no run record was kept, so these two figures stand without a record.
+targets run again. The sessions run in the router's timer, not in OpenSTA, sign-off's timer.
+The two were compared once on the partition's register-file paths, on the same routed netlist
+and SPEF, but no record of that comparison was kept, and it is not part of the check.
 TT is not timed, because no target is set there, and the shift mode is not timed here. Sign-off
 times both modes.

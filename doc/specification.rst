@@ -290,16 +290,16 @@ The delays are upper bounds counted at the reset ports of the partition, and
 they include the two edges of the reset synchronizers. At the top's pins
 tm_link_up and tm_credit follow one clk_tm cycle later (`Traffic-manager
 outputs`_). The RTL's synchronizers take a change at the first edge after it.
-With them the partition link testbench brings the link up within 8 clk_tm and
-9 clk_core cycles of a long reset, and it holds every run to those figures. A
+With them the partition link testbench brings tm_link_up up within 8 clk_tm
+cycles of a long reset, and it holds every run to that figure. A
 real synchronizer can take a change one edge later, and in a scratch run with
 such a model in place of the synchronizer the link came up 8.97 clk_tm cycles
 after the release, so the table gives one cycle more on each side. For the
-short reset the same testbench measured at most 8.2 clk_tm cycles (test=tm_reset)
-and 10.5 clk_core cycles (test=core_reset, read from STATUS, which is read every
-third cycle, so the figure is an upper bound within two cycles) over 32 resets
-of each side from a steady link, 2.2 ns to 23 ns long, and it holds every run
-to the table's 18 and 19 cycles. Those two figures are not measured bounds. The
+short reset the same testbench measured at most 8.3 clk_tm cycles and 11.3
+clk_core cycles over seeds 1 to 8 (the clk_core figure read from STATUS, which is
+read every third cycle, so it is an upper bound within two cycles), each seed
+with 32 resets of each side from a steady link, 2.2 ns to 23 ns long, and it
+holds every run to the table's 18 and 19 cycles. Those two figures are not measured bounds. The
 last row is derived, not measured: the restart takes ten phase steps, each seen
 by the other side two to three of its own periods after it is made.
 
@@ -752,9 +752,11 @@ Budgets
    * - SLVT cells
      - at most 32% at each level
 
-The 500 ps for prs_ready, mac_link_up, tm_credit and tm_link_up and the 10 ps
-tolerance on insertion delay are the project's choices, and the other figures
-are the design's targets.
+The 500 ps for prs_ready, mac_link_up, tm_credit and tm_link_up, the 10 ps
+tolerance on insertion delay and the corner SS for the schedule's 15 ps are the
+project's choices, and the other figures are the design's targets. The offsets
+buy setup at SS, and at FF each sink's latency and the hold that it leaves are
+reported.
 
 Budgets, at the die edge and at the partition edge, count from the mean clock
 arrival at the registers on their side, not from the clock pin.

@@ -23,7 +23,7 @@ are written between two of its edges, and the reset is asserted 0, 1 or 2 clk_co
 the last write. A write pointer passes two clk_core edges of synchronizer before an entry can be
 read, so all sixteen are live as the reset begins. After a core reset none of the sixteen
 regions may hit; after a tm reset at most three may, and those must be the oldest. The 40 ns
-period is outside the Interface specification, and the testbench notes say so.
+period is outside the Sausalito-EMI interface, and Testbenches, the testbench notes, say so.
 
 Seed 1, in Verilator and in the simulator of the four-state runs::
 

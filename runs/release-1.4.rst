@@ -4,8 +4,8 @@ Release run of release 1.4
 Release 1.4 was built and judged by one ``make signoff`` from a clean checkout of commit 177b7a3
 into an empty build folder, at 8 threads, on the 15-core machine (47 GB) of the release runs of
 releases 1.2 and 1.3. The checkout stood beside the specification's locked limits, so
-sign-off's lock check compared them, which the clean clones of the earlier release runs could
-not. Commit 177b7a3 adds to release 1.3 the checks and scripts listed in the release note
+sign-off's lock check compared them. The clean clones of the earlier release runs stood
+elsewhere, where the check had nothing to compare. Commit 177b7a3 adds to release 1.3 the checks and scripts listed in the release note
 Sausalito-EMI release 1.4; the RTL and the constraints' timing are those of release 1.3.
 
 Release run, commit 177b7a3
@@ -54,7 +54,8 @@ What the new steps gave:
 * Scan shift of the top: ``chains 53, longest 1441 flops, 13568 of 13568 bits compared, 0
   wrong, length wrong in 0``; the partition's ``1536 of 1536 bits compared, 0 wrong``.
 * Floorplan and scan check of the top: ``0 checks failed``, with every channel at 8.75 um
-  against 10 um, every pin group on its edge and every chain within one clock.
+  against 10 um, every pin group on its edge and each of the top's five chains within one
+  clock.
 * Spine demand: as in the run record Spine demand at global route, 71.0% at the worst gcell
   column beside the first east macro, every other cut passing.
 * Flat timing: ``func_SS: 47 passed``, ``func_FF: 24 passed``, ``shift_SS: 8 passed`` and

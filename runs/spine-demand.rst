@@ -248,7 +248,8 @@ Not checked
   and not kept, gave 68.6% in the column at that edge (M4 73.5%, M6 72.9%).
 * The check's stop on a database with partition rows but no macro between them was not
   exercised.
-* Only the release build of release 1.3 was measured.
+* Only the layout of releases 1.1 to 1.4 was measured: the build of release 1.3 and the release
+  run of release 1.4 gave the same lines.
 
 First attempt: the access word selected at each end
 ---------------------------------------------------
@@ -270,7 +271,7 @@ simulates the old logic of each bit (576 patterns) before it replaces it, and th
 equivalence target proved the new placement equal to the RTL; a copy with two word inputs of one
 gate swapped failed it. Without the decode bands the decodes stood by the select register in the
 middle and the check still failed (71.2%); a region over each whole end kept the units' own logic
-out and global routing failed (GRT-0116).
+out and global routing failed on a gcell that no route could cross.
 
 =================================  =====================  =====================
 Built at 4 threads                 Released layout        Access word rebuilt
@@ -313,6 +314,7 @@ spine demand, worst cut         71.0%            61.9%            65.2%         
 clk_core spread after the tree  34.8 ps          55.1 ps          94.9 ps          105.1 ps
 global route setup WNS          -27.1 ps         -62.9 ps         -77.3 ps         -112.4 ps
 global route setup TNS          -206.9 ps        -62.9 ps         -2,474.5 ps      -2,550.0 ps
+global route hold, SS and FF    -32.8, -6.4 ps   +21.7, +0.1 ps   +2.8, -13.0 ps   -23.1, -27.3 ps
 ==============================  ===============  ===============  ===============  ===============
 
 The new misses were partition scan inputs and rin_tag, whose input budgets count from the later

@@ -67,7 +67,7 @@ missed setup by 78 ps with 389 ps of hold slack at FF.
 
 Run 4 sets the extraction rules before the tree's repair, so that the estimates foretell
 extraction, and ends the detailed route with repair on extracted wires (the router's own
-command, named in the tool notes). The global-route estimates of the clock stayed pessimistic
+command, named in Tools, section Hooks). The global-route estimates of the clock stayed pessimistic
 (spread 124 ps against 77 ps extracted), so the tree and hold decisions at global route are
 still open. The routed repair took setup from -17.0 ps to -8.1 ps in three rounds, with hold at
 +14.2 ps::

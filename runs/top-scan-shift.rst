@@ -42,8 +42,8 @@ top, after             top and partition   53                 13,568    0, no le
 partition              partition routed    6                  1,536     0
 =====================  ==================  =================  ========  ===========
 
-The simulation of the top (240,963 logic cells and 24 register files, with fill and tap cells
-left in the netlists) took under 2 s on four threads. Every partition chain measured exactly the
+The simulation of the top (240,963 placed cells and 24 register files, with the fill and tap
+cells that the netlists also hold) took under 2 s on four threads. Every partition chain measured exactly the
 length in the partition's report, and a trace of the top's netlist found only buffers and hold
 buffers (one to five cells) between each die scan pin and its partition pin, with no flip-flop
 or inverter.

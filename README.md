@@ -72,8 +72,8 @@ failed is the project's spine demand check of review row R4: beside the first ea
 macro the top's global route uses 71.0% of the free horizontal tracks in the worst gcell
 column, against the review's 70%. The miss stands in `signoff/pending`. The same layout routes
 with no router violations and passes DRC. Two attempts to remove it passed the check and were
-not taken: selecting the access word at each end of the spine cost 12.9 ps of setup at the top,
-and holding the parser's enable logic beside its clock gates as well widened the top's clock
+not taken: selecting the access word at each end of the spine left the top's final setup at
+-12.9 ps (+9.6 ps in the same flow without it), and holding the parser's enable logic beside its clock gates as well widened the top's clock
 tree and left the global route at -77.3 and -112.4 ps against the release's -27.1 ps (run record
 Spine demand at global route). Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4
 in `doc/`) is this state. The top's static IR drop holds only with the chip's bumps on pads as
@@ -83,7 +83,7 @@ reads 2.11% on VDD against 2.0%.
 Closed:
 
 - the specification, interface and review table (R1 to R56, every row with its fix, its record
-  or its reason for none);
+  or its reason for none, with R4 and R53 to R55 open below);
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
   model and the partition's link bench, passing in both simulators, at gate level and against
   the mutants of both levels; the two surviving mutants change no output of their level (run
@@ -108,18 +108,19 @@ Closed:
 - the shift mode timed at every register in the project's own sessions (run record Clock gate
   model for the shift-mode sessions);
 - the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
-  the hooks of `tools/`; a clean clone built both levels to the same final DEFs after the move;
+  the hooks of `tools/`, after which the release run built both levels to the same final DEFs;
 - CI (`make test`, 13 of 13 steps in 15 minutes on a clean clone of commit f37141e, with an
   empty HOME).
 
 Open:
 
 - The spine demand beside the first east macro (above), in `signoff/pending`.
-- The split of a path across the partition edge is not held side by side. On the chained
-  outputs, the descriptor inputs and the broadcasts the top takes up to 195 ps more than its
-  share, and the paths meet only because the partition reaches its pins well inside its own
-  (review rows R53 to R55). A partition laid out again to its own budgets would need flat timing
-  across the hierarchy again, and its own sign-off would not show the miss.
+- Each side's share of the split of a path across the partition edge is not met on its own. On
+  the chained outputs, the descriptor inputs, the broadcasts and the partitions' clk_core scan
+  outputs the top takes up to 195 ps more than its share, and the paths meet only because the
+  partition reaches its pins well inside its own (review rows R53 to R55). A partition laid out
+  again to its own budgets would need flat timing across the hierarchy again, and its own
+  sign-off would not show the miss.
 - The committed constraints count output budgets from the register nearest the mean clock
   arrival. At the top that register shares most of the register tree with the launching flops,
   so the top's own timing and its sign-off take up to 80 ps of clock reconvergence credit on the
@@ -129,14 +130,16 @@ Open:
   the IR drop rest on its typical power and the limits' 1.5 mW.
 - The hand-off constraints count their port budgets from reference registers found on the
   hand-off's own SPEF. On the SPEF of sign-off's run the procedures find registers whose
-  arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top; the hand-off
+  arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top. The hand-off
   constraints are met on that SPEF.
 - The hand-off's shift constraints time the registers behind clock gates only with a clock gate
-  model like the project's; a chip team that reads them in OpenSTA with the kit's Liberty as it
+  model like the project's. A chip team that reads them in OpenSTA with the kit's Liberty as it
   is leaves those registers untimed. Each shift file and each level's hand-off README say so.
 - The top's clk_core spread is 69.7 ps at SS and 83.1 ps at FF across the hierarchy, within the
-  100 ps allowed; its latest flops are the telemetry registers at the east end of the spine,
+  100 ps allowed. Its latest flops are the telemetry registers at the east end of the spine,
   later than every partition flop.
+- The top's static IR drop holds only with the chip's bumps on pads as the specification states
+  them (above).
 
 RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit 2a9ab0d, the last RTL change (the
 top's clk_tm output registers). An RTL change after it needs a reason from a report, a review or
