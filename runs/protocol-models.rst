@@ -89,9 +89,10 @@ register port's clock crossing and the skid.
 Not checked
 -----------
 
-``make model`` was not run, because its output folder lies in the shared build tree. The
-runner it calls was run directly as above. Each model was run once, so the times carry the
-load of a shared machine and were not repeated. The testbench runs that came from the
+The runner was first called directly as above. ``make model`` was run afterwards on commit
+c1a9913, with the runner unchanged, and printed the same state counts in 46 s and 67 s
+(``link: passed, 2294296 states, 16262630 rules fired in 46s.``), 1 min 59 s in all. The times
+carry the load of a shared machine. The testbench runs that came from the
 models' counterexamples were not run again. The models follow the RTL by reading, and no run
 ties a model to the RTL. No project file installs rumur, and it was installed with apt-get for
 this run.

@@ -121,3 +121,4 @@ spine-5,sausalito_emi,global_route,-0.1124,-2.5500,-0.0231,,,,f7f6ff3,scratch at
 release-9,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,177b7a3,release run of release 1.4; clean make signoff beside the locked limits; SIGNOFF PASS 29 checks with lock and record; final.def SHA-256 ba50738a
 release-9,sausalito_emi,signoff,0.0067,0.0,0.0123,439 edges over adjusted capacity at global route (0 over tracks),0,4785.0,177b7a3,release run of release 1.4; SIGNOFF PASS 30 checks with lock and record; final.def SHA-256 433e9ff0; 18 of 19 steps in 66 minutes; spine demand FAIL 71.0%; top scan shift 53 chains 13568 bits 0 wrong; hand-off check 252 passed
 ci-12,both,test,,,,,,,f37141e,make test on a clean clone with an empty HOME; 13 of 13 in 15 minutes
+model-3,both,model,,,,,,,c1a9913,make model: link 2294296 states in 46 s and telemetry 6182208 states in 67 s; No error found; 1 min 59 s in all
