@@ -322,3 +322,44 @@ mean clock, mac_credit, and the east telemetry bypass paths through the wider sp
 variant was taken to the final stage, and the chain whose tail drives scan_out[48] was not
 moved, since its stitching order is shared with the partition. The spine demand stays open with
 the released layout's 71.0%.
+
+Third attempt: the access word rebuilt after placement
+------------------------------------------------------
+
+The third attempt did the first one's rebuild after the top's global placement instead of at
+the floorplan, so that every other cell kept the placement that the released flow gives it. Each
+new gate was put at the centroid of the pins that it connects (a decode, which drives 64 pins,
+by its loads alone), repair ran on the new cells' nets with every earlier cell and net held,
+and the detailed placement legalized the new cells with the earlier ones locked. Against the
+release's placement, 0 of the 39,318 common cells moved or changed size, 2,353 cells of the old
+selection and its buffers went and 1,289 came, and the top's equivalence target proved the new
+placement equal to the RTL.
+
+==================================  =====================  =====================
+Built at 4 threads                  Released layout        Rebuilt after placement
+==================================  =====================  =====================
+spine demand, worst cut             71.0%, 1 of 11 failed  61.0%, 0 of 11 failed
+global route setup after repair     -27.1 ps               -8.9 ps
+final setup (top's own report)      +9.6 ps                +27.5 ps
+final hold at SS and FF             +36.7 ps, +12.7 ps     +31.0 ps, +9.9 ps
+hold-buffer share                   7.54%                  4.50%
+top's flops, mean at SS             596.7 ps               608.5 ps
+figures check                       0 failed               1 failed (insertion)
+flat timing, func SS and FF         0 failed, 0 failed     1 failed, 1 failed
+router violations                   0                      0
+==================================  =====================  =====================
+
+The clock tree after CTS was the release's within 0.3 ps of mean, but the routed tuning left
+the top's own flops at 608.5 ps, 3.5 ps beyond the 595 ps and its 10 ps tolerance:
+``insertion FAIL own flops, mean 608.5 ps at SS (346.6 at FF), 595 ps within 10 ps``. The
+partitions' pins ended about 5 ps late on the spine's pad, and none of the tuning's cells
+brought the register chain from 608 ps to its 599 ps target, a miss under half a pad's delay.
+The later capture clock cost the parser's input register hold in flat timing at FF
+(``hold FAIL WNS -8.7 ps at FF, prs_data[318] -> u_parser_input.g_entry[1].data[318]``), where
+the top's own hold is +9.9 ps. Sign-off, the schedule, the scan shift, GDS and the hand-off
+were not run on this layout.
+
+Three different attempts have now removed the miss and each lost a target elsewhere: setup
+after the placement moved (first), setup through a wider clock tree (second), and the top's
+insertion and a flat hold path through the routed tuning (third). The released layout, at
+71.0%, stays the delivered one, and the miss stays in the pending list with that figure.
