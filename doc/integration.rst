@@ -740,7 +740,8 @@ Tests for the surviving mutants). These items remain:
      - at the top's global route the worst gcell column beside
        u_telemetry.g_unit[4] carries 1,443 nets on 2,031 free tracks, 71.0%,
        against 70% (69.5% in the macro's middle); the detailed route has no
-       violations (run record Spine demand at global route)
+       violations, and three attempts that passed the check each lost a target
+       elsewhere (run record Spine demand at global route)
      - none in the delivered layout; a change to the top near the east end
        of the spine has little routing room
    * - the split across the partition edge

@@ -5,7 +5,9 @@ Release 1.4 hands over Sausalito-EMI, the egress metadata and queue-telemetry in
 switch egress pipe, in ASAP7 at 1.0 GHz at SS: the top ``sausalito_emi`` with eight placements of
 the hardened port partition ``emi_port``. It is tagged ``v1.4``. Its figures come from one
 ``make signoff`` from a clean checkout of commit 177b7a3 (run record Release run of release 1.4).
-The tagged commit adds to that commit documents, records and comments only.
+The tagged commit adds to that commit documents, records and comments, and the scripts of
+``tests/cases/`` with the make target that runs their router scripts, which no step of the
+release run uses.
 
 The block is not signed off. The sign-off of both levels gave SIGNOFF PASS (29 checks in the
 partition, 30 at the top, the locked limits, the record of the figures and the die area goals
@@ -101,7 +103,8 @@ Open items
 The integration notes, section Open items, give each with its effect at the chip.
 
 * The spine demand beside the first east telemetry macro (71.0% against 70%), in
-  ``signoff/pending``. Two attempts passed the check and lost setup.
+  ``signoff/pending``. Three different attempts passed the check and each lost a target
+  elsewhere (run record Spine demand at global route).
 * On the chained outputs, the descriptor inputs, the broadcasts and the partitions' clk_core
   scan outputs the top takes up to 195 ps more than its share of the split, and the paths meet
   only as a whole (review rows R53 to R55).

@@ -23,8 +23,9 @@ of the routed top in the release run of commit 177b7a3. The partition's picture 
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
 commit 177b7a3 with an empty build folder (23:27 to 00:33 UTC on 2026-12-22 and 23, run record
-Release run of release 1.4 in `runs/`). Later commits change documents, records and comments
-only. The layouts are those of releases 1.1 to 1.3: both final DEFs are the same, byte for
+Release run of release 1.4 in `runs/`). Later commits change documents, records and comments,
+and add the scripts of `tests/cases/` with the `make router-NAME` target that runs their router
+scripts, which no step of the release run uses. The layouts are those of releases 1.1 to 1.3: both final DEFs are the same, byte for
 byte. Sign-off's figures are from its whole run of each level, the flow's from the final stage,
 the others from the project's checks named in brackets. Figures that rest on the register
 file's typical-only model are estimates.
@@ -71,11 +72,15 @@ die area goals among them), and 18 of the 19 steps of `make signoff` passed. The
 failed is the project's spine demand check of review row R4: beside the first east telemetry
 macro the top's global route uses 71.0% of the free horizontal tracks in the worst gcell
 column, against the review's 70%. The miss stands in `signoff/pending`. The same layout routes
-with no router violations and passes DRC. Two attempts to remove it passed the check and were
-not taken: selecting the access word at each end of the spine left the top's final setup at
--12.9 ps (+9.6 ps in the same flow without it), and holding the parser's enable logic beside its clock gates as well widened the top's clock
-tree and left the global route at -77.3 and -112.4 ps against the release's -27.1 ps (run record
-Spine demand at global route). Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4
+with no router violations and passes DRC. Three different attempts to remove it passed the
+check and each lost a target elsewhere, so none was taken (run record Spine demand at global
+route). Selecting the access word at each end of the spine left the top's final setup at
+-12.9 ps (+9.6 ps in the same flow without it). Holding the parser's enable logic beside its
+clock gates as well widened the top's clock tree and left the global route at -77.3 and
+-112.4 ps, against the release's -27.1 ps. Rebuilding the access word after placement, with
+every other cell held, gave +27.5 ps of setup, but the routed clock tuning left the top's flops
+at 608.5 ps, beyond the 595 ps and its 10 ps, and a flat hold path at FF at -8.7 ps. The
+released layout therefore stays the delivered one, with the miss at its figure. Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4
 in `doc/`) is this state. The top's static IR drop holds only with the chip's bumps on pads as
 the specification states them (integration notes, section Power): with one 2 um point a bump it
 reads 2.11% on VDD against 2.0%.
