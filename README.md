@@ -80,10 +80,12 @@ clock gates as well widened the top's clock tree and left the global route at -7
 -112.4 ps, against the release's -27.1 ps. Rebuilding the access word after placement, with
 every other cell held, gave +27.5 ps of setup, but the routed clock tuning left the top's flops
 at 608.5 ps, beyond the 595 ps and its 10 ps, and a flat hold path at FF at -8.7 ps. The
-released layout therefore stays the delivered one, with the miss at its figure. Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4
-in `doc/`) is this state. The top's static IR drop holds only with the chip's bumps on pads as
-the specification states them (integration notes, section Power): with one 2 um point a bump it
-reads 2.11% on VDD against 2.0%.
+released layout therefore stays the delivered one, with the miss at its figure.
+
+Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4 in `doc/`) is this state. The
+top's static IR drop holds only with the chip's bumps on pads as the specification states them
+(integration notes, section Power): with one 2 um point a bump it reads 2.11% on VDD against
+2.0%.
 
 Closed:
 
