@@ -67,6 +67,8 @@ What the new steps gave:
 
 Not checked in this run: ``make test`` was not run beside it. It ran afterwards on a clean clone
 of commit f37141e, which adds documents and records only, with an empty HOME: 13 of 13 steps
-from 00:35 to 00:50 UTC (run table row ci-12), with the lock check not applicable in that clone.
+from 00:35 to 00:50 UTC (run table row ci-12), with the lock check not applicable in that clone,
+and again on commit d25351f, after the test cases of ``tests/cases/`` and their make target were
+added: 13 of 13 steps from 01:40 to 01:55 UTC (row ci-13).
 The protocol models, which stand outside the release run, were run on their own (run record
 Protocol models).

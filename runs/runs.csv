@@ -123,3 +123,4 @@ release-9,sausalito_emi,signoff,0.0067,0.0,0.0123,439 edges over adjusted capaci
 ci-12,both,test,,,,,,,f37141e,make test on a clean clone with an empty HOME; 13 of 13 in 15 minutes
 model-3,both,model,,,,,,,c1a9913,make model: link 2294296 states in 46 s and telemetry 6182208 states in 67 s; No error found; 1 min 59 s in all
 spine-6,sausalito_emi,final,0.0275,0.0,0.0099,,0,,c1a9913,scratch attempt: access word rebuilt after global placement with earlier cells held; spine demand 61.0% and 0 of 11 cuts failed; final setup +27.5 ps; top flops 608.5 ps (insertion FAIL); flat timing FF hold -8.7 ps at prs_data[318]; not taken into the flow
+ci-13,both,test,,,,,,,d25351f,make test on a clean clone with an empty HOME; 13 of 13 in 15 minutes

@@ -116,8 +116,8 @@ Closed:
   model for the shift-mode sessions);
 - the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
   the hooks of `tools/`, after which the release run built both levels to the same final DEFs;
-- CI (`make test`, 13 of 13 steps in 15 minutes on a clean clone of commit f37141e, with an
-  empty HOME).
+- CI (`make test`, 13 of 13 steps in 15 minutes on clean clones of commits f37141e and d25351f,
+  with an empty HOME).
 
 Open:
 
