@@ -71,7 +71,8 @@ sdc = constraints/$(1).func.sdc
 FLOW_COMMON := flow/common/read.tcl flow/common/constraints.tcl flow/common/pins.tcl flow/common/scan.tcl
 FLOORPLAN_SCRIPTS = $(FLOW_COMMON) flow/common/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl flow/$(1)/grid.tcl \
   $(wildcard flow/$(1)/reductions.tcl)
-PLACE_SCRIPTS = $(FLOW_COMMON) flow/common/place.tcl flow/$(1)/setup.tcl tools/hooks/commands.tcl
+PLACE_SCRIPTS = $(FLOW_COMMON) flow/common/place.tcl flow/$(1)/setup.tcl tools/hooks/commands.tcl \
+  $(wildcard flow/$(1)/reductions.tcl flow/$(1)/selection.tcl)
 
 .PHONY: all $(STAGES) model check equiv early ci test clean FORCE
 .SECONDEXPANSION:

@@ -34,6 +34,87 @@ detailed_placement
 optimize_mirroring
 check_placement
 
+# The top's access word is selected again on the placed netlist. The new cells are placed by
+# their pins and legalized with every cell that was there before locked, so that the rest of
+# the placement stays as the placer left it.
+if {[info exists selection_register]} {
+  source flow/$level/reductions.tcl
+  source flow/$level/selection.tcl
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
+  }
+
+  lassign [split_selection $selection_register $selection_enable $selection_select $telemetry_ends $selection_cells] \
+    split unsplit
+  puts "place: $split bits of $selection_register selected at each end, $unsplit left as synthesized"
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added $inst
+    }
+  }
+  place_at_pins $added $selection_max_pins
+  puts "place: [llength $added] selection cells added, [expr {[dict size $before] + [llength $added] - [llength [$block getInsts]]}] removed"
+
+  # Repair may size the new cells and buffer their nets, and nothing else. Run on the whole
+  # netlist, it also buffered 1,158 long nets that timing repair had left, which the clock tree
+  # stage repairs.
+  set nets {}
+  foreach inst $added {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set untouchable {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $added && ![$inst isDoNotTouch]} {
+      lappend untouchable $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $nets [$net getName]] && ![$net isDoNotTouch]} {
+      lappend untouchable $net
+    }
+  }
+  foreach object $untouchable {
+    $object setDoNotTouch true
+  }
+  estimate_parasitics -placement
+  repair_design_with_held_ports $max_wire_length
+  repair_timing -setup -setup_margin $setup_margin
+  foreach object $untouchable {
+    $object setDoNotTouch false
+  }
+
+  set locked {}
+  dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $entry master status
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne [lindex $entry 2]} {
+      incr moved
+    }
+  }
+  puts "place: [expr {[llength [$block getInsts]] - [dict size $before]}] cells more than before, [llength $locked] held, $moved earlier cells moved"
+  check_placement
+}
+
 # timing at the slow corner
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $out/reports/place_setup.rpt

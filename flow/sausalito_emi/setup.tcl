@@ -108,6 +108,22 @@ set column_scan_span 24.0
 set place_density 0.60
 set place_options {}
 
+# Each bit of the telemetry access word is selected among the four units of each end, beside
+# them, and the two ends are joined at the register. The selection is rebuilt after placement
+# so that no other cell moves for it.
+set selection_register u_telemetry.access_word
+set selection_enable u_telemetry.access_in_flight
+set selection_select u_telemetry.pending_queue
+set selection_cells {
+  invert INVx1_ASAP7_75t_R
+  decode AND3x1_ASAP7_75t_R
+  far AO22x1_ASAP7_75t_R
+  near AO221x1_ASAP7_75t_R
+  join NOR2x1_ASAP7_75t_R
+  load AOI22x1_ASAP7_75t_R
+}
+set selection_max_pins 16
+
 # Without a bound, slew repair leaves long spine nets that timing repair then buffers
 # again at twice the count.
 set max_wire_length 150
