@@ -5,7 +5,8 @@
 # on a fresh extraction until the registers stand within settle_ps of the partitions' flops and
 # those within settle_ps of the target, four times at most.
 set settle_ps 3.0
-for {set pass 1} {$pass <= 4} {incr pass} {
+set last_pass 4
+for {set pass 1} {$pass <= $last_pass} {incr pass} {
   extract_for_timing
   lassign [latency_spread clk_core SS] low mean high
   set flops [partition_flops]
@@ -62,7 +63,11 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set miss [expr {$reached + $offset - $flops}]
     if {abs($miss) <= $settle_ps} break
   }
-  if {[llength $pads] && $miss > [pad_delay [lindex $pads 0]] / 2} {
+  # A pad also comes off where the best cells leave the registers late by more than settle_ps,
+  # a pass remains to fit the chain that is left, and the registers then stand early by less
+  # than half the fit's reach: a miss under half a pad is otherwise left in.
+  if {[llength $pads] && ($miss > [pad_delay [lindex $pads 0]] / 2 || ($pass < $last_pass && $miss > $settle_ps \
+    && [pad_delay [lindex $pads 0]] - $miss < $fit_reach / 2))} {
     puts [format "tune: %s off, the registers %.1f ps late at the best cells" [[lindex $pads 0] getName] $miss]
     set moved [lsearch -all -inline -not -exact $moved [lindex $pads 0]]
     remove_pad [lindex $pads 0]

@@ -27,6 +27,8 @@ set_propagated_clock [all_clocks]
 # hooks. The constraints are read again after it.
 source flow/$level/ports.tcl
 tighten_output_budgets $output_repair_margin {clk_core clk_tm}
+align_input_budgets {clk_core clk_tm}
+set route_setup_margin [expr {max($route_setup_margin, [level_difference clk_core])}]
 source tools/hooks/routed_repair.tcl
 extract_for_timing
 read_sdc $::env(SDC)
