@@ -385,8 +385,8 @@ record-%: $(BUILD)/%/final.gds $(BUILD)/%/views/views.stamp FORCE
 	@[ "$(BUILD)" = build/flow ] || { echo "sign-off reads the layouts in build/flow, not in $(BUILD)"; exit 1; }
 	signoff run signoff/$*.toml --record --out $(SIGNOFF_OUT)/$*
 
-SIGNOFF_STEPS := signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
-  bumps-check signoff-sausalito_emi figures-sausalito_emi check-sausalito_emi spine-demand scan-shift-sausalito_emi \
+SIGNOFF_STEPS := equiv-emi_port signoff-emi_port figures-emi_port abstract-emi_port scan-shift-emi_port \
+  bumps-check equiv-sausalito_emi signoff-sausalito_emi figures-sausalito_emi check-sausalito_emi spine-demand scan-shift-sausalito_emi \
   flat-timing \
   schedule hold-share \
   clock-latency sim-xcheck handoff handoff-check shift-coverage pictures
