@@ -68,8 +68,9 @@ proc tighten_output_budgets {margin clocks} {
 # after the partitions' at FF, and a hold path from an input that the top's own timing meets
 # by its margin then misses in flat timing by the difference. For the repair, each input of the
 # given clocks has its hold budget lowered by the lead of the reference register's clock over
-# the partitions' flops at FF, and its setup budget raised by the lag at SS, where either is
-# positive. The partitions' mean stands for the hierarchy's, which lies between it and the
+# the partitions' flops at FF where that lead is larger than the repair's hold margin, which
+# covers a smaller one, and its setup budget raised by the lag at SS where there is one. Every
+# hold budget lowered costs the setup of its path through the delay cells that the repair adds. The partitions' mean stands for the hierarchy's, which lies between it and the
 # top's, so the change is a little more than flat timing needs. Sign-off and the reports keep
 # the constraints as written, which are read again after the repair.
 proc partitions_mean {clock corner} {
@@ -111,12 +112,12 @@ proc align_input_budgets {clocks} {
       set lead [expr {[clock_arrival $reference FF] - [partitions_mean $clock FF]}]
       set lag [expr {[partitions_mean $clock SS] - [clock_arrival $reference SS]}]
       dict set shifts $clock $reference [list $lead $lag]
-      puts [format "ports: %s inputs, reference %s leads the partitions' flops by %.1f ps at FF and lags them by %.1f ps at SS" \
-        $clock $reference $lead $lag]
+      puts [format "ports: %s inputs, reference %s leads the partitions' flops by %.1f ps at FF (hold budgets lowered by %.1f ps) and lags them by %.1f ps at SS" \
+        $clock $reference $lead [expr {$lead > $::hold_margin ? $lead : 0.0}] $lag]
     }
     lassign [dict get $shifts $clock $reference] lead lag
     if {$side eq "min"} {
-      set value [expr {$value - max(0.0, $lead)}]
+      set value [expr {$lead > $::hold_margin ? $value - $lead : $value}]
     } else {
       set value [expr {$value + max(0.0, $lag)}]
     }

@@ -161,9 +161,11 @@ proc run_logic {logic values states} {
   return $values
 }
 
+# The cell takes its output net's name with a suffix, since a netlist may not give a cell and
+# a net one name.
 proc add_cell {master_name name pins} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${name}_cell]
   foreach {pin net} $pins {
     [$inst findITerm $pin] connect $net
   }
