@@ -70,7 +70,8 @@ proc tighten_output_budgets {margin clocks} {
 # given clocks has its hold budget lowered by the lead of the reference register's clock over
 # the partitions' flops at FF where that lead is larger than the repair's hold margin, which
 # covers a smaller one, and its setup budget raised by the lag at SS where there is one. Every
-# hold budget lowered costs the setup of its path through the delay cells that the repair adds. The partitions' mean stands for the hierarchy's, which lies between it and the
+# hold budget lowered costs the setup of its path through the delay cells that the repair adds.
+# A clock named in correlation has its setup budgets raised by that many ps more. The partitions' mean stands for the hierarchy's, which lies between it and the
 # top's, so the change is a little more than flat timing needs. Sign-off and the reports keep
 # the constraints as written, which are read again after the repair.
 proc partitions_mean {clock corner} {
@@ -85,7 +86,7 @@ proc partitions_mean {clock corner} {
   expr {$total / [llength $pins] + [block_latency emi_port $clock $corner]}
 }
 
-proc align_input_budgets {clocks} {
+proc align_input_budgets {clocks {correlation {}}} {
   set file [file join $::out reports input_budgets.sdc]
   write_sdc $file
   set channel [open $file]
@@ -119,7 +120,7 @@ proc align_input_budgets {clocks} {
     if {$side eq "min"} {
       set value [expr {$lead > $::hold_margin ? $value - $lead : $value}]
     } else {
-      set value [expr {$value + max(0.0, $lag)}]
+      set value [expr {$value + max(0.0, $lag) + ([dict exists $correlation $clock] ? [dict get $correlation $clock] : 0.0)}]
     }
     dict set aligned $port $side [list $clock $reference $value]
   }
