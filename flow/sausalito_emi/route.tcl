@@ -28,10 +28,11 @@ set_propagated_clock [all_clocks]
 source flow/$level/ports.tcl
 tighten_output_budgets $output_repair_margin {clk_core clk_tm}
 
-# Sign-off's extraction put the clk_tm branch of the top's output registers, from which the
-# clk_tm input budgets count, 17 ps later than the flow's own did on one layout (run record
-# Release run of release 1.5), where an input path that the flow met by 13.3 ps missed by 1.9 ps,
-# so the repair counts those budgets that much tighter.
+# The clk_tm input budgets count from one of the top's clk_tm output registers. On one layout
+# sign-off's timing counted them from a register 17 ps later than the flow's, 10 ps of it from
+# its extraction of the same branch and the rest from its choice of register, and an input path
+# that the flow met by 13.3 ps missed by 1.9 ps (run record Release run of release 1.5), so the
+# repair counts those budgets that much tighter.
 align_input_budgets {clk_core clk_tm} {clk_tm 17.0}
 set route_setup_margin [expr {max($route_setup_margin, [level_difference clk_core])}]
 source tools/hooks/routed_repair.tcl
