@@ -18,7 +18,9 @@ found R44 to R51. The change to the top's spine (a spine of 61.29 um, the
 partitions' ORs rebuilt as column chains, the middle and deparser regions and
 the traffic manager's pins above their partitions) was made during floorplanning
 without a review. An independent review of it against the released layout,
-made afterwards, found R52 to R56.
+made afterwards, found R52 to R56, whose figures are those of the layout of
+releases 1.1 to 1.4. R57 and R58 were found in the top's sign-off in a release
+run of release 1.5, not by a review.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
 project's table of runs.
@@ -74,9 +76,10 @@ project's table of runs.
        broadcast and the output OR chain do not overlap. The spine height is
        confirmed at global route.
      - top global route, horizontal demand beside the macros under 70% of the
-       free tracks: ``make spine-demand`` on the released layout misses at
-       71.0% in the worst gcell column beside the first east macro (69.5% in
-       its middle), listed as open
+       free tracks: ``make spine-demand``, 61.0% in the worst gcell column
+       beside the first east macro since the access word is selected at each
+       end of the spine (run record Spine demand at global route); the layout
+       of releases 1.1 to 1.4 missed at 71.0%
    * - R5
      - Both FIFO pointers are at 10 and the core is reset alone. The read
        pointer drops to 0, four Gray bits change at once, the clk_tm side
@@ -641,6 +644,30 @@ project's table of runs.
      - minor
      - The specification adds the outline, pin spans and clock path as built.
      - text
+   * - R57
+     - The cells that the flow adds when it selects the access word at each
+       end of the spine took their output nets' names. The router writes such
+       a netlist, and the equivalence target, which reads the placed
+       database, passed, but sign-off's netlist reader rejects a cell and a
+       net of one name, so seven of its checks could not run and 238 nets had
+       no parasitics.
+     - serious
+     - The added cells take the suffix ``_cell``.
+     - the top's sign-off in the release run (run record Release run of
+       release 1.5)
+   * - R58
+     - The clk_tm input budgets count from one of the top's 16 clk_tm output
+       registers. Sign-off counted them from a register whose clock it puts
+       17 ps later than the one that the flow counted from (504.6 against
+       487.5 ps with the late derate), about 10 ps of it from its extraction
+       of the same branch (474.7 against 464.3 ps) and the rest from its
+       choice of register. An input path that the flow met by 13.3 ps missed
+       by 1.9 ps in sign-off, while the data path and the capture clock
+       agreed within 1.5 ps.
+     - serious
+     - The routed repair counts the clk_tm input budgets 17 ps tighter.
+       Sign-off keeps the constraints as written.
+     - the top's sign-off timing in the release run
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

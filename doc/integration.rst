@@ -9,14 +9,15 @@ routes its signals on M1 to M7 and keeps M8 and M9 for its power mesh. Its
 function, floorplan and budgets are given in the Sausalito-EMI specification,
 and its ports and registers in the Sausalito-EMI interface.
 
-The figures in these notes come from the final layouts of both levels: the
-routed top of run s4-A6 (commit 840a44a), and the partition laid out again on
-the scan budget split of commit 1c06888. The release runs of releases 1.2, 1.3
-and 1.4, each one ``make signoff`` from a clean checkout (the last of commit
-177b7a3), rebuilt both layouts exactly (run records Release run of release 1.2,
-Release run of release 1.3 and Release run of release 1.4). The figures that only sign-off gives (static
-IR drop, power and sign-off's own clock arrivals) come from those runs, which
-gave the same. Each table names the run or session that made it.
+The figures in these notes come from the final layouts of both levels in the
+release run of release 1.5, one ``make signoff`` from a clean checkout of commit
+f5f212c (run record Release run of release 1.5): the partition laid out on the
+scan budget split of commit 1c06888, which every release run since release 1.2
+has rebuilt exactly, and the top with the telemetry access word selected at
+each end of the spine. The figures that only sign-off gives (static IR drop,
+power and sign-off's own clock arrivals) come from that run's sign-off. Each
+table names the run or session that made it, and a table that names an
+earlier run gives a partition figure that the release run rebuilt.
 
 Floorplan and pins
 ------------------
@@ -28,7 +29,7 @@ Floorplan and pins
    The nets driven by the clock pins and by the flow's own clock buffers are
    drawn bold, with those buffers as squares, and the tree builder's nets thin.
    Drawn by ``make pictures`` from the final DEF of the routed top in the
-   release run of commit 177b7a3.
+   release run of commit f5f212c.
 
 The north row of partitions is placed at R0 and the south row at MX, so that
 the pins of every partition face the spine. The register files stand four at
@@ -127,7 +128,7 @@ corner, along the edge named.
    The partition at R0 with its two register files, its pins along the south
    edge, and the clk_core and clk_tm trees. Drawn by ``make pictures`` from
    the final DEF of the routed partition in the release run of commit
-   177b7a3.
+   f5f212c.
 
 All signal pins of the partition lie on its south edge at R0, which faces the
 spine in both rows. They alternate between M3 (18 nm wide) and M5 (24 nm wide),
@@ -205,8 +206,8 @@ crossing itself. In scan shift all clock pins carry the 100 MHz shift clock.
 
 The latency of each clock behind its pin was measured by ``make clock-latency``,
 one timer session for each level and corner, on the final databases and
-extracted parasitics of the top of run s4-A6 and the partition of commit
-1c06888. A latency is the rising-edge arrival midway between early and late.
+extracted parasitics of the release run of release 1.5 (commit f5f212c), whose
+partition is the one laid out at commit 1c06888. A latency is the rising-edge arrival midway between early and late.
 Clock gates are not counted as sinks.
 Each clock pin is driven by a BUFx4_ASAP7_75t_R in these sessions and in
 sign-off, so the figures hold for a clock edge of that cell's slew.
@@ -225,38 +226,38 @@ sign-off, so the figures hold for a clock edge of that cell's slew.
      - clk_core
      - top's flip-flops
      - 3,176
-     - 581.4 596.7 651.2
-     - 319.7 338.8 399.5
+     - 584.3 602.3 636.1
+     - 327.3 342.0 379.1
    * - top
      - clk_core
      - partition pins
      - 8
-     - 244.7 250.5 253.9
-     - 142.2 148.1 151.6
+     - 250.9 256.8 259.9
+     - 140.6 146.7 150.2
    * - top
      - clk_core
      - register-file clock pins
      - 16
-     - 535.1 566.1 601.0
-     - 295.3 323.2 367.9
+     - 539.9 571.9 608.5
+     - 297.0 321.4 355.3
    * - top
      - clk_tm
      - output registers of tm_credit and tm_link_up
      - 16
-     - 458.6 465.2 475.0
-     - 260.1 262.0 266.6
+     - 452.2 460.5 468.5
+     - 255.7 258.7 262.4
    * - top
      - clk_tm
      - partition pins
      - 8
-     - 262.9 265.7 268.0
-     - 150.8 153.5 155.7
+     - 261.5 263.3 266.5
+     - 150.1 152.0 154.8
    * - top
      - clk_cfg
      - flip-flops
      - 88
-     - 119.8 120.7 121.6
-     - 59.9 61.7 64.4
+     - 120.0 121.2 122.2
+     - 60.4 62.2 64.7
    * - partition
      - clk_core
      - flip-flops
@@ -277,12 +278,12 @@ sign-off, so the figures hold for a clock edge of that cell's slew.
      - 99.0 102.6 109.2
 
 A partition's flip-flops stand at its pin's arrival plus its own latency. In
-flat timing of both levels (``make flat-timing`` on run s4-A6) the mean over
-each partition's clk_core flip-flops lies between 587.9 ps and 598.2 ps at SS
-and between 321.5 ps and 331.5 ps at FF. The spine's H-tree reaches the eight
-partition pins within 9.2 ps of each other at SS, inside the 20 ps that the
-specification allows them, at 244.7 ps to 253.9 ps for their share of 252.3 ps (595 ps less the
-partition's own 342.7 ps). The register files' read clocks are early by design
+flat timing of both levels (``make flat-timing`` in the same release run) the
+mean over each partition's clk_core flip-flops lies between 594.8 ps and
+604.0 ps at SS and between 320.1 ps and 330.0 ps at FF. The spine's H-tree
+reaches the eight partition pins within 9.0 ps of each other at SS, inside the
+20 ps that the specification allows them, at 250.9 ps to 259.9 ps for their
+share of 252.3 ps (595 ps less the partition's own 342.7 ps). The register files' read clocks are early by design
 (the skew schedule), and they are not counted into the means.
 
 The port budgets count from the mean clock arrival at the block's registers of
@@ -301,16 +302,16 @@ each corner:
      - FF
    * - clk_core
      - parser, deparser, MAC
-     - 596.7 ps
-     - 338.8 ps
+     - 602.3 ps
+     - 342.0 ps
    * - clk_tm
      - traffic manager
-     - 465.2 ps
-     - 262.0 ps
+     - 460.5 ps
+     - 258.7 ps
    * - clk_cfg
      - register master
-     - 120.7 ps
-     - 61.7 ps
+     - 121.2 ps
+     - 62.2 ps
 
 A difference at a corner is taken from the budgets. Chip registers that stand
 later than this arrival shorten the input budgets by the difference, and they
@@ -320,15 +321,20 @@ then need that much hold. The top's Liberty views give each clock pin its
 earliest and latest sink as min_clock_tree_path and max_clock_tree_path, which
 a tree builder can take as the pin's insertion delay. The block meets the
 specification's 595 ps for clk_core within 10 ps at SS, with the top's
-flip-flops at 596.7 ps and the partitions' at 587.9 ps to 598.2 ps, but the
-chip's tree must take the measured figures above, not 595 ps.
+flip-flops at 602.3 ps and the partitions' at 594.8 ps to 604.0 ps, but the
+chip's tree must take the measured figures above, not 595 ps. At FF the top's
+flip-flops stand 14.5 ps after the mean of both levels' flip-flops
+(327.5 ps), because the top's register tree and the partitions' clock paths
+scale differently between the corners. The top's input hold is met from both
+means, so a chip register clocked at either one, or between them, meets it
+(run record Spine demand at global route).
 
 Inside the block the clk_core spread over the flip-flops of both levels is
-69.7 ps at SS and 83.1 ps at FF (flat timing on run s4-A6), within the
-specification's 100 ps. At SS the partitions' flip-flops fall between the top's
+51.8 ps at SS and 64.1 ps at FF (flat timing in the same release run), within
+the specification's 100 ps. At SS the partitions' flip-flops fall between the top's
 earliest and latest; the top's latest are the telemetry registers at the east
-end of the spine. On clk_tm the spread over both levels is 32.7 ps at SS and
-19.9 ps at FF. The spread of the chip's registers on an interface comes on top of it.
+end of the spine. On clk_tm the spread over both levels is 27.6 ps at SS and
+16.3 ps at FF. The spread of the chip's registers on an interface comes on top of it.
 
 Port budgets
 ------------
@@ -338,13 +344,13 @@ port's clock, given in `Clocks`_, and not from the clock pin. The constraints
 take that arrival from the register nearest the mean (`Constraints`_). In the
 top's whole sign-off in the release run the constraints counted from the
 registers that its effective constraints name; a timer session on the release run's
-final database with sign-off's own parasitics puts their clocks at 591.8 ps at
-SS and 339.0 ps at FF for clk_core, and at 475.7 ps at SS and 270.9 ps at FF
+final database with sign-off's own parasitics puts their clocks at 599.6 ps at
+SS and 344.9 ps at FF for clk_core, and at 474.7 ps at SS and 269.8 ps at FF
 for clk_tm. On clk_tm the registers are the top's output registers of
 tm_credit and tm_link_up. They hang on the leaf nets of the clk_tm H-tree, and in flat
-timing on run s4-A6 they trail the means of the partitions' clk_tm registers by
-10 to 16 ps at SS (464.7 ps against 448.8 ps to 454.6 ps) and by 6 to 12 ps at
-FF (261.5 ps against 249.7 ps to 255.3 ps).
+timing in the release run they trail the means of the partitions' clk_tm
+registers by 7 to 13 ps at SS (460.0 ps against 447.4 ps to 453.1 ps) and by 4
+to 9 ps at FF (258.2 ps against 249.0 ps to 254.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +620,7 @@ of its routed netlist show. Each chain lies within one clock domain and one
 level. A partition's chains run from the die pins straight to the partition's
 pins, with no register at the top. The chain lengths below were read from the
 flow's stitching reports of the top of run s4-A6 and the partition of commit
-1c06888.
+1c06888, which the release run of release 1.5 gave unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -718,16 +724,16 @@ again.
 Open items
 ----------
 
-In the release run both levels' sign-off gave SIGNOFF PASS, and 18 of the 19 steps
-of ``make signoff`` passed. Those steps are the two sign-off runs, the hand-off,
-the pictures and the project's own checks: the figures checks, the
-abstract check, the feed-point check, the top's floorplan and scan check, the
-scan shifts (the top's through all 53 chains), the four flat timing sessions
-across both levels, the skew schedule, the hold-buffer shares, the clock
-latencies, the four-state run, the hand-off check and the shift coverage check.
-The spine demand check failed (first row below), so the block is not signed
-off. The two mutants that survive change no output of their level (run record
-Tests for the surviving mutants). These items remain:
+In the release run both levels' sign-off gave SIGNOFF PASS, and all 21 steps of
+``make signoff`` passed. Those steps are the equivalence of both placed
+levels with their RTL, the two sign-off runs, the hand-off, the pictures and
+the project's own checks: the figures checks, the abstract check, the
+feed-point check, the top's floorplan and scan check, the spine demand check,
+the scan shifts (the top's through all 53 chains), the four flat timing
+sessions across both levels, the skew schedule, the hold-buffer shares, the
+clock latencies, the four-state run, the hand-off check and the shift
+coverage check. The two mutants that survive change no output of their level
+(run record Tests for the surviving mutants). These items remain:
 
 .. list-table::
    :header-rows: 1
@@ -736,19 +742,11 @@ Tests for the surviving mutants). These items remain:
    * - Item
      - Figure
      - Effect at the chip
-   * - spine demand beside the first east macro (review row R4)
-     - at the top's global route the worst gcell column beside
-       u_telemetry.g_unit[4] carries 1,443 nets on 2,031 free tracks, 71.0%,
-       against 70% (69.5% in the macro's middle); the detailed route has no
-       violations, and three attempts that passed the check each lost a target
-       elsewhere (run record Spine demand at global route)
-     - none in the delivered layout; a change to the top near the east end
-       of the spine has little routing room
    * - the split across the partition edge
      - on the chained outputs, the descriptor inputs, the broadcasts and the
-       partitions' clk_core scan outputs the top takes up to 195 ps more than
-       its share, and 4,644 pin edges at SS meet only as a whole path (review
-       rows R53 to R55)
+       partitions' clk_core scan outputs the top takes up to 271 ps more than
+       its share (the rin broadcast, 721.4 of 450 ps), and 4,836 pin edges at
+       SS meet only as a whole path (review rows R53 to R55)
      - none while both levels are used as delivered; a partition laid out again
        to its own budgets must be timed flat with the top again
    * - clock credit in the top's output budgets
@@ -770,11 +768,11 @@ Tests for the surviving mutants). These items remain:
    * - reference registers of the hand-off constraints
      - the hand-off counts each budget from a register found on the flow's
        extraction; on sign-off's parasitics the procedures find registers
-       that arrive up to 2.8 ps apart in the partition and 8.0 ps at the top
+       that arrive up to 2.8 ps apart in the partition and 5.0 ps at the top
        (`Constraints`_), and the hand-off's constraints are met there
      - a budget in the hand-off differs from the committed one on sign-off's
        parasitics by that much; the top's clk_tm input delays are up to
-       8.0 ps smaller
+       5.0 ps smaller
    * - shift constraints in OpenSTA with the kit's Liberty
      - the hand-off's shift constraints time the registers behind clock gates
        only with a clock gate model without the condition that drops their
@@ -782,10 +780,20 @@ Tests for the surviving mutants). These items remain:
      - a chip team that reads them with the kit's Liberty as it is leaves
        those registers untimed in OpenSTA
    * - clk_core spread
-     - 69.7 ps at SS and 83.1 ps at FF across the hierarchy, within 100 ps;
+     - 51.8 ps at SS and 64.1 ps at FF across the hierarchy, within 100 ps;
        the top's latest flops are the telemetry registers at the east end of
-       the spine, later than every partition flop
+       the spine, later than every partition flop, and at FF the top's flops
+       stand 14.5 ps after the mean of both levels
      - the chip's spread on an interface comes on top of it
+   * - reference register of the clk_tm input budgets
+     - sign-off counted the budgets on one layout from a register 17 ps
+       later than the flow's, about 10 ps of it from its extraction of the
+       same clk_tm branch and the rest from its choice among the top's 16
+       clk_tm registers; the routed repair counts them that much tighter
+       (review row R58)
+     - a chip extraction of the top that differs as much moves the clk_tm
+       input budgets by as much; sign-off's worst clk_tm input path keeps
+       +21.8 ps
    * - bump pads
      - the static IR drop holds with the bumps on pads as the specification
        states them; with one 2 um point a bump the top reads 2.11% on VDD
@@ -834,11 +842,12 @@ top's own ports. The numbers hold for the layout that was handed off, and the
 hand-off must be made again whenever a level is routed again. Because sign-off
 extracts its own parasitics, its procedures can count from another register
 than the hand-off does. On the layouts of release 1.2 the hand-off's arrivals
-lie within 2.8 ps of those that the procedures find on sign-off's parasitics
-in the partition, and within 8.0 ps at the top, where the clk_tm ones are 5.0
-to 8.0 ps earlier; the hand-off's constraints are met on sign-off's parasitics
-in both modes at all three corners (run record Reference registers of the
-hand-off constraints on sign-off's extraction).
+lay within 2.8 ps of those that the procedures find on sign-off's parasitics
+in the partition, and within 8.0 ps at the top (run record Reference registers
+of the hand-off constraints on sign-off's extraction). On those of release 1.5
+the hand-off check gives 2.8 ps in the partition and 5.0 ps at the top, where
+the clk_tm ones are 2.7 to 5.0 ps earlier, and the hand-off's constraints are
+met on sign-off's parasitics in both modes at all three corners.
 
 The shift files hold scan_en at 1. A timer that honours the conditions of the
 kit's clock gate cells (ICG*), as OpenSTA 3.1.0 does, then takes their falling

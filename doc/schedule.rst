@@ -80,11 +80,12 @@ as it should, with the two read clocks of the partition of commit 8ec0e7c at -10
 Schedule of the final layouts
 -----------------------------
 
-The figures below come from ``make schedule`` on the final databases of the partition, laid out
-again on the scan budget split of commit 1c06888, and of the routed top of run s4-A6 (commit
-840a44a, run record Output budgets of the top in flat timing). The release run of release 1.2
-rebuilt both databases exactly (run record Release run of release 1.2). Every path in them passes through a register file, whose view is typical only, so they
-are estimates. Times are in ps. In the partition the balanced latency is 342.7 ps at SS and
+The figures below come from ``make schedule`` in the release run of release 1.5 (commit
+f5f212c, run record Release run of release 1.5). The partition's final database is the one laid
+out on the scan budget split of commit 1c06888, which every release run since release 1.2 has
+rebuilt exactly. The top's is the layout with the access word selected at each end of the
+spine (run record Spine demand at global route). Every path in them passes through a register
+file, whose view is typical only, so they are estimates. Times are in ps. In the partition the balanced latency is 342.7 ps at SS and
 178.7 ps at FF, over 5,726 flip-flops.
 
 ================  ======  ======  ======  ======  ======  ======  ========  ======  =======
@@ -96,28 +97,28 @@ u_sram_low rclk   -100.0  241.8   -101.0  128.0   -50.7   +117.7  +3.2      +114
 u_sram_low wclk   0.0     344.2   +1.5    179.8   +1.1    +567.6  +561.2    +6.4    +12.0
 ================  ======  ======  ======  ======  ======  ======  ========  ======  =======
 
-At the top the balanced latency is 596.7 ps at SS and 338.8 ps at FF, over 3,176 flip-flops.
+At the top the balanced latency is 602.3 ps at SS and 342.0 ps at FF, over 3,176 flip-flops.
 Unit N is the register file ``u_telemetry.g_unit[N].u_unit.u_sram.u_macro``.
 
 ===========  ======  ======  ======  ======  ======  ======  ========  ======  =======
 Top sink     Target  SS      Offset  FF      Offset  Setup   Balanced  Gained  Hold FF
 ===========  ======  ======  ======  ======  ======  ======  ========  ======  =======
-unit 0 rclk  -60.0   536.9   -59.8   295.4   -43.3   +31.7   -35.9     +67.5   +124.8
-unit 0 wclk  0.0     596.6   -0.1    325.4   -13.4   +21.9   +17.8     +4.1    +21.7
-unit 1 rclk  -60.0   536.5   -60.2   295.3   -43.5   +43.3   -24.5     +67.8   +124.4
-unit 1 wclk  0.0     596.7   -0.0    324.8   -14.0   +49.4   +46.0     +3.3    +24.5
-unit 2 rclk  -60.0   540.8   -55.9   299.0   -39.8   +52.0   -11.5     +63.5   +121.2
-unit 2 wclk  0.0     583.3   -13.5   319.1   -19.7   +43.9   +52.4     -8.5    +22.5
-unit 3 rclk  -60.0   539.1   -57.6   297.5   -41.3   +25.8   -39.4     +65.2   +116.5
-unit 3 wclk  0.0     583.3   -13.4   319.3   -19.5   +25.8   +34.2     -8.4    +22.4
-unit 4 rclk  -60.0   536.6   -60.1   307.0   -31.8   +22.0   -47.4     +69.4   +83.6
-unit 4 wclk  0.0     595.2   -1.5    364.4   +25.6   +22.0   +23.1     -1.1    +22.7
-unit 5 rclk  -60.0   535.1   -61.6   307.3   -31.5   +41.8   -28.5     +70.3   +83.1
-unit 5 wclk  0.0     598.8   +2.1    365.8   +27.0   +21.2   +19.2     +2.0    +29.3
-unit 6 rclk  -60.0   537.7   -59.0   308.2   -30.5   +22.9   -44.3     +67.2   +83.8
-unit 6 wclk  0.0     600.9   +4.2    367.8   +29.0   +21.3   +17.4     +3.9    +31.3
-unit 7 rclk  -60.0   538.7   -58.0   307.6   -31.1   +21.2   -44.8     +66.1   +85.1
-unit 7 wclk  0.0     601.0   +4.2    367.9   +29.1   +21.2   +17.3     +3.9    +27.8
+unit 0 rclk  -60.0   543.3   -59.0   302.6   -39.5   +56.1   -10.1     +66.2   +128.3
+unit 0 wclk  0.0     601.2   -1.2    331.8   -10.3   +26.4   +23.6     +2.7    +17.3
+unit 1 rclk  -60.0   541.9   -60.5   297.0   -45.1   +53.6   -14.7     +68.3   +132.6
+unit 1 wclk  0.0     601.7   -0.6    334.4   -7.7    +46.2   +43.9     +2.3    +26.0
+unit 2 rclk  -60.0   541.1   -61.2   303.6   -38.4   +83.8   +15.2     +68.6   +122.5
+unit 2 wclk  0.0     589.4   -12.9   324.9   -17.1   +49.8   +58.4     -8.5    +21.5
+unit 3 rclk  -60.0   544.8   -57.5   304.8   -37.2   +19.2   -45.6     +64.8   +118.4
+unit 3 wclk  0.0     589.5   -12.9   325.1   -17.0   +19.2   +27.6     -8.4    +25.5
+unit 4 rclk  -60.0   542.2   -60.1   298.8   -43.2   +33.1   -35.6     +68.8   +89.9
+unit 4 wclk  0.0     608.5   +6.2    355.3   +13.3   +25.3   +16.9     +8.4    +27.5
+unit 5 rclk  -60.0   546.8   -55.5   301.8   -40.3   +23.2   -40.6     +63.8   +89.2
+unit 5 wclk  0.0     608.5   +6.2    354.2   +12.1   +23.2   +15.2     +8.0    +27.6
+unit 6 rclk  -60.0   539.9   -62.4   300.2   -41.8   +58.6   -11.2     +69.7   +86.8
+unit 6 wclk  0.0     604.2   +1.9    353.7   +11.6   +58.6   +54.4     +4.2    +27.0
+unit 7 rclk  -60.0   541.5   -60.8   300.9   -41.2   +50.5   -16.7     +67.2   +88.8
+unit 7 wclk  0.0     606.3   +4.0    353.2   +11.2   +50.5   +44.5     +6.0    +27.2
 ===========  ======  ======  ======  ======  ======  ======  ========  ======  =======
 
 The worst slack on either side of each sink, with the derate on the unshared clock paths:
@@ -134,31 +135,31 @@ u_sram_low wclk   +567.6    26.8    +81.8    26.8    +12.0    13.5
 ===========  ========  ======  =======  ======  =======  ======
 Top sink     Setup SS  Credit  Hold SS  Credit  Hold FF  Credit
 ===========  ========  ======  =======  ======  =======  ======
-unit 0 rclk  +31.7     57.0    +139.7   43.9    +124.8   17.7
-unit 0 wclk  +21.9     43.9    +83.4    43.9    +21.7    24.1
-unit 1 rclk  +43.3     33.6    +125.5   55.0    +124.4   17.7
-unit 1 wclk  +49.4     55.0    +89.6    43.9    +24.5    36.0
-unit 2 rclk  +52.0     43.9    +132.1   43.9    +121.2   17.7
-unit 2 wclk  +43.9     43.9    +92.5    43.9    +22.5    38.0
-unit 3 rclk  +25.8     43.9    +139.5   43.9    +116.5   17.7
-unit 3 wclk  +25.8     43.9    +95.9    67.0    +22.4    38.0
-unit 4 rclk  +22.0     14.9    +71.5    14.9    +83.6    8.6
-unit 4 wclk  +22.0     14.9    +92.5    14.9    +22.7    31.6
-unit 5 rclk  +41.8     14.9    +61.7    14.9    +83.1    8.6
-unit 5 wclk  +21.2     54.9    +95.3    14.9    +29.3    31.6
-unit 6 rclk  +22.9     14.9    +78.2    14.9    +83.8    8.6
-unit 6 wclk  +21.3     54.9    +100.0   14.9    +31.3    31.6
-unit 7 rclk  +21.2     14.9    +103.9   14.9    +85.1    8.6
-unit 7 wclk  +21.2     14.9    +103.9   14.9    +27.8    31.6
+unit 0 rclk  +56.1     56.2    +132.0   56.2    +128.3   16.5
+unit 0 wclk  +26.4     42.8    +89.1    42.8    +17.3    23.9
+unit 1 rclk  +53.6     53.6    +136.0   53.6    +132.6   31.4
+unit 1 wclk  +46.2     42.8    +102.9   42.8    +26.0    36.7
+unit 2 rclk  +83.8     42.8    +128.7   42.8    +122.5   16.5
+unit 2 wclk  +49.8     42.8    +95.8    66.6    +21.5    23.9
+unit 3 rclk  +19.2     42.8    +149.9   53.6    +118.4   16.5
+unit 3 wclk  +19.2     42.8    +99.4    60.5    +25.5    34.9
+unit 4 rclk  +33.1     12.5    +85.8    12.5    +89.9    6.6
+unit 4 wclk  +25.3     55.7    +96.9    12.5    +27.5    31.5
+unit 5 rclk  +23.2     12.5    +87.4    12.5    +89.2    6.6
+unit 5 wclk  +23.2     12.5    +87.4    12.5    +27.6    31.5
+unit 6 rclk  +58.6     12.5    +67.8    12.5    +86.8    6.6
+unit 6 wclk  +58.6     12.5    +79.3    12.5    +27.0    31.5
+unit 7 rclk  +50.5     12.5    +81.0    12.5    +88.8    6.6
+unit 7 wclk  +50.5     12.5    +81.0    12.5    +27.2    31.5
 ===========  ========  ======  =======  ======  =======  ======
 
 Both levels meet their schedule, and ``make schedule`` passed on these layouts. The read clocks
-stand 101.0 and 102.6 ps ahead of balanced latency in the partition and 55.9 to 61.6 ps ahead at
-the top, each within 4.1 ps of its target at SS. The top's write clocks lie within 4.2 ps of
-balanced latency at SS except those of units 2 and 3, which stand 13.5 and 13.4 ps ahead, within
-the 15 ps allowed. At FF the top's write clocks stand from 19.7 ps ahead to 29.1 ps behind it.
-At balanced latency the read clocks of all eight units would miss setup by 11.5 to 47.4 ps,
-while those of the partition would keep 26.2 and 3.2 ps.
+stand 101.0 and 102.6 ps ahead of balanced latency in the partition and 55.5 to 62.4 ps ahead at
+the top, each within 4.5 ps of its target at SS. The top's write clocks lie within 6.2 ps of
+balanced latency at SS except those of units 2 and 3, which stand 12.9 ps ahead, within the
+15 ps allowed. At FF the top's write clocks stand from 17.1 ps ahead to 13.3 ps behind it. At
+balanced latency the read clocks of seven units would miss setup by 10.1 to 45.6 ps (unit 2
+would keep 15.2 ps), while those of the partition would keep 26.2 and 3.2 ps.
 
 Hold-buffer shares
 ------------------
@@ -184,11 +185,11 @@ The figures come from the same databases as the schedule, and the check passed a
 Level          Hold buffers  Area       Cell area    Share  Limit      Other delay cells
 =============  ============  =========  ===========  =====  =========  =================
 emi_port       2,677         178.6 um²  4,674.8 um²  3.82%  under 8%   212, 0.30%
-sausalito_emi  5,400         360.7 um²  4,785.0 um²  7.54%  under 10%  668, 0.82%
+sausalito_emi  5,518         369.1 um²  4,505.3 um²  8.19%  under 10%  591, 0.78%
 =============  ============  =========  ===========  =====  =========  =================
 
 In the partition the hold buffers are 1,906 HB1xp67, 354 HB3xp67, 197 HB4xp67, 195 HB2xp67 and
-25 buffers. At the top they are 3,404 HB1xp67, 733 HB2xp67, 693 HB3xp67, 171 HB4xp67 and 399
+25 buffers. At the top they are 3,410 HB1xp67, 996 HB2xp67, 769 HB3xp67, 174 HB4xp67 and 169
 buffers.
 
 Clock latency
@@ -213,14 +214,14 @@ Level          Clock     Sinks                Count   SS                     FF
 emi_port       clk_core  flip-flops           5,726   337.8, 342.7, 350.8    173.6, 178.7, 186.5
 emi_port       clk_core  register-file pins   4       240.1, 292.1, 344.2    121.4, 154.7, 189.6
 emi_port       clk_tm    flip-flops           2,270   189.2, 196.2, 201.0    99.0, 102.6, 109.2
-sausalito_emi  clk_core  flip-flops           3,176   581.4, 596.7, 651.2    319.7, 338.8, 399.5
-sausalito_emi  clk_core  register-file pins   16      535.1, 566.1, 601.0    295.3, 323.2, 367.9
-sausalito_emi  clk_core  partition pins       8       244.7, 250.5, 253.9    142.2, 148.1, 151.6
-sausalito_emi  clk_core  through partitions   8       466.0 to 631.8         253.1 to 353.4
-sausalito_emi  clk_tm    flip-flops           16      458.6, 465.2, 475.0    260.1, 262.0, 266.6
-sausalito_emi  clk_tm    partition pins       8       262.9, 265.7, 268.0    150.8, 153.5, 155.7
-sausalito_emi  clk_tm    through partitions   8       418.9 to 486.3         232.7 to 275.1
-sausalito_emi  clk_cfg   flip-flops           88      119.8, 120.7, 121.6    59.9, 61.7, 64.4
+sausalito_emi  clk_core  flip-flops           3,176   584.3, 602.3, 636.1    327.3, 342.0, 379.1
+sausalito_emi  clk_core  register-file pins   16      539.9, 571.9, 608.5    297.0, 321.4, 355.3
+sausalito_emi  clk_core  partition pins       8       250.9, 256.8, 259.9    140.6, 146.7, 150.2
+sausalito_emi  clk_core  through partitions   8       472.9 to 637.7         252.2 to 351.6
+sausalito_emi  clk_tm    flip-flops           16      452.2, 460.5, 468.5    255.7, 258.7, 262.4
+sausalito_emi  clk_tm    partition pins       8       261.5, 263.3, 266.5    150.1, 152.0, 154.8
+sausalito_emi  clk_tm    through partitions   8       417.6 to 484.7         232.1 to 274.1
+sausalito_emi  clk_cfg   flip-flops           88      120.0, 121.2, 122.2    60.4, 62.2, 64.7
 =============  ========  ===================  ======  =====================  =====================
 
 On clk_core the earliest sink through a partition is a scoreboard read clock. Both ends carry

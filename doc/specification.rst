@@ -1070,8 +1070,15 @@ nets. Free tracks beside a macro come to 1,388 at 50.22 um and rise by 56.4 for
 each micron of spine, so 70% of them needs a spine of 61.29 um (227 rows),
 where the cut uses 69% (M2 75%, M4 69%, M6 65%). The die is therefore 568.40 um
 by 207.63 um, with partitions of 133.38 um by 66.69 um, channels of 8.75 um and
-a north margin of 8.64 um for the traffic manager's input buffers. The runs are
-recorded in the run record Spine demand at global route.
+a north margin of 8.64 um for the traffic manager's input buffers. Synthesis
+also selects each bit of the telemetry access word among all eight units in
+one tree, which sent the read words of the four east units along the spine
+and brought the worst gcell column beside the first east macro to 71.0% on the
+routed top. After placement the flow therefore rebuilds each bit as one
+selection among the four units of each end, beside them, and one gate at the
+register that joins the two ends, with every other cell left in place. That
+column then carries 61.0%. The runs are recorded in the run record Spine
+demand at global route.
 
 As built, the width is a 4.32 um margin, four partitions of 133.38 um with three
 channels of 8.75 um, and 4.32 um at the east edge (568.40 um). The height is the

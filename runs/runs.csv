@@ -124,3 +124,11 @@ ci-12,both,test,,,,,,,f37141e,make test on a clean clone with an empty HOME; 13 
 model-3,both,model,,,,,,,c1a9913,make model: link 2294296 states in 46 s and telemetry 6182208 states in 67 s; No error found; 1 min 59 s in all
 spine-6,sausalito_emi,final,0.0275,0.0,0.0099,,0,,c1a9913,scratch attempt: access word rebuilt after global placement with earlier cells held; spine demand 61.0% and 0 of 11 cuts failed; final setup +27.5 ps; top flops 608.5 ps (insertion FAIL); flat timing FF hold -8.7 ps at prs_data[318]; not taken into the flow
 ci-13,both,test,,,,,,,d25351f,make test on a clean clone with an empty HOME; 13 of 13 in 15 minutes
+spine-7,sausalito_emi,final,0.0063,0.0,0.0112,,0,4470.0,c1a9913,scratch fourth attempt on the third's global route: register chain fitted to its mean lead over both corners; top flops 589.8 ps; figures pass; flat func SS rin crossing FAIL (8 pin edges uncovered); flat FF pass; not taken
+spine-8,sausalito_emi,final,0.0014,0.0,0.0104,,0,4503.2,c1a9913,scratch fourth attempt: chain fitted at SS with the finer pad step and input budgets lowered by the FF lead for the routed repair; top flops 602.1 ps; flat FF pass; flat func SS rin crossing FAIL by under 0.1 ps on one pin edge
+spine-9,sausalito_emi,final,0.0133,0.0,0.0103,,0,4503.5,c1a9913,scratch fourth attempt: and routed repair setup margin 8.2 ps (largest partition-to-top mean difference); figures 0 failed; flat 47/24/8/7 passed; spine demand 61.0% 0 of 11 failed; schedule and hold share pass (8.19%); taken into the flow at d76bf96 and 6b4cf1f
+spine-10,sausalito_emi,signoff,0.0124,0.0,0.0099,,0,4505.3,3d53888,scratch rebuild at 4 threads with the cells named apart from their nets and the clk_tm input budgets 17 ps tighter for the routed repair; flow setup +10.7 ps; tm_desc_data[689] +37.7 ps in the flow; sign-off with --record after the partition's own sign-off: SIGNOFF PASS 28 checks; figures written to runs/signoff.csv at f5f212c
+release-10,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,eb3fdc2,first release run of release 1.5; clean make signoff beside the locked limits; SIGNOFF PASS 29 checks; final.def SHA-256 ba50738a
+release-10,sausalito_emi,signoff,-0.0019,0.0,0.0098,232 edges over adjusted capacity at global route (0 over tracks),0,4503.5,eb3fdc2,first release run of release 1.5; SIGNOFF FAIL: netlist reader rejected cells named like their nets (gatesim equiv rtl structure crossings power ir); 238 nets without parasitics; setup -1.9 ps at tm_desc_data[689]; record figures of release 1.4; spine demand 61.0% pass; flat timing pass; stopped after sim-xcheck
+release-11,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,f5f212c,release run of release 1.5; clean make signoff beside the locked limits; SIGNOFF PASS 29 checks with lock and record; final.def SHA-256 ba50738a
+release-11,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,f5f212c,release run of release 1.5; SIGNOFF PASS 30 checks with lock and record; final.def SHA-256 6c812d05; spine demand 61.0% 0 of 11 cuts failed; flat timing 47/24/8/7 passed; 21 of 21 steps in 71 minutes; top scan shift 53 chains 13568 bits 0 wrong; hand-off check 252 passed

@@ -359,7 +359,109 @@ The later capture clock cost the parser's input register hold in flat timing at 
 the top's own hold is +9.9 ps. Sign-off, the schedule, the scan shift, GDS and the hand-off
 were not run on this layout.
 
-Three different attempts have now removed the miss and each lost a target elsewhere: setup
-after the placement moved (first), setup through a wider clock tree (second), and the top's
-insertion and a flat hold path through the routed tuning (third). The released layout, at
-71.0%, stays the delivered one, and the miss stays in the pending list with that figure.
+Three different attempts removed the miss and each lost a target elsewhere: setup after the
+placement moved (first), setup through a wider clock tree (second), and the top's insertion and
+a flat hold path through the routed tuning (third). Release 1.4 delivered the layout at 71.0%
+with the miss in the pending list.
+
+Fourth attempt: the third with the routed tuning and repair fixed
+-----------------------------------------------------------------
+
+The fourth attempt kept the third one's netlist, placement, clock tree and global route, which
+the runs below share, and went after the two misses that it left. Each run redid the top's
+detailed route, routed tuning, routed repair and final stage at 4 threads, in a scratch copy.
+
+Cause of the insertion miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed tuning's last round fits the register chain's last two buffers, and takes the last
+pad off only where the best cells leave the registers late by more than half that pad's delay.
+On the third layout they stood 7.7 ps late at the best cells with a pad of about 20 ps, so the
+pad stayed and the registers ended at 608 ps. The round now also takes the pad off where the
+best cells miss by more than its 3 ps settling band, a pass remains to fit the rest of the
+chain, and the registers then stand early by less than half the fit's reach (30 ps). In the
+second pass it took the pad off at 6.5 ps late, and the third pass fitted the chain to within
+1.6 ps of the partitions' flops::
+
+   tune: clk_core_registers_pad3 off, the registers 6.5 ps late at the best cells
+   tune: registers at 582.4 to 625.6 ps, mean 599.1 ps, partition flops at 599.4 ps
+
+Cause of the flat hold miss
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing counts the top's inputs from the reference register of the whole hierarchy, whose
+mean the partitions' flops set, and the top's own timing counts them from a register of the
+top. The top's register tree and the partitions' clock paths scale differently between the
+corners: with both levels at one mean at SS, the top's flops stood 10 to 18 ps after the
+hierarchy's mean at FF in these runs (clock lines of flat timing), so an input hold path that
+the top's own repair meets by its 10 ps margin misses in flat timing by the rest. On the third
+layout the top led by 18.4 ps at FF, and ``prs_data[318]`` missed by 8.7 ps.
+
+A first variant fitted the chain to the mean of its lead over the partitions' flops at SS and
+at FF instead. The cell that met that mean put the top's flops 10.3 ps before the hierarchy at
+SS and 10.2 ps after it at FF. The flat hold passed, but one crossing failed at SS. Flat timing
+counts each side's share of a path across the partition edge from its own level's mean, so a
+path from the top into a partition whose flops stand later than the top's needs that
+difference as slack, and 8 pin edges of the rin broadcast had less (worst path +6.3 ps)::
+
+   crossing     FAIL rin_* in clk_core setup: worst path +6.3 ps, ... 1919 pin edges over the split, 1911 covered by the other side
+
+The chain was therefore fitted at SS again, as in the released flow, and the routed repair was
+given the hierarchy's reference instead. For the repair only, each input's hold budget is
+lowered by the lead of its reference register over the partitions' flops at FF (16.9 ps for
+clk_core, 6.3 ps for clk_tm) and its setup budget raised by any lag at SS (none), in the same
+way as the output budgets were already grown by their clock credit (run record Output budgets
+of the top in flat timing). Sign-off and the reports keep the constraints as written. The flat
+hold then passed, but the rin crossing failed on one pin edge by less than 0.1 ps: the top's
+own setup had ended at +1.4 ps, and the flops of the partition ``u_port7`` stand 1.6 ps after the
+top's (603.7 against 602.1 ps). The routed repair's setup margin is now the largest difference between a partition's
+flops and the top's mean at SS (8.2 ps on this layout), which is what the crossing check needs.
+
+==================================  ==============  ==============  ==============  ==============
+Built at 4 threads, routed again    Third attempt   Both corners    Input budgets   And setup
+                                                                                    margin
+==================================  ==============  ==============  ==============  ==============
+top's flops, mean at SS and FF      608.5, 346.6    589.8, 337.3    602.1, 341.9    602.1, 341.9
+hierarchy's mean at SS and FF       601.9, 328.2    600.1, 327.1    601.1, 327.5    601.0, 327.5
+figures check                       1 failed        0 failed        0 failed        0 failed
+final setup (top's own report)      +27.5 ps        +6.3 ps         +1.4 ps         +13.3 ps
+final hold at FF                    +9.9 ps         +11.2 ps        +10.4 ps        +10.3 ps
+hold-buffer share                   4.50%           7.48%           8.20%           8.19%
+flat timing, func SS                1 failed        1 failed        1 failed        0 of 47 failed
+flat timing, func FF                1 failed        0 failed        0 failed        0 of 24 failed
+flat timing, shift SS and FF        0, 1 failed     0, 0 failed     0, 0 failed     0, 0 failed
+==================================  ==============  ==============  ==============  ==============
+
+On the last run the spine demand check gave 61.0% at the worst cut (x = 497.32 um, beside the
+first east macro) and 0 of 11 cuts failed; the floorplan and scan check, ``make schedule`` and
+``make hold-share`` passed, with every register file's clock within 15 ps of its target. The
+flat setup WNS is +7.9 ps at ``mac_credit[7]``, and the rin crossing's worst path +13.6 ps.
+The hold buffers grew from 4.50% to 8.19% of the top's cell area, under its 10%. The share
+rose to 7.48% in the first variant, whose top launches the rin broadcast into the partitions
+9.3 ps earlier at FF than the third layout's, and to 8.20% with the lowered input hold budgets.
+The released layout, with its top at 338.8 ps at FF, has 7.54%.
+
+The rebuild and both changes went into the flow (commits d76bf96 and 6b4cf1f). The first
+release run on them, of commit eb3fdc2, passed the spine demand check at 61.0% and flat timing,
+but the top's sign-off failed on two faults that the flow's own checks had not shown: each new
+cell of the rebuild had its output net's name, which sign-off's netlist reader rejects, and an
+input path of clk_tm met by 13.3 ps in the flow's timing missed by 1.9 ps in sign-off's, which
+counted the input budgets from a register about 17 ps later. The cells
+now take a suffix, and the routed repair counts the clk_tm input budgets 17 ps tighter. A
+clock's input hold budgets are now lowered only where its lead at FF is larger than the
+repair's 10 ps hold margin, which covers a smaller one, so clk_tm's 6.3 ps no longer lowers
+them. A scratch rebuild with these changes passed the top's sign-off (SIGNOFF PASS, 28 checks,
+after the partition's own sign-off of the same build), and its figures were recorded for the
+record check. The run record Release run of release 1.5 gives both release runs.
+
+Result
+~~~~~~
+
+The release run of release 1.5 (commit f5f212c) built the same top from a clean checkout, with
+the final DEF of the scratch rebuild, and its spine demand check passed::
+
+   cut          pass x 497.32 um, beside u_telemetry.g_unit[4].u_unit.u_sram.u_macro, 1239 nets on 2031 free tracks, 61.0%, under 70%
+   0 of 11 cuts failed
+
+Both levels' sign-off gave SIGNOFF PASS and every step of ``make signoff`` passed, so the spine
+demand is closed and leaves the pending list.

@@ -16,38 +16,38 @@ are 24 SRAMs (two per partition, eight at the top).
 ![Floorplan of the routed top: eight partitions in two rows beside the spine, the register files in the spine, and the clock trees](doc/images/sausalito_emi_floorplan.png)
 
 The picture is drawn by `make pictures` (`flow/common/floorplan_picture.py`) from the final DEF
-of the routed top in the release run of commit 177b7a3. The partition's picture is
+of the routed top in the release run of commit f5f212c. The partition's picture is
 `doc/images/emi_port_floorplan.png`.
 
 ## Targets and results
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
-commit 177b7a3 with an empty build folder (23:27 to 00:33 UTC on 2026-12-22 and 23, run record
-Release run of release 1.4 in `runs/`). Later commits change documents, records and comments,
-and add the scripts of `tests/cases/` with the `make router-NAME` target that runs their router
-scripts, which no step of the release run uses. The layouts are those of releases 1.1 to 1.3: both final DEFs are the same, byte for
-byte. Sign-off's figures are from its whole run of each level, the flow's from the final stage,
-the others from the project's checks named in brackets. Figures that rest on the register
-file's typical-only model are estimates.
+commit f5f212c with an empty build folder (05:26 to 06:37 UTC on 2026-12-23, run record Release run of release 1.5 in
+`runs/`). Later commits change documents, records and one comment of the top's route script,
+after which a rebuild of the top's route stage wrote the same database. The partition's layout is that of
+releases 1.1 to 1.4, its final DEF the same byte for byte, and the top's is new. Sign-off's
+figures are from its whole run of each level, the flow's from the final stage, the others from
+the project's checks named in brackets. Figures that rest on the register file's typical-only
+model are estimates.
 
 | Target | Specification | Partition (`emi_port`) | Top (`sausalito_emi`) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS**, 29 checks | **SIGNOFF PASS**, 30 checks |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +6.7 ps (shift +88.4 ps) |
-| Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +12.3 ps at FF, +35.9 ps at SS |
-| Flat timing across the hierarchy | every path across the partition edge met and reported against its split (review row R9) | | setup +20.4 ps at SS, hold +6.6 ps at FF; at 4,644 pin edges at SS one side takes more than its split, covered by the other side's slack (flat timing; review rows R53 to R55, open) |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | no negative slack | +22.9 ps (shift +203.0 ps) | +12.4 ps (shift +107.2 ps) |
+| Hold at SS and FF, 8 ps | no negative slack | +6.6 ps at FF, +27.9 ps at SS | +9.9 ps at FF, +29.4 ps at SS |
+| Flat timing across the hierarchy | every path across the partition edge met and reported against its split (review row R9) | | setup +9.5 ps at SS, hold +6.6 ps at FF; at 4,836 pin edges at SS one side takes more than its split, covered by the other side's slack (flat timing; review rows R53 to R55, open) |
 | Throughput, all ports loaded | 1000 regions per 1000 cycles | 1000 (bench) | 1000 (bench) |
 | Outline | partition 2:1 at 56%; die area goals 8,900 and 118,100 um2 | 133.38 x 66.69 um, 8,895.1 um2, 55.9% at the floorplan | 568.40 x 207.63 um, 118,017.7 um2, channels 8.75 um (floorplan check) |
-| Cells | about 225,000 placed; planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 37,179 placed; 240,963 placed over both levels |
-| clk_core insertion | 350 ps in a partition, 595 ps from the top's root, within 10 ps | 342.7 ps mean (figures check) | top flops 596.7 ps; partition pins 244.7 to 253.9 ps for their share of 252.3 ps (figures check); partition flops 587.9 to 598.2 ps (flat timing) |
-| clk_core spread | 80 ps; 100 ps across | 13.0 ps | 69.7 ps across the hierarchy at SS, 83.1 ps at FF (flat timing) |
-| Skew schedule | offsets within 120 ps, each within 15 ps of its target at SS | read clocks -102.6 and -101.0 ps for -100 | read clocks -55.9 to -61.6 ps for -60, write clocks -13.5 to +4.2 ps for 0 (schedule) |
-| Hold buffers | under 8% / 10% of cell area | 3.82% (hold share) | 7.54% (hold share) |
-| SLVT cells | at most 32% | 0.13% | 1.62% |
-| Static IR drop | 1.0% / 2.0% of the 3% per rail, the top fed from 44 bumps a rail on a 50 um grid, each a 12 um pad | 0.34% (over its M6 pins) | 1.59% on VDD, 1.65% on VSS; 1.93% and 1.99% with the partition's |
-| Power at TT | | 22.4 mW, of which 14.0 mW in the two register files | 252.9 mW, of which 235.1 mW in the partitions and register files |
+| Cells | about 225,000 placed; planned 26,000 / 17,000 | 20,064 at synthesis, 25,473 placed | 10,801 at synthesis, 36,173 placed; 239,957 placed over both levels |
+| clk_core insertion | 350 ps in a partition, 595 ps from the top's root, within 10 ps | 342.7 ps mean (figures check) | top flops 602.3 ps; partition pins 250.9 to 259.9 ps for their share of 252.3 ps (figures check); partition flops 594.8 to 604.0 ps (flat timing) |
+| clk_core spread | 80 ps; 100 ps across | 13.0 ps | 51.8 ps across the hierarchy at SS, 64.1 ps at FF (flat timing) |
+| Skew schedule | offsets within 120 ps, each within 15 ps of its target at SS | read clocks -102.6 and -101.0 ps for -100 | read clocks -55.5 to -62.4 ps for -60, write clocks -12.9 to +6.2 ps for 0 (schedule) |
+| Hold buffers | under 8% / 10% of cell area | 3.82% (hold share) | 8.19% (hold share) |
+| SLVT cells | at most 32% | 0.13% | 1.87% |
+| Static IR drop | 1.0% / 2.0% of the 3% per rail, the top fed from 44 bumps a rail on a 50 um grid, each a 12 um pad | 0.34% (over its M6 pins) | 1.59% on VDD, 1.66% on VSS; 1.93% and 2.00% with the partition's |
+| Power at TT | | 22.4 mW, of which 14.0 mW in the two register files | 252.3 mW, of which 235.1 mW in the partitions and register files |
 | Router markers, DRC, LVS | none | 0, pass, pass | 0, pass, pass |
-| Spine demand at global route | under 70% of the free tracks beside the spine's macros (review row R4) | | **missed**: 71.0% in the worst gcell column beside the first east macro, 69.5% in its middle (spine demand) |
+| Spine demand at global route | under 70% of the free tracks beside the spine's macros (review row R4) | | 61.0% in the worst gcell column beside the first east macro, 0 of 11 cuts over (spine demand) |
 | Mutants | 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (29 and 18 by the design's own bench alone, which binds at a release) | 30 of 30, 19 of 20 |
 | Gate-level runs | every run from random starts | 24 of 24 | 24 of 24 |
 | Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% |
@@ -66,31 +66,31 @@ as their LEF pins, and the kit has no antenna rules.
 
 ## Status
 
-The block is **not signed off**. In the release run the sign-off of both levels gave SIGNOFF PASS
-(29 checks in the partition, 30 at the top, the locked limits, the record of its figures and the
-die area goals among them), and 18 of the 19 steps of `make signoff` passed. The step that
-failed is the project's spine demand check of review row R4: beside the first east telemetry
-macro the top's global route uses 71.0% of the free horizontal tracks in the worst gcell
-column, against the review's 70%. The miss stands in `signoff/pending`. The same layout routes
-with no router violations and passes DRC. Three different attempts to remove it passed the
-check and each lost a target elsewhere, so none was taken (run record Spine demand at global
-route). Selecting the access word at each end of the spine left the top's final setup at
--12.9 ps (+9.6 ps in the same flow without it). Holding the parser's enable logic beside its
-clock gates as well widened the top's clock tree and left the global route at -77.3 and
--112.4 ps, against the release's -27.1 ps. Rebuilding the access word after placement, with
-every other cell held, gave +27.5 ps of setup, but the routed clock tuning left the top's flops
-at 608.5 ps, beyond the 595 ps and its 10 ps, and a flat hold path at FF at -8.7 ps. The
-released layout therefore stays the delivered one, with the miss at its figure.
+The block is **signed off**. In the release run both levels gave SIGNOFF PASS (29 checks in
+the partition, 30 at the top, the locked limits, the record of their figures and the die
+area goals among them), and every one of the 21 steps of `make signoff` passed. `signoff/pending`
+is empty.
 
-Release 1.4 (tag `v1.4`, release note Sausalito-EMI release 1.4 in `doc/`) is this state. The
-top's static IR drop holds only with the chip's bumps on pads as the specification states them
-(integration notes, section Power): with one 2 um point a bump it reads 2.11% on VDD against
-2.0%.
+Release 1.5 (tag `v1.5`, release note Sausalito-EMI release 1.5 in `doc/`) is this state. It
+closes the spine demand of review row R4, which release 1.4 missed at 71.0%: the top's placement
+now selects the telemetry access word among the four units of each end of the spine, so that
+one word per end runs along it, and the worst gcell column beside the first east macro carries
+61.0% of its free tracks. Three earlier attempts had each lost a target elsewhere. The fourth
+kept the third one's rebuild, gave the routed clock tuning finer steps, and gave the routed
+repair the reference that flat timing counts the top's inputs and crossings from (run record
+Spine demand at global route). The first release run on it failed the top's sign-off on a
+netlist name clash and a 1.9 ps setup miss that sign-off found on a clk_tm input,
+and both were fixed before this run (run record Release run of release 1.5; review rows R57 and
+R58). The top's static IR drop holds only with the chip's bumps on pads as the specification
+states them (integration notes, section Power): with one 2 um point a bump it reads 2.11% on
+VDD against 2.0%.
 
 Closed:
 
-- the specification, interface and review table (R1 to R56, every row with its fix, its record
-  or its reason for none, with R4 and R53 to R55 open below);
+- the specification, interface and review table (R1 to R58, every row with its fix, its record
+  or its reason for none, with R53 to R55 open below);
+- the spine demand of review row R4, 61.0% at the worst cut (run record Spine demand at global
+  route);
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
   model and the partition's link bench, passing in both simulators, at gate level and against
   the mutants of both levels; the two surviving mutants change no output of their level (run
@@ -108,24 +108,24 @@ Closed:
   of the top through every chain);
 - the partition's abstract, with every internal wire inside a pin window covered;
 - flat timing across the hierarchy in both modes at SS and FF, with every path across the
-  partition edge met as a whole;
+  partition edge met as a whole and every pin edge within the period when each side is counted
+  from its own level's mean clock;
 - the skew schedule, hold-buffer shares and clock latencies, stand-alone hand-off constraints
   and their check, the floorplan pictures and the integration notes;
 - the top's static IR drop from the chip's bump pads;
 - the shift mode timed at every register in the project's own sessions (run record Clock gate
   model for the shift-mode sessions);
 - the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
-  the hooks of `tools/`, after which the release run built both levels to the same final DEFs;
-- CI (`make test`, 13 of 13 steps in 15 minutes on clean clones of commits f37141e and d25351f,
-  with an empty HOME).
+  the hooks of `tools/`;
+- CI (`make test`, CI_RESULT, with an empty HOME).
 
 Open:
 
-- The spine demand beside the first east macro (above), in `signoff/pending`.
 - Each side's share of the split of a path across the partition edge is not met on its own. On
   the chained outputs, the descriptor inputs, the broadcasts and the partitions' clk_core scan
-  outputs the top takes up to 195 ps more than its share, and the paths meet only because the
-  partition reaches its pins well inside its own (review rows R53 to R55). A partition laid out
+  outputs the top takes up to 271 ps more than its share (the rin broadcast, 721.4 of 450 ps),
+  and the paths meet only because the partition reaches its pins well inside its own (review
+  rows R53 to R55). A partition laid out
   again to its own budgets would need flat timing across the hierarchy again, and its own
   sign-off would not show the miss.
 - The committed constraints count output budgets from the register nearest the mean clock
@@ -137,14 +137,20 @@ Open:
   the IR drop rest on its typical power and the limits' 1.5 mW.
 - The hand-off constraints count their port budgets from reference registers found on the
   hand-off's own SPEF. On the SPEF of sign-off's run the procedures find registers whose
-  arrivals differ by up to 2.8 ps in the partition and 8.0 ps at the top. The hand-off
+  arrivals differ by up to 2.8 ps in the partition and 5.0 ps at the top. The hand-off
   constraints are met on that SPEF.
 - The hand-off's shift constraints time the registers behind clock gates only with a clock gate
   model like the project's. A chip team that reads them in OpenSTA with the kit's Liberty as it
   is leaves those registers untimed. Each shift file and each level's hand-off README say so.
-- The top's clk_core spread is 69.7 ps at SS and 83.1 ps at FF across the hierarchy, within the
+- The top's clk_core spread is 51.8 ps at SS and 64.1 ps at FF across the hierarchy, within the
   100 ps allowed. Its latest flops are the telemetry registers at the east end of the spine,
-  later than every partition flop.
+  later than every partition flop. At FF the top's flops stand 14.5 ps after the mean of both
+  levels, because its register tree and the partitions' clock paths scale differently between
+  the corners; the routed repair meets the top's input hold from both means.
+- The routed repair counts the clk_tm input budgets 17 ps tighter, because sign-off's timing
+  counted them on one layout from a register 17 ps later than the flow's, about 10 ps of it from
+  its extraction of the same branch and the rest from its choice among the top's 16 clk_tm
+  registers (review row R58). The figure was measured once and is not derived.
 - The top's static IR drop holds only with the chip's bumps on pads as the specification states
   them (above).
 
@@ -169,17 +175,18 @@ partition's timing views, so CI also builds the partition through routing to its
 ends with the count of passed and failed steps.
 
 `make signoff` builds every level from the checkout to GDS and runs, in turn and to the end: the
-partition's whole sign-off, its figures check, abstract check and scan shift; the check that the
-top's committed feed points are those of its layout (`make bumps-check`); the top's whole
-sign-off, figures check, floorplan and scan check, spine demand and scan shift through all its
+equivalence of the placed partition with its RTL, the partition's whole sign-off, its figures check, abstract check and scan shift; the check that the
+top's committed feed points are those of its layout (`make bumps-check`); the equivalence of
+the placed top, whose placement selects the telemetry access word again, with its RTL; the
+top's whole sign-off, figures check, floorplan and scan check, spine demand and scan shift through all its
 chains; flat timing across the hierarchy; the skew schedule, the hold-buffer shares and the
 clock latencies; the four-state run; the hand-off and its check; the shift coverage check; and
 the floorplan pictures. Each whole sign-off compares its main figures with `runs/signoff.csv`,
 which `make record-LEVEL` writes after a change that moves them. The sign-off compares the
 locked limits only where the checkout has them beside it, so a clone outside the project's own
 folder shows the lock check as not applicable. At 8 threads `make signoff` took 1 h 36 min alone
-(release 1.0) on the first machine, and 1 h 1 min to 1 h 6 min on the 15-core machine of the
-release runs of releases 1.2 to 1.4 (1 h 6 min for release 1.4).
+(release 1.0) on the first machine, and 1 h 1 min to 1 h 11 min on the 15-core machine of the
+release runs of releases 1.2 to 1.5 (1 h 11 min for release 1.5).
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
