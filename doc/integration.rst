@@ -597,19 +597,19 @@ run.
      - 2.0%
      - 14 mV
      - 1.59% (11.1 mV), at register file u_telemetry.g_unit[7]
-     - 1.65% (11.6 mV), at register file u_telemetry.g_unit[0]
+     - 1.66% (11.6 mV), at register file u_telemetry.g_unit[0]
    * - both
      - 3%
      - 21 mV
      - 1.93% (13.5 mV)
-     - 1.99% (14.0 mV)
+     - 2.00% (14.0 mV)
 
 The worst drops of the top are at the register files at the two ends of the
 spine, 27 um beyond the last column of bumps. Judged with one 2 um point a bump
-on the nearest strap instead of a pad, the same layout read 2.11% on VDD and
+on the nearest strap instead of a pad, the layout of release 1.4 read 2.11% on VDD and
 1.88% on VSS (run record Static IR drop of the top with its bump pads), so the
 chip's pads must be as large as stated above. In the release run the top drew
-252.9 mW at TT in the workload, with each partition counted at the 22.4 mW that
+252.3 mW at TT in the workload, with each partition counted at the 22.4 mW that
 the partition drew in the same workload in its own run.
 
 Scan
@@ -796,7 +796,7 @@ coverage check. The two mutants that survive change no output of their level
        +21.8 ps
    * - bump pads
      - the static IR drop holds with the bumps on pads as the specification
-       states them; with one 2 um point a bump the top reads 2.11% on VDD
+       states them; with one 2 um point a bump the top of release 1.4 read 2.11% on VDD
        against 2.0% (`Power`_)
      - the chip's bumps and package must feed the top as the pads do
 

@@ -15,7 +15,7 @@ goals among them), all 21 steps of ``make signoff`` passed, and ``signoff/pendin
 Changes since release 1.4
 -------------------------
 
-The RTL, the constraints and the partition's layout are those of release 1.4. The top's layout
+The RTL, the constraints' timing and the partition's layout are those of release 1.4. The top's layout
 is new.
 
 * After global placement the top's flow selects each bit of the telemetry access word among the
@@ -27,7 +27,7 @@ is new.
   more than the 3 ps settling band, where it waited for half a pad before, so the top's flops
   end at 602.3 ps for 595 ps within 10 ps.
 * For the routed repair only, the top's inputs are counted as flat timing counts them: clk_core's
-  hold budgets are lowered by the top's 16.9 ps lead over the partitions' flops at FF, and the
+  hold budgets are lowered by the top's 16.9 ps lead over the partitions' flops at FF, and its
   setup margin is the largest difference between a partition's flops and the top's at SS
   (8.2 ps). The clk_tm input budgets are counted 17 ps tighter, since sign-off counted them from a
   register that much later (review row R58). Sign-off and the reports keep the

@@ -137,5 +137,6 @@ steps gave on the top:
   registers up to 2.8 ps (partition) and 5.0 ps (top) from those of the hand-off.
 
 Not checked in this run: ``make test`` was not run beside it. It ran afterwards on a clean clone
-of the commit that records this run (CI_LINE). The protocol models, which stand outside the
+of commit 5b1696d, which records this run, with an empty HOME: 13 of 13 steps from 06:48 to
+07:05 UTC (run table row ci-14), with the lock check not applicable in that clone. The protocol models, which stand outside the
 release run and whose inputs did not change, were not run again.

@@ -132,3 +132,4 @@ release-10,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at
 release-10,sausalito_emi,signoff,-0.0019,0.0,0.0098,232 edges over adjusted capacity at global route (0 over tracks),0,4503.5,eb3fdc2,first release run of release 1.5; SIGNOFF FAIL: netlist reader rejected cells named like their nets (gatesim equiv rtl structure crossings power ir); 238 nets without parasitics; setup -1.9 ps at tm_desc_data[689]; record figures of release 1.4; spine demand 61.0% pass; flat timing pass; stopped after sim-xcheck
 release-11,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,f5f212c,release run of release 1.5; clean make signoff beside the locked limits; SIGNOFF PASS 29 checks with lock and record; final.def SHA-256 ba50738a
 release-11,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,f5f212c,release run of release 1.5; SIGNOFF PASS 30 checks with lock and record; final.def SHA-256 6c812d05; spine demand 61.0% 0 of 11 cuts failed; flat timing 47/24/8/7 passed; 21 of 21 steps in 71 minutes; top scan shift 53 chains 13568 bits 0 wrong; hand-off check 252 passed
+ci-14,both,test,,,,,,,5b1696d,make test on a clean clone with an empty HOME; 13 of 13 in 17 minutes

@@ -82,7 +82,7 @@ Spine demand at global route). The first release run on it failed the top's sign
 netlist name clash and a 1.9 ps setup miss that sign-off found on a clk_tm input,
 and both were fixed before this run (run record Release run of release 1.5; review rows R57 and
 R58). The top's static IR drop holds only with the chip's bumps on pads as the specification
-states them (integration notes, section Power): with one 2 um point a bump it reads 2.11% on
+states them (integration notes, section Power): with one 2 um point a bump the layout of release 1.4 read 2.11% on
 VDD against 2.0%.
 
 Closed:
@@ -117,7 +117,8 @@ Closed:
   model for the shift-mode sessions);
 - the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
   the hooks of `tools/`;
-- CI (`make test`, CI_RESULT, with an empty HOME).
+- CI (`make test`, 13 of 13 steps in 17 minutes on a clean clone of commit 5b1696d, with an
+  empty HOME).
 
 Open:
 
