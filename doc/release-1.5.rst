@@ -6,7 +6,8 @@ switch egress pipe, in ASAP7 at 1.0 GHz at SS: the top ``sausalito_emi`` with ei
 the hardened port partition ``emi_port``. It is tagged ``v1.5``. Its figures come from one
 ``make signoff`` from a clean checkout of commit f5f212c (run record Release run of release 1.5).
 The tagged commit adds to that commit documents, records and one comment of the top's route
-script, after which a rebuild of the top's route stage wrote the same database.
+script. A second ``make signoff`` from a clean checkout of the tagged commit passed every step
+and wrote the same final DEFs byte for byte and the same sign-off figures.
 
 The block is signed off. The sign-off of both levels gave SIGNOFF PASS (29 checks in the
 partition, 30 at the top, the locked limits, the record of the figures and the die area
@@ -56,7 +57,7 @@ rebuild the release with::
 
    make signoff
 
-At 8 threads on the 15-core release machine it took 1 h 11 min. The flow repeats exactly at a fixed
+At 8 threads on the 15-core release machine it took 1 h 11 min, and 58 min on the tagged commit. The flow repeats exactly at a fixed
 thread count. ``make test`` is the CI subset (13 steps).
 
 Figures

@@ -140,3 +140,41 @@ Not checked in this run: ``make test`` was not run beside it. It ran afterwards 
 of commit 5b1696d, which records this run, with an empty HOME: 13 of 13 steps from 06:48 to
 07:05 UTC (run table row ci-14), with the lock check not applicable in that clone. The protocol models, which stand outside the
 release run and whose inputs did not change, were not run again.
+
+Run of the tagged commit, commit 7b88f02
+----------------------------------------
+
+The tag ``v1.5`` stands on commit 7b88f02, which adds to commit f5f212c documents, records and
+one comment of the top's route script. One ``make signoff`` from a clean checkout of the tag,
+beside the locked limits, into an empty build folder at 8 threads, went from 07:30 to 08:28 UTC
+on 2026-12-23 (58 min), with nothing else running. The summary lines::
+
+   PASS equiv-emi_port (22 s)
+   PASS signoff-emi_port (634 s)
+       SIGNOFF PASS emi_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS figures-emi_port (3 s)
+   PASS abstract-emi_port (66 s)
+   PASS scan-shift-emi_port (1 s)
+   PASS bumps-check (389 s)
+   PASS equiv-sausalito_emi (2 s)
+   PASS signoff-sausalito_emi (962 s)
+       SIGNOFF PASS sausalito_emi: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS figures-sausalito_emi (12 s)
+   PASS check-sausalito_emi (11 s)
+   PASS spine-demand (1 s)
+   PASS scan-shift-sausalito_emi (2 s)
+   PASS flat-timing (154 s)
+   PASS schedule (19 s)
+   PASS hold-share (0 s)
+   PASS clock-latency (18 s)
+   PASS sim-xcheck (0 s)
+   PASS handoff (566 s)
+   PASS handoff-check (506 s)
+   PASS shift-coverage (95 s)
+   PASS pictures (25 s)
+   21 passed, 0 failed
+
+Both final DEFs equal those of the run of commit f5f212c byte for byte (ba50738a and
+6c812d05). Every figure of both sign-off reports is the same, apart from the simulation time,
+and the logs of the project's own steps differ only in their times and paths. The order of the
+checks in each sign-off log differs, since they run side by side.

@@ -133,3 +133,5 @@ release-10,sausalito_emi,signoff,-0.0019,0.0,0.0098,232 edges over adjusted capa
 release-11,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,f5f212c,release run of release 1.5; clean make signoff beside the locked limits; SIGNOFF PASS 29 checks with lock and record; final.def SHA-256 ba50738a
 release-11,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,f5f212c,release run of release 1.5; SIGNOFF PASS 30 checks with lock and record; final.def SHA-256 6c812d05; spine demand 61.0% 0 of 11 cuts failed; flat timing 47/24/8/7 passed; 21 of 21 steps in 71 minutes; top scan shift 53 chains 13568 bits 0 wrong; hand-off check 252 passed
 ci-14,both,test,,,,,,,5b1696d,make test on a clean clone with an empty HOME; 13 of 13 in 17 minutes
+release-12,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,7b88f02,release run of the tag v1.5; clean make signoff beside the locked limits; SIGNOFF PASS 29 checks; final.def SHA-256 ba50738a as in release-11
+release-12,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,7b88f02,release run of the tag v1.5; SIGNOFF PASS 30 checks; final.def SHA-256 6c812d05 as in release-11; sign-off figures equal to release-11; 21 of 21 steps in 58 minutes

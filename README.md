@@ -23,8 +23,10 @@ of the routed top in the release run of commit f5f212c. The partition's picture 
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
 commit f5f212c with an empty build folder (05:26 to 06:37 UTC on 2026-12-23, run record Release run of release 1.5 in
-`runs/`). Later commits change documents, records and one comment of the top's route script,
-after which a rebuild of the top's route stage wrote the same database. The partition's layout is that of
+`runs/`). Later commits change documents, records and one comment of the top's route script.
+A second `make signoff` from a clean checkout of the tagged commit 7b88f02 (07:30 to 08:28 UTC
+on 2026-12-23, same record) passed all 21 steps and wrote the same final DEFs byte for byte and the
+same sign-off figures. The partition's layout is that of
 releases 1.1 to 1.4, its final DEF the same byte for byte, and the top's is new. Sign-off's
 figures are from its whole run of each level, the flow's from the final stage, the others from
 the project's checks named in brackets. Figures that rest on the register file's typical-only
@@ -187,7 +189,7 @@ which `make record-LEVEL` writes after a change that moves them. The sign-off co
 locked limits only where the checkout has them beside it, so a clone outside the project's own
 folder shows the lock check as not applicable. At 8 threads `make signoff` took 1 h 36 min alone
 (release 1.0) on the first machine, and 1 h 1 min to 1 h 11 min on the 15-core machine of the
-release runs of releases 1.2 to 1.5 (1 h 11 min for release 1.5).
+release runs of releases 1.2 to 1.5 (1 h 11 min and 58 min for the two passing runs of release 1.5).
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
