@@ -20,7 +20,8 @@ the traffic manager's pins above their partitions) was made during floorplanning
 without a review. An independent review of it against the released layout,
 made afterwards, found R52 to R56, whose figures are those of the layout of
 releases 1.1 to 1.4. R57 and R58 were found in the top's sign-off in a release
-run of release 1.5, not by a review.
+run of release 1.5, not by a review. R59 and R60 were found in scratch simulations of
+the descriptor FIFO's reset handshake after release 1.5, not by a review.
 
 Testbench runs are named ``test=NAME``. Runs of the flow are recorded in the
 project's table of runs.
@@ -379,11 +380,11 @@ project's table of runs.
      - text
    * - R33
      - After a core reset caught the read side in READY, tm_link_up can rise
-       for one clk_tm cycle with one credit and fall, which the interface said
-       could not happen.
+       for a few clk_tm cycles with a credit in each and fall, which the
+       interface said could not happen.
      - minor
-     - The interface states the short rise and that a descriptor accepted in
-       it is lost without a count.
+     - The interface states the short rise, its length and that no descriptor
+       accepted in it reaches the scoreboard.
      - test=link_restart
    * - R34
      - tm_link_up can fall at the fourth clk_tm edge after rst_core_n is
@@ -498,9 +499,9 @@ project's table of runs.
      - STATUS bit [8+p] was described as one clk_tm cycle ahead of the pin.
        It reads the partition's tm_link_up through a two-stage synchronizer,
        so it changes at the second or third clk_core edge after the
-       partition's output, mostly after the pin, and the one-cycle rise
-       during a restart can show for one or two clk_core cycles or not at
-       all.
+       partition's output, mostly after the pin, and the short rise during a
+       restart can show for more or fewer clk_core cycles than it lasts, or
+       not at all.
      - minor
      - The interface gives that bound.
      - text
@@ -668,6 +669,33 @@ project's table of runs.
      - The routed repair counts the clk_tm input budgets 17 ps tighter.
        Sign-off keeps the constraints as written.
      - the top's sign-off timing in the release run
+   * - R59
+     - After a core reset caught the read side in READY, tm_link_up rose for
+       up to five clk_tm cycles with the RTL's synchronizers and seven with a
+       model that takes a change one edge late, where the documents said one.
+       The last row of the table of delays, derived at 20 clk_tm and
+       22 clk_core cycles, was exceeded with that model (24.996 clk_core and
+       23.987 clk_tm).
+     - minor
+     - The specification derives both bounds (seven clk_tm cycles, 24 and
+       25 cycles for the row) and the interface gives the short rise's window
+       at the pins. The design is unchanged.
+     - run record Reset handshake of the descriptor FIFO at the ports
+   * - R60
+     - Both resets held together for about 15 to 19 ns, asserted while the
+       link is coming up with one side waiting in READY with restart set,
+       let that side's 16-cycle initialize take it back from READY to CLEARED
+       as the resets end. The sides then chase each other round the phases:
+       up to four more rises of tm_link_up and a final rise 33 clk_tm cycles
+       after the release with the RTL's synchronizers, and up to 19 more
+       rises, 112 cycles and descriptors from a fallen rise reaching the read
+       side with slower synchronizer models.
+     - serious
+     - None in this release: the RTL is frozen, and the fix is a change to
+       the phase machine. The specification, the interface and the
+       integration notes state the fault, and the integration notes ask for
+       both resets to be held together for at least 24 clk_tm cycles.
+     - run record Reset handshake of the descriptor FIFO at the ports (open)
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

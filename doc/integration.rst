@@ -419,8 +419,9 @@ brought up in this order:
        cycles, so that both sides of each descriptor FIFO take a known phase,
        and rst_cfg_n for at least two clk_cfg cycles. The clk_core outputs
        take their reset values from the first clk_core edge with rst_core_n
-       low, cfg_ack from the first clk_cfg edge with rst_cfg_n low, and
-       tm_credit and tm_link_up from the third clk_tm edge with rst_tm_n low.
+       low, dps_data from the second, cfg_ack from the first clk_cfg edge
+       with rst_cfg_n low, and tm_credit and tm_link_up from the third clk_tm
+       edge with rst_tm_n low.
    * - 2
      - Release the resets in any order.
    * - 3
@@ -449,6 +450,14 @@ takes all eight descriptor links down, and a cfg reset clears only the clk_cfg
 side of the register port. The full effect of each, and the first access after
 each, are given in the Sausalito-EMI interface, section Resets, and the delays
 of the link's handshake in the Sausalito-EMI specification, section Descriptor
+FIFO.
+
+Where the chip asserts rst_core_n and rst_tm_n together, it should hold both
+for at least 24 clk_tm cycles, as at power-up. A shorter reset of both sides,
+asserted while a link is coming up, can make that link rise and fall several
+times before it comes up, and with synchronizers slower than the RTL model a
+descriptor sent in one of those rises can reach the scoreboard. This is a fault
+of the design, given in the Sausalito-EMI specification, section Descriptor
 FIFO.
 
 Traffic manager
@@ -498,13 +507,14 @@ zero. The register map is given in the Sausalito-EMI interface, section
 Register map.
 
 Software reads a telemetry word as its low half and then its high half, with no
-other low-half telemetry access in between. The pair comes from one read of
-the word, and a read and clear clears the word in that same read. An access to
-telemetry can wait up to 64 cycles for a free slot, after which the block
-stops the parser for one cycle. After a cfg reset, an access that was in
-progress may or may not have been performed, and software repeats what it
-needs. An access cut off by a core reset before its acknowledge is performed
-again after the reset, so a write or a read and clear can take effect twice.
+other low-half telemetry access in between. The pair comes from one read of the
+word, and a read and clear clears the word in that same read. An access to
+telemetry waits for a free slot, and when none comes the block stops the parser
+for one cycle (Sausalito-EMI interface, section Telemetry). After a cfg reset,
+an access that was in progress may or may not have been performed, and software
+repeats what it needs. An access cut off by a core reset before its acknowledge
+is performed again after the reset, so a write or a read and clear can take
+effect twice.
 
 Power
 -----

@@ -229,8 +229,9 @@ Top ports
      - 0
      - read data, valid while cfg_ack is high after a read
 
-While dps_valid is low, dps_data, dps_tag and dps_miss are zero, and dps_port
-carries no meaning.
+While dps_valid is low, dps_data, dps_tag and dps_miss are zero, except
+dps_data in the first cycle of a core reset (`Resets`_), and dps_port carries no
+meaning.
 
 Partition ports
 ---------------
@@ -523,8 +524,10 @@ and e+3, and from the FIFO's fill in cycle e.
      - Dropped and counted in DESC_DROPPED, unless the clk_tm side is in
        reset.
 
-A descriptor sampled while the clk_tm side is in reset is lost without a
-count. Under rule TM1 the FIFO is never full when a descriptor arrives.
+A descriptor sampled while the clk_tm side is in reset (sampled at a clk_tm
+edge from the first after rst_tm_n falls to the second after it rises) is lost
+without a count. Under rule TM1 the FIFO is never full when a descriptor
+arrives.
 
 The traffic manager counts one credit at each clk_tm edge at which tm_credit
 is high. tm_credit is first high in the cycle in which tm_link_up rises, and it
@@ -573,12 +576,13 @@ is counted.
 With R the clk_tm edge at which tm_link_up rises for good, so that it is low in
 cycle R-1 and high from cycle R on, a descriptor sampled at R-1 or earlier is
 dropped and counted, unless the clk_tm side is in reset, and one sampled at R
-or later is written. The one sampled
-at R was presented while the pin still showed the link low, and TM1 does not
-allow it. After the short rise of `Reset handshake of the descriptor FIFO`_,
-in which tm_link_up is high in cycle R only, the descriptor sampled at R is
-lost without a count, and every one sampled from R+1 on, which includes those
-that TM1 allows, is dropped and counted.
+or later is written. The one sampled at R was presented while the pin still
+showed the link low, and TM1 does not allow it. A short rise before the final
+one (`Reset handshake of the descriptor FIFO`_) ends in a fall like any other.
+No descriptor sampled while it is high reaches the scoreboard, apart from the
+case of both resets held for 15 to 19 ns given there. Those written into the
+FIFO are dropped without a count, and each has the outcome that the table of
+the fall gives.
 
 Descriptor layout
 ~~~~~~~~~~~~~~~~~
@@ -638,9 +642,10 @@ specification, section Descriptor FIFO. At the ports it has these outcomes:
   edge after the partition's. A descriptor sampled while the clk_tm side is in
   reset is lost without a count. After rst_core_n is asserted tm_link_up and
   tm_credit stay high for up to five more clk_tm edges, while the clk_tm side
-  samples the core reset. A descriptor sampled in that window is lost without
-  a count, except the one sampled at the edge at which tm_link_up falls, which
-  is counted (`Descriptor link`_).
+  samples the core reset. A link that is coming up can still rise in that
+  window, and it falls by the same edge. A descriptor sampled in that window is
+  lost without a count, except the one sampled at the edge at which tm_link_up
+  falls, which is counted (`Descriptor link`_).
 * After rst_tm_n is asserted, the clk_core side goes on reading for up to three
   clk_core edges, while it samples the tm reset. Up to three descriptors that
   were written before the reset can reach the scoreboard in that window, so a
@@ -651,12 +656,33 @@ specification, section Descriptor FIFO. At the ports it has these outcomes:
   (STATUS bit 0) has fallen.
 * tm_link_up rises for good only when both sides are out of reset and have
   cleared their pointers. Both sides then start from empty with no credits
-  issued, and sixteen credits follow. Before that final rise, tm_link_up can
-  rise for one clk_tm cycle with one credit and fall again, when a core reset
-  caught the read side in READY. A descriptor sampled at the edge at which it
-  falls again is dropped and counted. The partition's view of the link (STATUS
-  bit 0) can rise for one or two clk_core cycles in the same way after a tm
-  reset.
+  issued, and sixteen credits follow.
+* Before that final rise, tm_link_up can rise for up to seven clk_tm cycles,
+  with a credit in each, and fall again. This short rise follows a core reset
+  that catches the read side in READY. That can happen only to a core reset
+  asserted more than two clk_core cycles after the release of the later reset,
+  and before tm_link_up has been high at the pins for two clk_core cycles. The
+  read side reaches READY no earlier than the third clk_core edge after that
+  release, and it leaves READY no later than the fourth clk_core edge after the
+  write side comes up, which is two clk_tm edges before the pin rises. The
+  short rise begins after the core reset is released. No descriptor sampled
+  while it is high reaches the scoreboard, apart from the case of both resets
+  below. Those written into the FIFO are dropped without a count, and those
+  sampled near its fall have the outcomes of the table of the fall (`Descriptor
+  link`_). After a tm reset that catches the write side in READY, the
+  partition's view of the link (STATUS bit 0) can rise for up to eight clk_core
+  cycles in the same way.
+* After rst_core_n and rst_tm_n are held low together for about 15 to 19 ns,
+  asserted while the link is coming up (2 to 6 ns after the release of a reset
+  of one side), tm_link_up can rise and fall up to four more times, about every
+  5.3 ns, each time for up to five clk_tm cycles with a credit in each, and it
+  rises for good up to 34 clk_tm cycles after the release, with the RTL's
+  synchronizers. With a synchronizer that takes a change later than the RTL's
+  the figures are larger, and a descriptor sampled in one of these rises can
+  reach the scoreboard, so that a region can hit with a descriptor that rule
+  TM2 treats as lost. This is a fault of the design, described in the
+  Sausalito-EMI specification, section Descriptor FIFO. A reset of both sides
+  held for 19 ns or more behaves as the items above.
 
 Regions in
 ----------
@@ -664,14 +690,15 @@ Regions in
 The parser offers a region with prs_valid, prs_data, prs_tag and prs_port. A
 region is transferred at each clk_core edge at which prs_valid and prs_ready
 are both high, and the parser holds an offered region unchanged until it is
-transferred. prs_ready is a register, and it is low:
+transferred. prs_ready is a register. In cycle n it is low in these cases and
+high otherwise:
 
 * while clk_core is in reset and until the telemetry sweep ends,
-* when the two-entry skid is full, which happens when the region at its head
-  is for a port that holds no staging reservation, whatever the ports of the
-  regions behind it,
-* for one cycle when a telemetry register access has waited 64 cycles for a
-  free slot (`Telemetry`_).
+* when the two-entry skid holds two regions after edge n, which happens when
+  the region at its head is for a port that holds no staging reservation,
+  whatever the ports of the regions behind it,
+* for one cycle when a telemetry register access finds no free slot
+  (`Telemetry`_).
 
 A region transferred at edge T is broadcast to the partitions (rin_*) in cycle
 T+1 at the earliest, and leaves on dps_* in cycle T+7 at the earliest. It reaches
@@ -822,9 +849,13 @@ spine at A+4, read from its macro at A+5 and written at A+6.
 
 A register access to telemetry takes a slot of the macro's pipeline at an edge
 at which no update is read from that macro. The access sees every update read
-before its slot and none read after it. If no slot comes within 64 cycles, the
-top holds prs_ready low for one cycle and accepts no region in that cycle,
-which frees a slot a few cycles later.
+before its slot and none read after it. If no slot comes, the top holds
+prs_ready low for one cycle and accepts no region in that cycle, which frees a
+slot a few cycles later. With X the first clk_core edge after the clk_cfg edge
+at which cfg_req is sampled high, prs_ready is then low in the cycle that
+starts at edge X+80, or X+81 when a synchronizer takes the request one edge
+late. This happens only while the parser transfers, at every edge from X+11 to
+X+73 at least, a region that hits and names a queue in the access's macro.
 
 * A read of the low half (0x1000 + 2q) reads the whole word in its slot,
   returns bits [31:0] and keeps bits [63:32] in the holding register.
@@ -859,11 +890,12 @@ the requests. Writes to read-only or telemetry
 addresses are acknowledged and ignored, and reads of unmapped addresses return
 zero.
 
-For an access to a top or partition register, cfg_ack rises at the fourth
-clk_cfg edge after the edge at which cfg_req is sampled high. Telemetry takes
-longer (`Telemetry`_). cfg_ack falls at the first clk_cfg edge after the edge
-at which cfg_req is sampled low. A register write takes effect in clk_core
-before cfg_ack rises.
+For an access to a top or partition register, or to an unmapped address,
+cfg_ack rises at the fourth clk_cfg edge after the edge at which cfg_req is
+sampled high, or at the fifth when a synchronizer on the way takes a change one
+edge late. Telemetry takes longer (`Telemetry`_). cfg_ack falls at the first
+clk_cfg edge after the edge at which cfg_req is sampled low. A register write
+takes effect in clk_core before cfg_ack rises.
 
 The clk_core side copies cfg_write, cfg_addr and cfg_wdata when it takes a
 request, and it takes a request only while it is armed. It becomes armed when
@@ -968,10 +1000,10 @@ STATUS bit [8+p] samples partition p's own tm_link_up, which changes one clk_tm
 cycle before the pin, through a two-stage synchronizer on clk_core. The bit
 changes at the second or third clk_core edge after the partition's output
 changes. It can therefore change up to two clk_core cycles after the pin, or
-a few tens of picoseconds before it. The one-cycle rise of tm_link_up after a
-core reset that caught the read side in READY (`Reset handshake of the
-descriptor FIFO`_) shows in the bit for one or two clk_core cycles, or not at
-all.
+a few tens of picoseconds before it. The short rise of tm_link_up, up to seven
+clk_tm cycles after a core reset that caught the read side in READY (`Reset
+handshake of the descriptor FIFO`_), shows in the bit for up to nine clk_core
+cycles, or not at all.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -1052,10 +1084,15 @@ container i). Other addresses read zero.
 DESC_DROPPED counts on clk_tm and is cleared by a tm reset only. The clk_core
 side takes a new value of the count when two consecutive samples agree, so a
 read always returns a value that the count held, and across a tm reset either
-the old count or zero. The value usually lags the count by a few cycles. While
-descriptors are dropped on consecutive clk_tm cycles, samples seldom agree and
-the value can lag by up to about 40 clk_core cycles. During a core reset the
-clk_core side's copy is zero, and after it the copy takes the count again.
+the old count or zero. While descriptors are dropped on consecutive clk_tm
+cycles, two samples agree only when two clk_core edges fall in one clk_tm
+cycle, so the lag has no bound and depends on the two clocks' frequencies and
+phase. A read returns the count exactly when the clk_cfg edge at which its
+cfg_req is sampled high comes no earlier than 6.8 ns (one clk_cfg cycle less
+three clk_tm cycles) before the clk_tm edge at which the last dropped
+descriptor was sampled. A read requested after that edge therefore always
+returns it. During a core reset the clk_core side's copy is zero, and from the
+first clk_core edge after the reset it follows the count as before.
 
 Requests on one address or resource
 -----------------------------------
@@ -1175,8 +1212,9 @@ port takes no request while either clk_cfg or clk_core is in reset. tm_link_up
 is low from the second clk_tm edge of a tm reset, and no descriptor is accepted
 while the clk_tm side is in reset. A core reset reaches the clk_tm side through
 a synchronizer, so tm_link_up falls no later than the fifth clk_tm edge after
-rst_core_n is asserted, and it stays low until the FIFO handshake ends after
-both resets (`Reset handshake of the descriptor FIFO`_).
+rst_core_n is asserted. After both resets it rises for good when the FIFO
+handshake ends, and before that it can rise for up to seven clk_tm cycles and
+fall again (`Reset handshake of the descriptor FIFO`_).
 
 .. list-table::
    :header-rows: 1
@@ -1198,8 +1236,8 @@ both resets (`Reset handshake of the descriptor FIFO`_).
      - prs_ready and mac_link_up rise together when the sweep ends. The first
        region offered is accepted at the first edge with prs_ready high.
        tm_link_up rises for good after the FIFO handshake, and sixteen credits
-       follow. It can first rise for one clk_tm cycle and fall again (see
-       `Reset handshake of the descriptor FIFO`_).
+       follow. It can first rise for up to seven clk_tm cycles and fall again
+       (see `Reset handshake of the descriptor FIFO`_).
        A register access that waited, or that the reset cut off before its
        acknowledge, is performed. A telemetry access waits for the sweep and
        sees zero words.
@@ -1231,11 +1269,13 @@ was performed. An access whose request had reached clk_core before the reset is
 performed. One whose request had not is not performed.
 
 All clk_core outputs are at their reset values from the first clk_core edge at
-which rst_core_n is seen low, and prs_ready and mac_link_up rise no later than
-136 clk_core cycles after rst_core_n is released. A register access in
-progress when rst_core_n is asserted either is acknowledged before the reset
-takes effect or is performed again after it (`Register port`_). cfg_ack is
-zero from the first clk_cfg edge at which rst_cfg_n is seen low.
+which rst_core_n is seen low, except dps_data. dps_data has no reset. It is
+zero from the second clk_core edge of a core reset, and in the first cycle it
+can hold the partitions' outputs of the cycle before. prs_ready and mac_link_up
+rise no later than 136 clk_core cycles after rst_core_n is released. A register
+access in progress when rst_core_n is asserted either is acknowledged before
+the reset takes effect or is performed again after it (`Register port`_).
+cfg_ack is zero from the first clk_cfg edge at which rst_cfg_n is seen low.
 
 tm_credit and tm_link_up pass a register at the top that has no reset, and
 they are at their reset values from the second clk_tm edge of a tm reset. In

@@ -259,11 +259,44 @@ A reset of either side takes both through the whole sequence:
   16 cycles together in reset they are set to CLEARED.
 * A core reset taken while the read side is in READY. The restart flag drives
   the read side through one cycle of RUN to STOPPED, so the link always goes
-  down. The write side can sample that cycle and come up, so tm_link_up can
-  rise for one clk_tm cycle, with one credit, before it falls for the teardown.
-  A descriptor accepted in that cycle is lost without a count. A tm reset taken
-  while the write side is in READY can likewise raise the partition's view of
-  the link (STATUS bit 0) for one or two clk_core cycles.
+  down. The read side leaves READY only when it sees the write side in READY or
+  RUN, and the restart flag does not show in its phase. The write side is
+  therefore up from the edge at which it is in READY, out of reset and sees the
+  read side in READY, until it sees STOPPED. From that edge the read side takes
+  up to four clk_core edges to see the write side's READY and step to RUN, and
+  one more to step to STOPPED, and the write side takes up to three clk_tm
+  edges to see STOPPED. tm_link_up can therefore rise for up to seven clk_tm
+  cycles, the most that fit in 5 ns and three clk_tm cycles, with a credit in
+  each, and fall again for the teardown. The count takes a real synchronizer's
+  extra edge on each side, as the table below does, and the RTL's synchronizers
+  give at most five cycles. The read side reads no entry while restart is set,
+  so no descriptor written in the short rise reaches the scoreboard, and the
+  entries are dropped without a count when the pointers are cleared. A tm reset
+  taken while the write side is in READY raises the partition's view of the
+  link (STATUS bit 0) in the same way, for up to eight clk_core cycles (six
+  with the RTL's synchronizers). The window at the ports in which the short
+  rise can follow a core reset is given in the Sausalito-EMI interface, section
+  Reset handshake of the descriptor FIFO.
+* Both resets held together for about 15 to 19 ns while the link is coming up.
+  This case is a fault of the phase machine, and the table of delays does not
+  cover it. When a side waits in READY with restart set while the other side is
+  in CLEARED, its count of 16 cycles with both resets seen can reach 16 just as
+  the resets are released, and the last row of the phase table then takes it
+  back from READY to CLEARED. The other side, released about one clk_core cycle
+  later, still sees READY, comes up, and then sees CLEARED, and the two sides
+  step round the phases about half a loop apart until the drift between the
+  clocks ends it. tm_link_up and STATUS bit 0 can then rise and fall again up
+  to four times, about every 5.3 ns, each rise of tm_link_up up to five clk_tm
+  cycles long with a credit in each, and the link comes up for good up to 33
+  clk_tm cycles after the release, with the RTL's synchronizers. With
+  synchronizer models that take a change up to one edge late, or after a random
+  delay of up to 680 ps, the link took up to 112 clk_tm cycles and up to 19
+  more rises, and a descriptor accepted in one of those rises reached the read
+  side when the traffic manager sent at the edge at which it sampled the link
+  high (d = 0 in rule TM1). No bound is derived and the end of the chase is not
+  proved. A reset of both sides held for 19 ns or more, or taken from a steady
+  link, behaves as the case of both resets above (run record Reset handshake of
+  the descriptor FIFO at the ports).
 
 .. list-table::
    :header-rows: 1
@@ -283,25 +316,49 @@ A reset of either side takes both through the whole sequence:
      - 19 clk_core cycles
    * - link up after a reset that ends while a side is in READY with restart
        set
-     - 20 clk_tm cycles
-     - 22 clk_core cycles
+     - 24 clk_tm cycles
+     - 25 clk_core cycles
 
-The delays are upper bounds counted at the reset ports of the partition, and
-they include the two edges of the reset synchronizers. At the top's pins
+The delays are upper bounds counted at the reset ports of the partition. They
+include the two edges of the reset synchronizers, and at every other
+synchronizer they count one edge more than the RTL's, which take a change at
+the first edge after it, because a real synchronizer can take it one edge
+later. A reset synchronizer that releases one edge late adds one cycle on each
+side to the rows of a complete teardown and of a restart. At the top's pins
 tm_link_up and tm_credit follow one clk_tm cycle later (`Traffic-manager
-outputs`_). The RTL's synchronizers take a change at the first edge after it.
-With them the partition link testbench brings tm_link_up up within 8 clk_tm
-cycles of a long reset, and it holds every run to that figure. A
-real synchronizer can take a change one edge later, and in a scratch run with
-such a model in place of the synchronizer the link came up 8.97 clk_tm cycles
-after the release, so the table gives one cycle more on each side. For the
-short reset the same testbench measured at most 8.3 clk_tm cycles and 11.3
-clk_core cycles over seeds 1 to 8 (the clk_core figure read from STATUS, which is
-read every third cycle, so it is an upper bound within two cycles), each seed
-with 32 resets of each side from a steady link, 2.2 ns to 23 ns long, and it
-holds every run to the table's 18 and 19 cycles. Those two figures are not measured bounds. The
-last row is derived, not measured: the restart takes ten phase steps, each seen
-by the other side two to three of its own periods after it is made.
+outputs`_).
+
+A reset taken while the link is up ends after the teardown, so that the row of
+a complete teardown applies, when it is held at the top's pins for at least six
+clk_core cycles (rst_core_n alone), six clk_tm cycles (rst_tm_n alone) or
+3.2 ns (both asserted and released together). A shorter reset takes the row of
+a reset that ends during the teardown.
+
+With the RTL's synchronizers the partition link testbench brings tm_link_up up
+within 8 clk_tm cycles of a long reset, and it holds every run to that figure.
+In a scratch run with a model that takes a change one edge late the link came
+up 8.97 clk_tm cycles after the release. For the short reset the same
+testbench measured at most 8.3 clk_tm cycles and 11.3 clk_core cycles over
+seeds 1 to 8 (the clk_core figure read from STATUS, which is read every third
+cycle, so it is an upper bound within two cycles), each seed with 32 resets of
+each side from a steady link, 2.2 ns to 23 ns long, and it holds every run to
+the table's 18 and 19 cycles. Those two figures are not measured bounds.
+
+The last row is derived from the restart sequence. Its worst case is a reset
+that catches one side in READY while the other side waits in CLEARED, blocked
+by the same reset. After the release the waiting side steps to READY, the
+caught side passes through RUN to STOPPED, the waiting side passes through RUN
+and STOPPED to CLEARED, the caught side steps to CLEARED and READY, and the
+waiting side steps to READY, after which the link comes up. A step that answers
+the other side follows it by up to four edges of its own clock, three in the
+synchronizer and one for the step. The two clocks differ by only 5%, so these
+delays cannot all reach their maximum in one sequence, and the largest total
+over all clock phases is 25 clk_core cycles for a core reset that catches the
+read side and 24 clk_tm cycles for a tm reset that catches the write side. With
+the RTL's synchronizers the totals are 19 and 18 cycles. Scratch runs with
+releases placed on a grid of phases against both clocks reached 24.996 clk_core
+and 23.987 clk_tm cycles with the late model (run record Reset handshake of the
+descriptor FIFO at the ports).
 
 Traffic-manager outputs
 ~~~~~~~~~~~~~~~~~~~~~~~
