@@ -691,11 +691,11 @@ project's table of runs.
        rises, 112 cycles and descriptors from a fallen rise reaching the read
        side with slower synchronizer models.
      - serious
-     - None in this release: the RTL is frozen, and the fix is a change to
-       the phase machine. The specification, the interface and the
-       integration notes state the fault, and the integration notes ask for
-       both resets to be held together for at least 24 clk_tm cycles.
-     - run record Reset handshake of the descriptor FIFO at the ports (open)
+     - The interface's rule on two resets that are low together (section
+       Resets) puts the case outside the allowed input, and the
+       specification gives the reason for the rule and for its exception.
+       The design is unchanged.
+     - run record Reset handshake of the descriptor FIFO at the ports
 
 Each run named here is part of the testbench's regression or of the flow's
 recorded runs. A counterexample from the protocol models is added as a run of

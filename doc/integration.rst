@@ -401,11 +401,12 @@ Resets and bring-up
 -------------------
 
 rst_core_n, rst_tm_n and rst_cfg_n may be asserted and released at any time,
-asynchronously and independently of each other. Each enters a synchronizer in
-its own domain and is released after two edges of its clock. All clocks must
-run during and after any reset, because the block resets synchronously and each
-domain follows the others' resets by sampling them. At power-up the block is
-brought up in this order:
+asynchronously and independently of each other, within the rule on rst_core_n
+and rst_tm_n below. Each enters a synchronizer in its own domain and is
+released after two edges of its clock. All clocks must run during and after any
+reset, because the block resets synchronously and each domain follows the
+others' resets by sampling them. At power-up the block is brought up in this
+order:
 
 .. list-table::
    :header-rows: 1
@@ -452,13 +453,10 @@ each, are given in the Sausalito-EMI interface, section Resets, and the delays
 of the link's handshake in the Sausalito-EMI specification, section Descriptor
 FIFO.
 
-Where the chip asserts rst_core_n and rst_tm_n together, it should hold both
-for at least 24 clk_tm cycles, as at power-up. A shorter reset of both sides,
-asserted while a link is coming up, can make that link rise and fall several
-times before it comes up, and with synchronizers slower than the RTL model a
-descriptor sent in one of those rises can reach the scoreboard. This is a fault
-of the design, given in the Sausalito-EMI specification, section Descriptor
-FIFO.
+The chip must keep the rule on two resets that are low together, given in the
+Sausalito-EMI interface, section Resets. A reset controller that holds
+rst_core_n and rst_tm_n low together for at least 24 clk_tm cycles whenever
+both are low keeps it without watching tm_link_up.
 
 Traffic manager
 ---------------

@@ -476,8 +476,8 @@ reset is asserted and after it is released, because each domain resets
 synchronously and follows the other domains' resets by sampling them. A reset
 must stay asserted for at least two cycles of its own clock. At power-up
 rst_core_n and rst_tm_n must be asserted together, with both clocks running,
-for at least 24 clk_tm cycles, so that both sides of the descriptor FIFO take
-a known phase. The domains'
+and held together as `Resets`_ requires of two resets that are low together,
+so that both sides of the descriptor FIFO take a known phase. The domains'
 behaviour under each reset alone is given in `Resets`_.
 
 Descriptor link
@@ -579,10 +579,9 @@ dropped and counted, unless the clk_tm side is in reset, and one sampled at R
 or later is written. The one sampled at R was presented while the pin still
 showed the link low, and TM1 does not allow it. A short rise before the final
 one (`Reset handshake of the descriptor FIFO`_) ends in a fall like any other.
-No descriptor sampled while it is high reaches the scoreboard, apart from the
-case of both resets held for 15 to 19 ns given there. Those written into the
-FIFO are dropped without a count, and each has the outcome that the table of
-the fall gives.
+No descriptor sampled while it is high reaches the scoreboard. Those written
+into the FIFO are dropped without a count, and each has the outcome that the
+table of the fall gives.
 
 Descriptor layout
 ~~~~~~~~~~~~~~~~~
@@ -666,23 +665,11 @@ specification, section Descriptor FIFO. At the ports it has these outcomes:
   release, and it leaves READY no later than the fourth clk_core edge after the
   write side comes up, which is two clk_tm edges before the pin rises. The
   short rise begins after the core reset is released. No descriptor sampled
-  while it is high reaches the scoreboard, apart from the case of both resets
-  below. Those written into the FIFO are dropped without a count, and those
-  sampled near its fall have the outcomes of the table of the fall (`Descriptor
-  link`_). After a tm reset that catches the write side in READY, the
-  partition's view of the link (STATUS bit 0) can rise for up to eight clk_core
-  cycles in the same way.
-* After rst_core_n and rst_tm_n are held low together for about 15 to 19 ns,
-  asserted while the link is coming up (2 to 6 ns after the release of a reset
-  of one side), tm_link_up can rise and fall up to four more times, about every
-  5.3 ns, each time for up to five clk_tm cycles with a credit in each, and it
-  rises for good up to 34 clk_tm cycles after the release, with the RTL's
-  synchronizers. With a synchronizer that takes a change later than the RTL's
-  the figures are larger, and a descriptor sampled in one of these rises can
-  reach the scoreboard, so that a region can hit with a descriptor that rule
-  TM2 treats as lost. This is a fault of the design, described in the
-  Sausalito-EMI specification, section Descriptor FIFO. A reset of both sides
-  held for 19 ns or more behaves as the items above.
+  while it is high reaches the scoreboard. Those written into the FIFO are
+  dropped without a count, and those sampled near its fall have the outcomes of
+  the table of the fall (`Descriptor link`_). After a tm reset that catches the
+  write side in READY, the partition's view of the link (STATUS bit 0) can rise
+  for up to eight clk_core cycles in the same way.
 
 Regions in
 ----------
@@ -1215,6 +1202,15 @@ a synchronizer, so tm_link_up falls no later than the fifth clk_tm edge after
 rst_core_n is asserted. After both resets it rises for good when the FIFO
 handshake ends, and before that it can rise for up to seven clk_tm cycles and
 fall again (`Reset handshake of the descriptor FIFO`_).
+
+Whenever rst_core_n and rst_tm_n are both low, both must stay low until they
+have been low together for at least 24 clk_tm cycles, as at power-up. The one
+exception is two resets of which the one that went low first, or both where
+they went low together, went low while tm_link_up had been high at the top's
+pins on every port for at least two clk_core cycles. Those two can be of any
+length allowed in `Clocks and resets`_ and can end in either order. The
+reason for the rule is given in the Sausalito-EMI specification, section
+Descriptor FIFO.
 
 .. list-table::
    :header-rows: 1

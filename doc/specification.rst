@@ -238,8 +238,9 @@ at every edge whose next phase is CLEARED or READY, so a side's pointer is zero
 for as long as it stays in those phases, whatever it held at power-up. The last
 row sets a known phase at power-up, when both sides have been in reset long
 enough that neither can be using its pointer. At power-up rst_core_n and
-rst_tm_n must therefore be asserted together, with both clocks running, for at
-least 24 clk_tm cycles.
+rst_tm_n must therefore be asserted together, with both clocks running, and
+the rule on two resets that are low together (Sausalito-EMI interface, section
+Resets) holds them together for at least 24 clk_tm cycles.
 
 A reset of either side takes both through the whole sequence:
 
@@ -277,26 +278,24 @@ A reset of either side takes both through the whole sequence:
   with the RTL's synchronizers). The window at the ports in which the short
   rise can follow a core reset is given in the Sausalito-EMI interface, section
   Reset handshake of the descriptor FIFO.
-* Both resets held together for about 15 to 19 ns while the link is coming up.
-  This case is a fault of the phase machine, and the table of delays does not
-  cover it. When a side waits in READY with restart set while the other side is
-  in CLEARED, its count of 16 cycles with both resets seen can reach 16 just as
-  the resets are released, and the last row of the phase table then takes it
-  back from READY to CLEARED. The other side, released about one clk_core cycle
-  later, still sees READY, comes up, and then sees CLEARED, and the two sides
-  step round the phases about half a loop apart until the drift between the
-  clocks ends it. tm_link_up and STATUS bit 0 can then rise and fall again up
-  to four times, about every 5.3 ns, each rise of tm_link_up up to five clk_tm
-  cycles long with a credit in each, and the link comes up for good up to 33
-  clk_tm cycles after the release, with the RTL's synchronizers. With
-  synchronizer models that take a change up to one edge late, or after a random
-  delay of up to 680 ps, the link took up to 112 clk_tm cycles and up to 19
-  more rises, and a descriptor accepted in one of those rises reached the read
-  side when the traffic manager sent at the edge at which it sampled the link
-  high (d = 0 in rule TM1). No bound is derived and the end of the chase is not
-  proved. A reset of both sides held for 19 ns or more, or taken from a steady
-  link, behaves as the case of both resets above (run record Reset handshake of
-  the descriptor FIFO at the ports).
+* Two resets low together for less than 24 clk_tm cycles. The record of sixteen
+  cycles is read one edge after its last sample, so a common reset that ends as
+  the record completes can take a side waiting in READY with restart set back
+  to CLEARED at the first edge after the release, while the other side, already
+  released, still sees READY and comes up. This is the reason for the
+  interface's rule on two resets that are low together. A common reset of 24
+  clk_tm cycles completes the record at least five edges of each side's clock
+  before its last sample, while both sides are still held, as at power-up. A
+  side steps to READY only while it is not blocked, so during a common reset it
+  can be in READY only if its own reset found it there. A link that has been
+  high at the top's pins for two clk_core cycles has both sides past READY (the
+  window of the short rise, given in the Sausalito-EMI interface, section Reset
+  handshake of the descriptor FIFO), and neither side can pass through STOPPED
+  and CLEARED back to READY before it sees the first reset, which is still low
+  when the second goes low and blocks it until then. Two resets of which the
+  first went low on such a link therefore need no common length, which is the
+  rule's exception (run record Reset handshake of the descriptor FIFO at the
+  ports).
 
 .. list-table::
    :header-rows: 1

@@ -180,10 +180,16 @@ begin
 end;
 
 -- The RTL initializes after sixteen edges with both resets seen. The model
--- takes this at power-up only. Later, sixteen such edges find both sides
--- quiescent in CLEARED or READY, every synchronizer settled, and the step to
--- CLEARED changes nothing that either side uses. A restart dropped by that
--- step is not needed, because the peer sees CLEARED as stopped.
+-- takes this at power-up only. Later, under the interface's rule on two
+-- resets that are low together, sixteen such edges either complete at least
+-- five edges before the release, while both sides are held, or follow a first
+-- reset taken on a link that was up, which leaves both sides in CLEARED. They
+-- find both sides quiescent in CLEARED or READY, every synchronizer settled,
+-- so the step to CLEARED changes nothing that either side uses before the
+-- peer has seen it. A restart dropped by that step is not needed, because the
+-- peer sees CLEARED as stopped. A common reset outside the rule can complete
+-- them at the release and take a side from READY to CLEARED under a peer that
+-- has already seen READY; the model does not cover that input.
 function initializing(edges: init_count; peer_settled: boolean): boolean;
 begin
   return !powered_up & edges = INIT_EDGES & peer_settled;

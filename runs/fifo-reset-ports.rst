@@ -8,9 +8,12 @@ Both are longer. The table of delays gave too little for a restart with a
 synchronizer that takes a change one edge late, several timings at the ports
 were given only in internal terms or not at all, and a reset of both sides for
 about 15 to 19 ns while the link comes up was found to make the link rise and
-fall several times. The design is unchanged. Only the documents changed, and
-the figures below come from scratch benches that are not kept in the
-repository, because they reach inside the partition's FIFO.
+fall several times. That case was then put outside the allowed input by a rule
+on the resets in the Sausalito-EMI interface, section Resets, which a later
+bench checked (Rule on two resets low together). The design is unchanged. Only
+the documents changed, and the figures below come from scratch benches that
+are not kept in the repository, because they reach inside the partition's
+FIFO.
 
 Benches
 -------
@@ -139,8 +142,72 @@ case needs a tm reset alone before the both-reset and a both-reset of 16.20 to
 17.80 ns starting 2.19 to 4.05 ns after its release, and about 0.6% of such
 trials chased. With the other models the both-reset lengths were 15.10 to
 18.90 ns. From a steady link (17,500 trials a model, 2 to 40 ns) and for
-both-resets of 19.0 ns or more, no run chased. The design is unchanged, and the
-case stays open (review row R60).
+both-resets of 19.0 ns or more, no run chased. The design is unchanged. The
+case is now outside the allowed input (next section, review row R60).
+
+Rule on two resets low together
+-------------------------------
+
+The interface now requires that whenever rst_core_n and rst_tm_n are both
+low, both stay low until they have been low together for at least 24 clk_tm
+cycles, unless the first of them went low after tm_link_up had been high at
+the top's pins for two clk_core cycles. The specification derives both parts.
+A new scratch bench on commit a4413d2, built as the benches above with the
+RTL's synchronizers and the late model, ran each sequence below from a steady
+link at the four start offsets. Each trial passed when, counting from seven
+clk_tm cycles after the first reset of the pair went low (so that a rise
+already under way as the reset is sampled, which the interface allows, is
+left out), the pins' tm_link_up and the read side's link each rose exactly
+once, both were high 300 ns after the later release, and the pins' rise came
+no later than 26 clk_tm cycles after it. A descriptor was driven at every
+clk_tm edge, stamped with that edge.
+
+* S, allowed by the exception: a reset of one side for 2.5 to 40 ns, released;
+  after the pins' tm_link_up rose, the pair's first reset 2.0 to 32 ns after
+  the rise (half the trials within 3.2 ns), core or tm at random or both at
+  once in one trial of four, the second 0 to 12 ns later while the first was
+  low, the two low together for 0.3 to 40 ns (half the trials 12 to 26 ns),
+  the later release 0 to 10 ns after the earlier one, each reset at least
+  2.3 ns long.
+* R, allowed by the exception: rst_core_n low for 40 ns, released, and low
+  again 2 to 8 ns later for 2.1 to 6.1 ns, which can give the short rise; the
+  pair as in S, its first reset 2.0 to 5.0 ns after the next rise of the pins.
+  Trials in which the pins were low again by then were not counted.
+* L, allowed by the common length: a reset of one side for 2.5 to 40 ns,
+  released; 0 to 10 ns later both low for 24 clk_tm cycles and 0 to 6 ns more,
+  the assertions up to 1 ns apart and the releases up to 1 ns apart.
+* E, outside the exception, so allowed only for trials low together for 24
+  clk_tm cycles: as S with the pair's first reset 0 to 2.0 ns after the rise.
+* B, outside the exception in the same way: as S with the pair's first reset 0
+  to 14 ns after the release of the reset of one side, before the link is up.
+* F, outside the rule, the case of review row R60: a reset of one side for
+  2.5 to 40 ns, released; 2.4 to 3.5 ns later both low, the assertions up to
+  0.73 ns apart, together for 15 to 19 ns, the releases up to 0.9 ns apart.
+
+========  ===============  ===============  ==============  ==================
+Sequence  Trials a model   Failed           More rises      Latest final rise
+          (RTL / late)     (RTL / late)     at most         (clk_tm cycles,
+                                            (RTL / late)    RTL / late)
+========  ===============  ===============  ==============  ==================
+S         80,000 / 80,000  0 / 0            0 / 0           8.00 / 10.15
+R         76,610 / 71,265  0 / 0            0 / 0           8.00 / 10.49
+L         80,000 / 80,000  0 / 0            0 / 0           8.00 / 9.99
+E         20,000 / 20,000  0 / 0            0 / 0           8.00 / 10.38
+B         20,000 / 20,000  542 / 725        1 / 9           18.98 / 58.74
+F         20,000 / 20,000  2,307 / 4,928    4 / 10          33.76 / 67.93
+========  ===============  ===============  ==============  ==================
+
+In R, 12 pairs (RTL) and 102 (late model) began during a short rise, and 3,390
+and 8,735 trials were not counted. In B, 227 and 380 trials chased with more
+rises; in F, 556 and 2,270, so the bench's check fails on the input it is meant
+to catch. E found no failure with the pair's first reset closer to the rise
+than the exception allows, so in these runs its two clk_core cycles have
+margin. No descriptor sampled before the latest rise of the pins was read in
+any trial. That check compares each read with the latest rise only, so it
+misses a descriptor of a rise that fell if it is read before the next rise, and
+this bench says little about descriptors; the figures for them in the section
+above stand. A probe of that check, which took descriptors sampled up to three
+edges after the rise as stale, flagged 1,032 in 200 trials of S.
 
 Register port and telemetry
 ---------------------------
@@ -176,10 +243,14 @@ Not checked
   crossing's 600 ps maximum delay keeps the arrival of the two changes more
   than 0.4 ns apart, so a real synchronizer cannot take bit 0's change without
   bit 1's. This was reasoned, not simulated.
-* The end of the chase of the both-reset case is not proved, and its bounds
-  are measured, not derived. Its effect on the scoreboard (a hit on a
-  descriptor that rule TM2 treats as lost) is inferred from the reads and was
-  not run through the partition.
+* The end of the chase of the both-reset case, now outside the allowed input,
+  is not proved, and its bounds are measured, not derived. Its effect on the
+  scoreboard (a hit on a descriptor that rule TM2 treats as lost) is inferred
+  from the reads and was not run through the partition.
+* The bench of the rule ran two resets at a time. Three or more resets in one
+  sequence, such as a third reset while the pair is low, were not run; the
+  rule applies to each interval in which both are low, as the specification
+  derives it. No gate-level or full-partition run was made of the rule.
 * A reset shorter than 0.75 ns, below the interface's two cycles, made
   tm_link_up fall at the fifth clk_tm edge in 15 of about 4,000 pulses with the
   random model.
