@@ -23,8 +23,8 @@ of the routed top in the release run of commit f5f212c. The partition's picture 
 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
 commit f5f212c with an empty build folder (05:26 to 06:37 UTC on 2026-12-23, run record Release run of release 1.5 in
-`runs/`). Later commits change documents, records and one comment of the top's route script, and none
-changes the RTL, the constraints or the layout.
+`runs/`). Later commits change documents, records, one comment of the top's route script and one
+of the link's protocol model, and none changes the RTL, the constraints or the layout.
 A second `make signoff` from a clean checkout of the tagged commit 7b88f02 (07:30 to 08:28 UTC
 on 2026-12-23, same record) passed all 21 steps and wrote the same final DEFs byte for byte and the
 same sign-off figures. The partition's layout is that of
@@ -91,10 +91,12 @@ VDD against 2.0%.
 Closed:
 
 - the specification, interface and review table (R1 to R60, every row with its fix, its record
-  or its reason for none, with R53 to R55 and R60 open below); the reset handshake of the
+  or its reason for none, with R53 to R55 open below); the reset handshake of the
   descriptor FIFO given at the ports, with the short rise of tm_link_up up to seven clk_tm
-  cycles and the restart row of the table of delays at 24 and 25 cycles (run record Reset
-  handshake of the descriptor FIFO at the ports);
+  cycles and the restart row of the table of delays at 24 and 25 cycles, and the rule on
+  rst_core_n and rst_tm_n low together (interface, section Resets), which puts the chase of
+  review row R60 outside the allowed input (run record Reset handshake of the descriptor FIFO
+  at the ports);
 - the spine demand of review row R4, 61.0% at the worst cut (run record Spine demand at global
   route);
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
@@ -160,13 +162,6 @@ Open:
   registers (review row R58). The figure was measured once and is not derived.
 - The top's static IR drop holds only with the chip's bumps on pads as the specification states
   them (above).
-- Both resets held together for about 15 to 19 ns while a descriptor link comes up can make the
-  link rise and fall up to four more times and come up 33 clk_tm cycles after the release with
-  the RTL's synchronizers. With slower synchronizer models it took up to 112 cycles, and a
-  descriptor sent in a rise that then fell reached the FIFO's read side (review row R60, run
-  record Reset handshake of the descriptor FIFO at the ports). The fix is a change to the FIFO's
-  phase machine, and the RTL is frozen. The integration notes ask for both resets to be held
-  together for at least 24 clk_tm cycles.
 
 RTL freeze: the RTL (`rtl/`, `macros/`) is frozen at commit 2a9ab0d, the last RTL change (the
 top's clk_tm output registers). An RTL change after it needs a reason from a report, a review or
