@@ -417,6 +417,145 @@ module emi_tb;
   int mac_delivered[PORTS];
   bit mac_link = 0;
 
+  // The arbiter's order, from the pins (Interface specification, Regions in, Telemetry, and
+  // Departure and regions out; Sausalito-EMI specification, Pipeline). A region transferred at
+  // edge T waits in the two-entry skid and is accepted into the pipe at an edge A after T at
+  // which it is at the head and its port holds a staging reservation. Each port has STAGE_DEPTH
+  // reservations after a core reset; an acceptance takes one and a grant returns it for the next
+  // edge. The one other edge at which the head waits is one that starts a cycle with prs_ready
+  // low for a telemetry access, and an edge that accepts a region is always followed by a cycle
+  // with prs_ready high, so the bench decides an acceptance at edge A from prs_ready sampled at
+  // A+1. A region accepted at edge A is eligible for a grant at edge A+3 and later. A credit
+  // sampled at edge E with mac_link_up high is in the counter for a grant at edge E+2 and later,
+  // and a grant uses one. Among the ports with an eligible region and a credit, the grant goes to
+  // the first after the last port granted, in increasing port number and wrapping from 7 to 0,
+  // and to the first from port 0 after a core reset. A grant at edge G shows on dps_valid and
+  // dps_port as sampled at edge G+4.
+  typedef struct {
+    int port;
+    bit [7:0] eligible;
+    int last;
+  } arbiter_grant_t;
+  typedef struct {
+    int port;
+    longint at;
+  } skid_entry_t;
+  localparam int ARB_UNKNOWN = -2;
+  skid_entry_t arb_skid[$];
+  int arb_reservation[PORTS];
+  longint arb_accepted[PORTS][$];
+  int arb_credit[PORTS];
+  bit [7:0] arb_pulse;
+  int arb_last;
+  int arb_granted;
+  arbiter_grant_t arb_pipe[$];
+  int arb_grants;
+  int arb_contended;
+  int arb_passed_over;
+  int arb_all_eligible;
+  int arb_checked;
+
+  function automatic void arbiter_clear();
+    arbiter_grant_t unknown;
+    unknown.port = ARB_UNKNOWN;
+    unknown.eligible = '0;
+    unknown.last = -1;
+    arb_skid.delete();
+    for (int p = 0; p < PORTS; p++) begin
+      arb_reservation[p] = DEPTH;
+      arb_accepted[p].delete();
+      arb_credit[p] = 0;
+    end
+    arb_pulse = '0;
+    arb_last = -1;
+    arb_granted = -1;
+    arb_pipe.delete();
+    repeat (4)
+      arb_pipe.push_back(unknown);
+  endfunction
+
+  // one clk_core edge; every pin is read as sampled at this edge
+  function automatic void arbiter_step(bit active);
+    arbiter_grant_t due;
+    arbiter_grant_t next;
+    int lowest;
+    int eligible_count;
+    int accepted;
+    if (!active) begin
+      arbiter_clear();
+      return;
+    end
+    // what dps_* shows now was granted four edges ago
+    due = arb_pipe.pop_front();
+    if (due.port != ARB_UNKNOWN) begin
+      arb_checked++;
+      if (due.port < 0 && dps_valid)
+        fail($sformatf("arbiter: region of port %0d out with no grant due (no port was eligible)", dps_port));
+      else if (due.port >= 0 && !dps_valid)
+        fail($sformatf("arbiter: no region out, but port %0d was due (eligible %08b, last granted %0d)", due.port,
+                       due.eligible, due.last));
+      else if (due.port >= 0 && dps_port != 3'(due.port))
+        fail($sformatf("arbiter: region of port %0d out, but the round robin grants port %0d (eligible %08b, last granted %0d)",
+                       dps_port, due.port, due.eligible, due.last));
+    end
+    // acceptance at the last edge, with the reservations as they stood before it
+    accepted = -1;
+    if (arb_skid.size() > 0 && arb_skid[0].at + 2 <= cycle && arb_reservation[arb_skid[0].port] > 0 && prs_ready) begin
+      accepted = arb_skid[0].port;
+      void'(arb_skid.pop_front());
+      arb_accepted[accepted].push_back(cycle - 1);
+    end
+    if (accepted >= 0)
+      arb_reservation[accepted]--;
+    if (arb_granted >= 0)
+      arb_reservation[arb_granted]++;
+    // the grant at this edge
+    next.port = -1;
+    next.last = arb_last;
+    next.eligible = '0;
+    lowest = -1;
+    eligible_count = 0;
+    for (int p = 0; p < PORTS; p++)
+      if (arb_credit[p] > 0 && arb_accepted[p].size() > 0 && arb_accepted[p][0] + 3 <= cycle) begin
+        next.eligible[p] = 1;
+        eligible_count++;
+        if (lowest < 0)
+          lowest = p;
+      end
+    for (int k = 1; k <= PORTS && next.port < 0; k++) begin
+      int p;
+      p = (arb_last + k) % PORTS;
+      if (arb_last < 0)
+        p = k - 1;
+      if (next.eligible[p])
+        next.port = p;
+    end
+    arb_granted = next.port;
+    if (next.port >= 0) begin
+      arb_grants++;
+      if (eligible_count > 1)
+        arb_contended++;
+      if (next.port != lowest)
+        arb_passed_over++;
+      if (eligible_count == PORTS)
+        arb_all_eligible++;
+      arb_credit[next.port]--;
+      void'(arb_accepted[next.port].pop_front());
+      arb_last = next.port;
+    end
+    arb_pipe.push_back(next);
+    // credits sampled at the last edge reach the counters now, those sampled at this edge at the next
+    for (int p = 0; p < PORTS; p++)
+      arb_credit[p] += arb_pulse[p];
+    arb_pulse = mac_credit & {8{mac_link_up}};
+    if (prs_valid && prs_ready) begin
+      skid_entry_t entry;
+      entry.port = prs_port;
+      entry.at = cycle;
+      arb_skid.push_back(entry);
+    end
+  endfunction
+
   int out_count = 0;
   int out_port[PORTS];
   int out_miss = 0;
@@ -438,6 +577,8 @@ module emi_tb;
   always @(posedge clk_core) begin
     bit [15:0] status_now;
     bit mac_link_now;
+
+    arbiter_step(core_reset_acted && rst_core_n);
 
     // reset phases
     if (!rst_core_n) begin
@@ -1026,6 +1167,12 @@ module emi_tb;
     tm_shortest_down = 1 << 30;
     tm_discarded = 0;
     mac_void_sent = 0;
+    arb_grants = 0;
+    arb_contended = 0;
+    arb_passed_over = 0;
+    arb_all_eligible = 0;
+    arb_checked = 0;
+    arbiter_clear();
 
     start_clean();
     run_test();
@@ -1033,6 +1180,8 @@ module emi_tb;
 
     $display("regions in %0d out %0d (missed %0d, hit %0d, lost to reset %0d), latency %0d to %0d cycles, prs_ready low %0d cycles",
              accepted_count, out_count, out_miss, model.hits, model.flushed, latency_min, latency_max, prs_ready_low);
+    $display("arbiter: %0d grants, %0d with several ports eligible, %0d with all eight, %0d past a lower eligible port, %0d edges checked",
+             arb_grants, arb_contended, arb_all_eligible, arb_passed_over, arb_checked);
     if (accepted_count != out_count + model.flushed)
       fail($sformatf("%0d regions accepted, %0d delivered and %0d lost to core resets", accepted_count, out_count,
                      model.flushed));

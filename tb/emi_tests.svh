@@ -113,6 +113,54 @@
     if (latency_min > 9)
       fail($sformatf("handshake to deparser takes %0d cycles, at most 9 (6 to staging, 3 from grant)", latency_min));
     audit(8'(1 << p), 4);
+    round_robin();
+  endtask
+
+  // Every port at once, for the arbiter's order, which the bench checks at every edge. Each MAC
+  // holds its slots, so that each port spends its 32 credits and then fills its staging
+  // reservations, until a region with no reservation stops the parser. All MACs then free their
+  // slots at one edge, so every port takes a credit at each of the same edges and the round robin
+  // turns through all eight ports.
+  task automatic round_robin();
+    int grants;
+    int all_eligible;
+    int passed_over;
+    int stalled;
+    int waited;
+    grants = arb_grants;
+    all_eligible = arb_all_eligible;
+    passed_over = arb_passed_over;
+    for (int q = 0; q < PORTS; q++)
+      mac_hold[q] = 1;
+    for (int i = 0; i < 40; i++)
+      for (int q = 0; q < PORTS; q++)
+        if (packet(q, -1) < 0)
+          fail($sformatf("round robin: port %0d has no tag free", q));
+    stalled = 0;
+    waited = 0;
+    while (stalled < 32 && waited < 20000) begin
+      @(posedge clk_core);
+      waited++;
+      if (prs_valid && !prs_ready)
+        stalled++;
+      else
+        stalled = 0;
+    end
+    if (stalled < 32)
+      fail("round robin: the parser never stopped with every MAC holding its slots");
+    for (int q = 0; q < PORTS; q++)
+      mac_hold[q] = 0;
+    wait_parser_idle();
+    drain();
+    grants = arb_grants - grants;
+    all_eligible = arb_all_eligible - all_eligible;
+    passed_over = arb_passed_over - passed_over;
+    $display("round robin: %0d grants, %0d with all eight ports eligible, %0d past a lower eligible port", grants,
+             all_eligible, passed_over);
+    if (all_eligible < 8 || passed_over < 8)
+      fail($sformatf("round robin: %0d grants with all eight ports eligible and %0d past a lower port, the step needs 8 of each",
+                     all_eligible, passed_over));
+    audit(8'hFF, 0);
   endtask
 
   // one port alone at its full rate, its tags in turn and each reused after 128 regions, review finding R17
