@@ -137,3 +137,8 @@ release-12,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at
 release-12,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,7b88f02,release run of the tag v1.5; SIGNOFF PASS 30 checks; final.def SHA-256 6c812d05 as in release-11; sign-off figures equal to release-11; 21 of 21 steps in 58 minutes
 fifo-reset-1,emi_port,scratch,,,,,,,1371e0b,descriptor FIFO with its reset synchronizers in scratch benches (RTL and slower synchronizer models); short rise 5/7 clk_tm; restart row 24.996 clk_core / 23.987 clk_tm; both-reset of 15 to 19 ns chases (4 more rises and 33.9 clk_tm at the pins with the RTL); run record Reset handshake of the descriptor FIFO at the ports
 fifo-reset-2,emi_port,scratch,,,,,,,a4413d2,descriptor FIFO with its reset synchronizers in a scratch bench (RTL and late synchronizer models); the rule on rst_core_n and rst_tm_n low together: no failure in 71265 to 80000 counted trials a model of each allowed sequence (the exception; the exception after a short rise; 24 clk_tm cycles together); the case of R60 and resets asserted during bring-up fail the check; run record Reset handshake of the descriptor FIFO at the ports
+arbiter-order-1,sausalito_emi,scratch,,,,,,,8b8de7c,testbench check of the arbiter's order at every edge and the all-ports step of the run single; 12 of 12 runs pass in both simulators; the fault of tests/cases/arbiter_fixed_priority fails single crossbar and reset_core (all 12 pass before the check); run record Order of grants between ports
+release-13,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,15c19b0,clean make signoff beside the locked limits; SIGNOFF PASS 29 checks; final.def SHA-256 ba50738a as in release-12
+release-13,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,15c19b0,SIGNOFF PASS 30 checks; final.def SHA-256 6c812d05 as in release-12; 21 of 21 steps in 63 minutes
+release-14,emi_port,signoff,0.0229,0.0,0.0066,17 edges over adjusted capacity at global route (0 over tracks),0,4674.8,8b8de7c,clean make signoff with the testbench's check of the arbiter's order; SIGNOFF PASS 29 checks; final.def SHA-256 ba50738a as in release-12
+release-14,sausalito_emi,signoff,0.0124,0.0,0.0099,232 edges over adjusted capacity at global route (0 over tracks),0,4505.3,8b8de7c,SIGNOFF PASS 30 checks; final.def SHA-256 6c812d05 as in release-12; mutants 30 of 30; 21 of 21 steps in 83 minutes; run record Order of grants between ports
