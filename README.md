@@ -24,7 +24,11 @@ of the routed top in the release run of commit f5f212c. The partition's picture 
 Every figure below comes from the release run: one `make signoff` from a clean checkout of
 commit f5f212c with an empty build folder (05:26 to 06:37 UTC on 2026-12-23, run record Release run of release 1.5 in
 `runs/`). Later commits change documents, records, one comment of the top's route script and one
-of the link's protocol model, and none changes the RTL, the constraints or the layout.
+of the link's protocol model, and the testbench, and none changes the RTL, the constraints or the
+layout. With the testbench's check of the arbiter's order, one `make signoff` from a clean
+checkout of commit 8b8de7c with an empty build folder (08:49 to 10:12 UTC on 2026-12-24, run
+record Order of grants between ports) passed all 21 steps with the same final DEFs and the same
+sign-off figures, the mutants among them.
 A second `make signoff` from a clean checkout of the tagged commit 7b88f02 (07:30 to 08:28 UTC
 on 2026-12-23, same record) passed all 21 steps and wrote the same final DEFs byte for byte and the
 same sign-off figures. The partition's layout is that of
@@ -74,7 +78,9 @@ the partition, 30 at the top, the locked limits, the record of their figures and
 area goals among them), and every one of the 21 steps of `make signoff` passed. `signoff/pending`
 is empty.
 
-Release 1.5 (tag `v1.5`, release note Sausalito-EMI release 1.5 in `doc/`) is this state. It
+Release 1.5 (tag `v1.5`, release note Sausalito-EMI release 1.5 in `doc/`) is this state, with
+the testbench's check of the arbiter's order added since and signed off again on commit 8b8de7c
+(above). It
 closes the spine demand of review row R4, which release 1.4 missed at 71.0%: the top's placement
 now selects the telemetry access word among the four units of each end of the spine, so that
 one word per end runs along it, and the worst gcell column beside the first east macro carries
@@ -102,8 +108,10 @@ Closed:
 - the RTL of both levels at full size, frozen at commit 2a9ab0d; the testbench, its reference
   model and the partition's link bench, passing in both simulators, at gate level and against
   the mutants of both levels; the two surviving mutants change no output of their level (run
-  record Tests for the surviving mutants); a reset with all sixteen descriptor FIFO entries live
-  and the link's return after short resets (run record Full descriptor FIFO at a reset, and the
+  record Tests for the surviving mutants); the arbiter's order between ports, predicted from the
+  pins and checked at every edge of every run, with a step of the run single that makes all
+  eight ports eligible at once (run record Order of grants between ports); a reset with all
+  sixteen descriptor FIFO entries live and the link's return after short resets (run record Full descriptor FIFO at a reset, and the
   link's return after short resets);
 - the protocol models, run with their figures (run record Protocol models);
 - the constraints of both levels in both modes, with the scan budgets split between the levels;
@@ -126,7 +134,8 @@ Closed:
 - the layout scripts and checks kept to OpenROAD's commands, with the router's own options in
   the hooks of `tools/`;
 - CI (`make test`, 13 of 13 steps in 17 minutes on a clean clone of commit 5b1696d, with an
-  empty HOME).
+  empty HOME; 13 of 13 in 21 minutes on commit 8b8de7c in the project's checkout, beside a
+  release run at 8 threads).
 
 Open:
 
@@ -195,7 +204,9 @@ which `make record-LEVEL` writes after a change that moves them. The sign-off co
 locked limits only where the checkout has them beside it, so a clone outside the project's own
 folder shows the lock check as not applicable. At 8 threads `make signoff` took 1 h 36 min alone
 (release 1.0) on the first machine, and 1 h 1 min to 1 h 11 min on the 15-core machine of the
-release runs of releases 1.2 to 1.5 (1 h 11 min and 58 min for the two passing runs of release 1.5).
+release runs of releases 1.2 to 1.5 (1 h 11 min and 58 min for the two passing runs of release 1.5),
+and 1 h 3 min and 1 h 23 min for the runs of commits 15c19b0 and 8b8de7c, the second with `make
+test` and testbench builds beside it.
 
 `make handoff` writes, for each level in `build/handoff/LEVEL/`: the GDS, the abstract LEF,
 Liberty at SS, TT and FF (each written in a session of its own from constraints without driving
